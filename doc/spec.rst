@@ -1,0 +1,321 @@
+Ellwangen-PRX specification
+===========================
+
+Ellwangen-PRX is the receiver core of a pulsed network analyzer. Four
+identical receiver partitions (``prx_rx``, placed as ``u_rx_a1``,
+``u_rx_b1``, ``u_rx_a2`` and ``u_rx_b2``) mix, decimate and gate-integrate
+one converter lane each. The top (``prx_top``) accumulates their waves in
+eight SRAM banks over up to 256 pulses per direction, and a correction
+engine applies the twelve-term error model and streams corrected
+S-parameters out. The process is IHP SG13G2. The main clock ``clk`` is the
+115 MHz sample clock (8.70 ns) and the register clock ``reg_clk`` runs at
+25 MHz, asynchronous to it.
+
+Ports and registers are listed in ``doc/interface.rst``. This document
+defines the function, the pipeline and the physical plan. Receivers are
+numbered r = 0 (a1), 1 (b1), 2 (a2) and 3 (b2), and directions d = 0
+(forward, port 1 driven) and 1 (reverse, port 2 driven).
+
+Sample timing
+-------------
+
+We count time in ``clk`` cycles. Sample n is the value on a converter lane
+in cycle n. The converter lanes go from the top's pins to the partitions'
+``adc_data`` pins through buffers only, so a sample has the same index at
+both levels.
+
+A pulse whose ``sync_pulse`` is high at the top's pins in cycle c and is
+accepted gives:
+
+- ``rx_wake`` at all four partition pins in cycle w = c + 4, which makes
+  sample w the wake sample;
+- ``gate_start`` at all four partition pins in cycle g = w + K * R, where R
+  is the active decimation rate and K the active gate delay in decimated
+  samples (``GATE_DELAY``, at least 4);
+- ``nco_reset`` at all four partition pins in cycle n + 4 for each cycle n in
+  which ``sync_nco_reset`` is high at the top's pins, whether or not a pulse
+  comes with it.
+
+All three strobes pass through the same number of registers to every
+partition, so they reach the four partitions on the same cycle.
+
+Receiver partition
+------------------
+
+Settings
+~~~~~~~~
+
+Each partition holds two copies of its settings: a staging copy, written
+over the configuration bus, and an active copy used by the data path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - symbol
+     - range
+     - class
+   * - NCO frequency word
+     - FREQ
+     - 32 bits
+     - per receiver
+   * - NCO offset word (hot-S22 probe tone)
+     - OFFSET
+     - 32 bits
+     - per receiver
+   * - delay-alignment delay
+     - D
+     - 0 to DELAY_DEPTH - 1
+     - per receiver
+   * - CIC decimation rate
+     - R
+     - 1 to 16
+     - timing
+   * - decimated samples per gate
+     - S
+     - 1 to 64
+     - timing
+   * - positions per pulse
+     - P
+     - 1 to 512
+     - timing
+   * - CIC output shift
+     - SHIFT
+     - 0 to 31
+     - timing
+
+Both copies and the phase accumulator reset to 0 with ``rst_n``. The
+delay-alignment line has no reset, so its first DELAY_DEPTH samples after
+power-up are undefined.
+
+A write to ``COMMIT`` on the configuration bus arms the partition. At the
+next wake sample the whole active copy is loaded from the staging copy and
+the partition is disarmed. The top writes ``COMMIT`` to all four partitions
+in one cycle and only between frequency points, so every pulse of a point
+is demodulated with the same settings in all four receivers, and a pulse
+never starts with half-written words. Timing settings are written only by
+broadcast, so the four partitions always hold equal timing settings.
+
+Data path
+~~~~~~~~~
+
+The delay-alignment line and the NCO phase accumulator run on the ungated
+clock. Everything from the sine and cosine stage onwards runs on a branch
+behind the partition's root clock gate, which opens on ``rx_wake`` and
+closes when the pulse's last wave has left the partition.
+
+For sample n, with the settings active for sample n:
+
+1. Delay: x(n) = adc(n - D), a 16-bit signed value.
+2. Phase: phase(n) = 0 if ``nco_reset`` marks sample n, else
+   phase(n - 1) + FREQ + OFFSET, modulo 2^32.
+3. Sine and cosine: (c(n), s(n)) = SINCOS(phase(n)[31:14]), defined below.
+4. Mixer: mi(n) = (x(n) * c(n)) >>> 15 and mq(n) = (x(n) * (-s(n))) >>> 15,
+   17-bit signed, where >>> is an arithmetic shift (floor).
+5. CIC: an order-4 integrator-comb decimator per component with 33-bit
+   wrapping registers. All its registers are cleared at the wake sample w,
+   so it behaves as if mi(n) = mq(n) = 0 for n < w, and its decimation
+   phase restarts there. Decimated sample k (k >= 0) is taken after input
+   sample w + k * R + R - 1. Without overflow its value is
+   y(k) = sum over j of h(j) * m(w + k*R + R - 1 - j), where h is the
+   impulse response of four cascaded R-sample moving sums (length
+   4(R - 1) + 1, gain R^4).
+6. Scaling: ys(k) = saturate18(y(k) >>> SHIFT), saturating to
+   -131072 .. 131071.
+7. Gate: the gate opens at the first decimated sample k0 whose last input
+   sample is at or after the gate sample g. With g = w + K * R this is
+   k0 = K. Position p (0 <= p < P) sums decimated samples
+   k0 + p*S to k0 + p*S + S - 1. The 24-bit sum cannot overflow because
+   |ys| <= 2^17 and S <= 64.
+8. Output: the wave for position p leaves the partition with
+   ``wave_valid`` high and ``wave_pos`` = p in cycle
+   t(p) = w + (K + (p + 1) * S) * R - 1 + 36, that is 36 cycles after its
+   last input sample is on the ``adc_data`` pins.
+
+With K >= 4 the window of every summed decimated sample lies after the wake
+sample, so no sample of an earlier pulse, or of the other direction, can
+reach a wave. The top enforces K >= 4 (``GATE_DELAY`` values below 4 act as
+4).
+
+An ``rx_wake`` that arrives while the partition is still busy restarts the
+pulse. A ``gate_start`` while the partition is not awake is ignored. The
+sequencer never sends either.
+
+SINCOS
+~~~~~~
+
+The sine and cosine are computed by a 16-iteration CORDIC on an 18-bit
+angle a (units of 2^-18 turn), in integers:
+
+.. code-block:: text
+
+   q = a >> 16                     (quadrant)
+   x = 79590, y = 0, z = (a & 0xFFFF) << 2        (z in 2^-20 turn)
+   for i in 0 .. 15:
+       t = ATAN[i] = round(atan(2^-i) / (2 pi) * 2^20)
+       if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - t
+       else:      x, y, z = x + (y >>> i), y - (x >>> i), z + t
+   c0 = clamp((x + 2) >>> 2, -32767, 32767)
+   s0 = clamp((y + 2) >>> 2, -32767, 32767)
+   quadrant 0: (c, s) = ( c0,  s0)      quadrant 1: (c, s) = (-s0,  c0)
+   quadrant 2: (c, s) = (-c0, -s0)      quadrant 3: (c, s) = ( s0, -c0)
+
+x and y are 20-bit signed, z is 22-bit signed, and all shifts are
+arithmetic.
+
+Top
+---
+
+Averaging banks
+~~~~~~~~~~~~~~~
+
+Eight banks each hold two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, one
+for I and one for Q. Receiver r's wave for position p of direction d is
+accumulated in bank 4d + ((r + p) mod 4) at address p. The four waves of
+one position therefore always go to four different banks.
+
+The first accepted pulse of a direction in a point writes the
+sign-extended wave. Each later pulse of that direction adds it, modulo
+2^32. The accumulate path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - W0
+     - wave register at the partition's pins
+   * - W1
+     - crossbar output captured beside the bank, port A (read) address
+       sampled
+   * - W2
+     - read data captured at the macro's pins
+   * - W3
+     - sum of the read data and the wave (the wave alone on a first pulse)
+   * - W4
+     - port B writes
+
+The sum is in the bank 4 cycles after W0, against the limit of 6.
+
+Pulse acceptance
+~~~~~~~~~~~~~~~~
+
+A ``sync_pulse`` high in cycle c is accepted when all of these hold:
+
+- ``CONTROL.ENABLE`` is 1 and the clk domain is out of reset;
+- the previous accepted pulse's last update has been written, which is the
+  case for c >= c_prev + (K + P*S) * R + 44;
+- the engine is not reading the banks;
+- the point is open: fewer than N pulses of direction ``sync_dir`` have
+  been accepted in it, where N is the average count;
+- no raw readback is in progress.
+
+A refused pulse increments ``REFUSED`` and sets ``STATUS.REFUSED``. The
+bound above follows from t(P - 1) + 4, the cycle in which the last update is
+written, with w = c + 4. Because an accepted pulse writes its first update
+no earlier than w + 4R + 37 cycles after acceptance, the same bank and
+address never return within the 4-cycle accumulate path, and no
+forwarding is needed.
+
+Point sequence
+~~~~~~~~~~~~~~
+
+A point collects N pulses in each direction, in any order. When both
+directions are complete, and ``CONTROL.CORRECT`` is 1, the engine starts the
+point as soon as a term commit is pending (``TERM_COMMIT`` written since
+the last start). The engine first copies the term load buffer to its active
+set, then reads the banks. When it has read the last position, both pulse
+counts clear and the point is open again. With ``CONTROL.CORRECT`` at 0 the
+complete point stays closed, for raw readback, until software writes
+``CONTROL.CLEAR_POINT``.
+
+``RX_COMMIT`` is held pending until the point is empty (both counts zero,
+no pulse in flight and the engine not reading). The top then writes
+``COMMIT`` to all four partitions in one cycle and loads its own copies of
+R, S, P, K and N, so a new setting always applies from the first pulse of a
+point.
+
+Raw readback
+~~~~~~~~~~~~
+
+A read of the raw accumulator window returns a bank word through port A
+and the read crossbar. It is allowed when no pulse is in flight and the
+engine is not reading. A raw read outside that window is acknowledged at
+once with data 0 and sets ``STATUS.READBACK_REFUSED``, without a bank
+access. Every register access is therefore bounded in time.
+
+Correction engine
+~~~~~~~~~~~~~~~~~
+
+For each position p the engine reads the eight waves of p (two reads, one
+per direction, through the 8x4 read crossbar; each read returns from four
+banks in 3 cycles, against the limit of 7) and forms, with a1 = r0, b1 = r1,
+a2 = r2 and b2 = r3:
+
+- forward: a1f, b1f, b2f; reverse: a2r, b1r, b2r.
+
+The terms are the twelve-term model's, loaded in a prepared form: EDF,
+ESF, 1/ERF, EXF, ELF, 1/ETF, EDR, ESR, 1/ERR, EXR, ELR and 1/ETR. In product
+form, with every ratio's denominator multiplied out:
+
+.. code-block:: text
+
+   N11 = (b1f - EDF a1f) / ERF        N21 = (b2f - EXF a1f) / ETF
+   N22 = (b2r - EDR a2r) / ERR        N12 = (b1r - EXR a2r) / ETR
+   U1  = a1f + ESF N11                U2  = a2r + ESR N22
+   X   = N21 N12
+   DA  = U1 U2 - ELF ELR X
+   S11 = (N11 U2 - ELF X) / DA
+   S21 = N21 (a2r + (ESR - ELF) N22) / DA
+   S12 = N12 (a1f + (ESF - ELR) N11) / DA
+   S22 = (N22 U1 - ELR X) / DA
+
+The division is a multiplication by conj(DA) and by one real reciprocal of
+|DA|^2, found by Newton-Raphson from a seed table. This equals the
+twelve-term correction exactly. The engine works on block-floating complex
+values (18-bit signed mantissas with a shared 8-bit exponent) with two
+18x18 signed multipliers. A result is within 2^-10 * max(1, |S|) of the
+exact value for waves of at least 2^12 in magnitude and |DA| not below
+2^-20 of |U1 U2|. It emits S11, S21, S12 and S22 for each position in
+order, at most 96 cycles per position while ``res_ready`` is high.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``. The front end captures address, write flag and data when it
+sees ``reg_req`` rise, and passes the access to the clk domain by a level
+handshake through two-flop synchronizers. The clk-domain register block
+performs the access and raises its acknowledge level. The front end then
+raises ``reg_ack`` with the read data, waits for ``reg_req`` to fall, and
+drops ``reg_ack`` once the clk side has dropped its level.
+
+Only the request and acknowledge levels and their synchronizers are reset.
+The held address, data, write flag and read data have no reset, so a reset
+of one side never hands the other side cleared bits.
+
+Resets
+------
+
+``rst_n`` resets the clk domain: sequencer, counts, top and partition
+settings, engine and the clk side of the register port. Bank contents are
+kept. ``reg_rst_n`` resets the reg_clk side of the register port. Both are
+asserted asynchronously and released through two-flop synchronizers in the
+top. ``test_mode`` bypasses the synchronizers.
+
+- No ``reg_req`` is acknowledged while either domain is in reset.
+  ``sync_pulse`` is refused and ``res_valid`` is low while the clk domain is
+  in reset.
+- An access in flight when ``reg_rst_n`` asserts is performed by the clk
+  domain at most once and is not acknowledged. The master issues it again.
+- An access that is not yet acknowledged when ``rst_n`` asserts is
+  performed after the clk domain leaves reset, because the front end keeps
+  its request. A write performed before the reset is cleared by it.
+
+The longest access is a raw readback or a partition register read, under
+12 clk cycles, since an access outside its window is refused at once.
+``rst_n`` must be held for at least 16 clk cycles and 3 reg_clk cycles
+(120 ns), so that the synchronized reset, the four-stage strobe pipelines
+and the clk-side acknowledge level have cleared and the front end has seen
+that level fall. ``reg_rst_n`` must be held for at least 3 reg_clk cycles,
+which covers its two-flop synchronizer and one cycle of the front end.
