@@ -1,0 +1,15 @@
+// Behavioural model of the kit's scan clock gate for our own simulations.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+    output GCLK;
+    input GATE;
+    input CLK;
+    input SCE;
+
+    reg enable_latched;
+
+    always @(*) begin
+        if (!CLK) enable_latched = GATE | SCE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+endmodule
