@@ -90,7 +90,8 @@ power-up are undefined.
 
 A write to ``COMMIT`` on the configuration bus arms the partition. At the
 next wake sample the whole active copy is loaded from the staging copy and
-the partition is disarmed. The top writes ``COMMIT`` to all four partitions
+the partition is disarmed. The loaded settings already apply to the wake
+sample itself. The top writes ``COMMIT`` to all four partitions
 in one cycle and only between frequency points, so every pulse of a point
 is demodulated with the same settings in all four receivers, and a pulse
 never starts with half-written words. Timing settings are written only by
