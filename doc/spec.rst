@@ -272,13 +272,30 @@ form, with every ratio's denominator multiplied out:
    S22 = (N22 U1 - ELR X) / DA
 
 The division is a multiplication by conj(DA) and by one real reciprocal of
-|DA|^2, found by Newton-Raphson from a seed table. This equals the
-twelve-term correction exactly. The engine works on block-floating complex
-values (18-bit signed mantissas with a shared 8-bit exponent) with two
-18x18 signed multipliers. A result is within 2^-10 * max(1, |S|) of the
-exact value for waves of at least 2^12 in magnitude and |DA| not below
-2^-20 of |U1 U2|. It emits S11, S21, S12 and S22 for each position in
-order, at most 96 cycles per position while ``res_ready`` is high.
+|DA|^2, found by one Newton-Raphson step from a 128-entry seed table. This
+equals the twelve-term correction exactly. Two rearrangements save
+multiplies: ELF X is formed as (ELF N21) N12, and the S21 and S12 factors as
+U2 - ELF N22 and U1 - ELR N11.
+
+The engine is micro-sequenced around two 18x18 signed multipliers (radix-4
+Booth, two stages each), an aligning complex adder, a two-stage
+normalizer and a register file of waves and temporaries. A value is a
+complex pair of 18-bit mantissas with a shared 12-bit exponent,
+(re + j im) * 2^(e - 17), normalized after every operation so that the
+larger part lies in [2^16, 2^17), and rounded to nearest. Waves are
+converted exactly from their 32-bit accumulators. A complex product takes
+two multiplier slots and a real one takes one slot. The program reads and
+converts the waves of position p + 1 while it corrects position p, so a
+position takes 69 cycles with ``res_ready`` high and a point takes
+13 + 69 P cycles, against the limit of 96 P.
+
+The error of a result grows with the conditioning of the denominator, as
+about 2^-14.5 max(1, |S|) |U1 U2| / |DA|. The engine is specified to stay
+within 2^-10 max(1, |S|) of the exact value for waves of at least 2^12 in
+magnitude and |DA| of at least 2^-4 |U1 U2|. Usual error terms give
+|DA| close to |U1 U2|. A result exponent above 127 saturates the mantissas
+at full scale, one below -128 flushes the result to zero, and DA = 0 gives
+finite but undefined values.
 
 Register port
 ~~~~~~~~~~~~~

@@ -529,7 +529,7 @@ def build_case(name):
             assert other[key] == outcome[key], f"{name}: {key} depends on {timing}"
     if outcome["results"]:
         assert core.smallest_wave >= 4096, f"{name}: a wave is below 2^12"
-        assert core.smallest_condition >= 0.01, f"{name}: DA is ill-conditioned"
+        assert core.smallest_condition >= 2.0 ** -4, f"{name}: DA is ill-conditioned"
     return format_case(pins, mid, outcome)
 
 

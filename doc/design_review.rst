@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by reading
+the requirements and the plan and working concrete cases through it. The
+table keeps every finding that held, with its fix and the bench run or
+flow run that covers it. Bench runs are named by their ``+test`` argument.
+The second round's cases (R1 to R5) were checked against this
+specification, which already contains their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A root gate that stopped the NCO between pulses turned each wave by
+       about 94 degrees against the last (pulse every 1,000 cycles, gate
+       open for 100), so 256 pulses summed to less than one, and an
+       ``nco_reset`` between pulses was lost.
+     - high
+     - The phase accumulator and its reset run on the ungated clock. Only
+       the sine and cosine stage onwards is gated.
+     - ``nco_phase`` (non-zero IF, pulse period no multiple of the IF
+       period, ``nco_reset`` between pulses, per-receiver hot-S22 offsets)
+   * - 2
+     - A gated CIC started each pulse with 4(R - 1) samples of the previous
+       pulse, possibly of the other direction, in its history.
+     - medium
+     - The CIC is cleared at the wake sample and the gate opens K >= 4
+       decimated samples later, so every summed sample's window lies in
+       the current pulse.
+     - ``rate16`` (R = 16, alternating directions, first positions checked)
+   * - 3
+     - Port A reads at W1 and port B writes at W4, so an update of the same
+       address 1 to 3 cycles later missed the earlier sum, and at 3 cycles
+       read and write met on one edge. Engine reads had the same hazard.
+     - high
+     - A pulse that arrives before the previous pulse's last update is
+       written is refused and counted. Engine and raw reads start only
+       after the last write. Bank assertions check both rules.
+     - ``spacing`` (minimum spacing, one cycle early, engine at the
+       earliest cycle); assertions in every run
+   * - 4
+     - Timing settings written one partition at a time let a1 run at rate 2
+       and b1 at rate 1 in one pulse, so two updates met in bank 2.
+     - medium
+     - Timing settings are written only by broadcast and become active at
+       the first pulse of a point.
+     - ``settings``; assertion of one update per bank per cycle
+   * - 5
+     - ``reg_rst_n`` alone during a write cleared the held address and
+       data while the clk side still saw the request. ``rst_n`` alone
+       during a read let the register side acknowledge cleared data.
+     - medium
+     - Only request, acknowledge and their synchronizers are reset. An
+       access in flight completes once or not at all. Minimum reset
+       lengths are stated.
+     - ``resets``
+   * - 6
+     - During scan shift every macro was clocked with random enables and
+       addresses.
+     - low
+     - The SRAM wrapper holds ``A_MEN`` and ``B_MEN`` low while ``scan_en``
+       is high.
+     - scan shift simulation
+   * - 7
+     - Partitions in the four corners left plain channels of about
+       1,580 um between a1 and b1, against 40 um.
+     - high
+     - Partitions stack at mid-height on the side edges, at most 40 um
+       apart.
+     - floorplan check in CI
+   * - 8
+     - The narrow gaps beside corner partitions carried about 96% of
+       their tracks.
+     - medium
+     - Engine band in the middle of the column, I and Q read halves split
+       between the two gaps, 8-bit configuration bus.
+     - top global route (side-gap overflow)
+   * - 9
+     - The engine read path measured 3.5 mm once routed around the macros,
+       not 2.3 mm.
+     - low
+     - Path lengths come from routes; the engine band sits in the middle
+       (about 1.9 mm worst).
+     - placed top timing of the engine read paths from P0 and P3
+   * - R1
+     - Restarting the decimation phase at ``gate_start`` with a lead that
+       is no multiple of R spaced the comb's values unevenly, so the first
+       four outputs of each pulse kept integrator state.
+     - high
+     - The CIC is cleared and its phase restarted at the wake sample, and
+       the gate delay is counted in decimated samples (K * R cycles).
+     - ``rate16``, ``nco_phase`` (R = 3)
+   * - R2
+     - NCO words and delay loaded at ``gate_start``, after the CIC had
+       filled with samples mixed at the old words, so pulses of one
+       average could cancel after a retune.
+     - high
+     - All settings load at the wake sample, on the same cycle as an
+       ``nco_reset`` that comes with the pulse.
+     - ``settings``
+   * - R3
+     - The engine could start a point with half-loaded or stale terms, or
+       swap back an old buffer when a point was repeated.
+     - high
+     - ``TERM_COMMIT``: the engine starts only with a commit pending and
+       copies the load buffer, which keeps its contents.
+     - ``terms``
+   * - R4
+     - ``gate_start`` could load a partly written 32-bit NCO word from the
+       8-bit bus, or new words in only some receivers.
+     - high
+     - ``RX_COMMIT`` is broadcast to all four partitions in one cycle,
+       only at an empty point, and the words load at the next wake sample.
+     - ``settings``
+   * - R5
+     - A raw readback during an average could wait without bound, block
+       the register port, survive ``reg_rst_n`` and take a later write's
+       acknowledge.
+     - medium
+     - A raw read outside its window is acknowledged at once with data 0
+       and ``STATUS.READBACK_REFUSED``. Every access is bounded, and the
+       reset lengths are derived from the longest one.
+     - ``regs``, ``resets``

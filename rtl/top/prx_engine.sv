@@ -1,0 +1,666 @@
+// Correction engine that applies the twelve-term error model to the averaged waves of each position.
+module prx_engine (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         start,
+    input  logic [8:0]   positions_m1,
+    output logic         busy,
+    output logic         reading,
+    input  logic         term_we,
+    input  logic [4:0]   term_addr,
+    input  logic [31:0]  term_wdata,
+    output logic [31:0]  term_rdata,
+    output logic         rd_req,
+    output logic         rd_dir,
+    output logic [8:0]   rd_pos,
+    input  logic         rd_valid,
+    input  logic [127:0] rd_i,
+    input  logic [127:0] rd_q,
+    output logic         res_valid,
+    output logic [47:0]  res_data,
+    input  logic         res_ready,
+    output logic [31:0]  cycles
+);
+
+    localparam int ENTRIES = 15;
+    localparam int SEED_ENTRIES = 128;
+    localparam logic [4:0] BYPASS = 5'd31;
+
+    // ENGINE CLOCK
+    // The root gate opens one cycle after start, so start itself is kept in start_q,
+    // and busy is the gate enable as well as the port.
+    logic start_q;
+    logic engine_clk;
+    logic last_accept;
+    logic last_return;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_q <= 1'b0;
+            busy <= 1'b0;
+            reading <= 1'b0;
+        end else begin
+            start_q <= start;
+            busy <= start || (busy && !last_accept);
+            reading <= start || (reading && !last_return);
+        end
+    end
+
+    prx_clock_gate u_engine_gate (
+        .clk         (clk),
+        .enable      (busy),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
+    // TERMS
+    logic [11:0][17:0] term_re;
+    logic [11:0][17:0] term_im;
+    logic [11:0][7:0]  term_exp;
+
+    prx_engine_terms u_terms (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .start      (start),
+        .term_we    (term_we),
+        .term_addr  (term_addr),
+        .term_wdata (term_wdata),
+        .term_rdata (term_rdata),
+        .active_re  (term_re),
+        .active_im  (term_im),
+        .active_exp (term_exp)
+    );
+
+    // PROGRAM SEQUENCER
+    logic [6:0] pc;
+    logic       fetching;
+    logic [8:0] fetch_pos;
+    logic [8:0] last_pos;
+    logic [6:0] next_pc;
+    logic       last_step;
+    logic       stall;
+
+    logic       program_mul_issue;
+    logic       program_mul_real;
+    logic       program_mul_seed;
+    logic       program_mul_inject;
+    logic [3:0] program_mul_signs;
+    logic       program_add_issue;
+    logic       program_add_subtract;
+    logic       program_emit_issue;
+    logic [4:0] program_p_sel;
+    logic [4:0] program_q_sel;
+    logic [3:0] program_dest;
+    logic       program_convert;
+    logic [2:0] program_convert_wave;
+    logic       program_read;
+    logic       program_read_dir;
+
+    logic       uop_mul_issue;
+    logic       uop_mul_real;
+    logic       uop_mul_seed;
+    logic       uop_mul_inject;
+    logic [3:0] uop_mul_signs;
+    logic       uop_add_issue;
+    logic       uop_add_subtract;
+    logic       uop_emit_issue;
+    logic [4:0] uop_p_sel;
+    logic [4:0] uop_q_sel;
+    logic [3:0] uop_dest;
+    logic       uop_convert;
+    logic [2:0] uop_convert_wave;
+    logic       uop_read;
+    logic       uop_read_dir;
+    logic       uop_final;
+
+    prx_engine_program u_program (
+        .pc           (pc),
+        .repeat_body  (fetch_pos != last_pos),
+        .next_pc      (next_pc),
+        .last_step    (last_step),
+        .mul_issue    (program_mul_issue),
+        .mul_real     (program_mul_real),
+        .mul_seed     (program_mul_seed),
+        .mul_inject   (program_mul_inject),
+        .mul_signs    (program_mul_signs),
+        .add_issue    (program_add_issue),
+        .add_subtract (program_add_subtract),
+        .emit_issue   (program_emit_issue),
+        .p_sel        (program_p_sel),
+        .q_sel        (program_q_sel),
+        .dest         (program_dest),
+        .convert      (program_convert),
+        .convert_wave (program_convert_wave),
+        .read         (program_read),
+        .read_dir     (program_read_dir)
+    );
+
+    // Only an emit waits for the result port. Every other step of the body has
+    // finished before the first emit, so holding the program there is safe.
+    assign stall = uop_emit_issue && res_valid && !res_ready;
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pc <= '0;
+            fetching <= 1'b0;
+            fetch_pos <= '0;
+            last_pos <= '0;
+            uop_mul_issue <= 1'b0;
+            uop_add_issue <= 1'b0;
+            uop_emit_issue <= 1'b0;
+            uop_convert <= 1'b0;
+            uop_read <= 1'b0;
+            uop_final <= 1'b0;
+        end else if (start_q) begin
+            pc <= '0;
+            fetching <= 1'b1;
+            fetch_pos <= '0;
+            last_pos <= positions_m1;
+            uop_mul_issue <= 1'b0;
+            uop_add_issue <= 1'b0;
+            uop_emit_issue <= 1'b0;
+            uop_convert <= 1'b0;
+            uop_read <= 1'b0;
+            uop_final <= 1'b0;
+        end else if (!stall) begin
+            uop_mul_issue <= fetching && program_mul_issue;
+            uop_add_issue <= fetching && program_add_issue;
+            uop_emit_issue <= fetching && program_emit_issue;
+            uop_convert <= fetching && program_convert;
+            uop_read <= fetching && program_read;
+            uop_final <= fetch_pos == last_pos;
+            if (fetching) begin
+                pc <= next_pc;
+                if (last_step) begin
+                    if (fetch_pos == last_pos) begin
+                        fetching <= 1'b0;
+                    end else begin
+                        fetch_pos <= fetch_pos + 9'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge engine_clk) begin
+        if (!stall) begin
+            uop_mul_real <= program_mul_real;
+            uop_mul_seed <= program_mul_seed;
+            uop_mul_inject <= program_mul_inject;
+            uop_mul_signs <= program_mul_signs;
+            uop_add_subtract <= program_add_subtract;
+            uop_p_sel <= program_p_sel;
+            uop_q_sel <= program_q_sel;
+            uop_dest <= program_dest;
+            uop_convert_wave <= program_convert_wave;
+            uop_read_dir <= program_read_dir;
+        end
+    end
+
+    // BANK READS
+    // Reads of one position follow each other by at least four cycles, so one raw buffer
+    // holds a read until the program has converted its three lanes.
+    logic [8:0]  read_pos;
+    logic        reads_done;
+    logic        read_fire;
+    logic        rd_final;
+    logic [2:0]  request_pipe;
+    logic [2:0]  direction_pipe;
+    logic [2:0]  final_pipe;
+    logic        raw_clk;
+    logic [2:0][31:0] raw_i;
+    logic [2:0][31:0] raw_q;
+
+    assign read_fire = uop_read && !reads_done && !stall;
+    assign last_return = rd_valid && final_pipe[2];
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_req <= 1'b0;
+            rd_dir <= 1'b0;
+            rd_pos <= '0;
+            rd_final <= 1'b0;
+            read_pos <= '0;
+            reads_done <= 1'b0;
+            request_pipe <= '0;
+            direction_pipe <= '0;
+            final_pipe <= '0;
+        end else begin
+            rd_req <= read_fire;
+            rd_final <= read_fire && uop_read_dir && read_pos == last_pos;
+            if (read_fire) begin
+                rd_dir <= uop_read_dir;
+                rd_pos <= read_pos;
+            end
+            if (start_q) begin
+                read_pos <= '0;
+                reads_done <= 1'b0;
+            end else if (read_fire && uop_read_dir) begin
+                if (read_pos == last_pos) begin
+                    reads_done <= 1'b1;
+                end else begin
+                    read_pos <= read_pos + 9'd1;
+                end
+            end
+            request_pipe <= {request_pipe[1:0], rd_req};
+            direction_pipe <= {direction_pipe[1:0], rd_dir};
+            final_pipe <= {final_pipe[1:0], rd_final};
+        end
+    end
+
+    prx_clock_gate u_raw_gate (
+        .clk         (engine_clk),
+        .enable      (rd_valid),
+        .test_enable (scan_en),
+        .gated_clk   (raw_clk)
+    );
+
+    // lane 0 a1 and lane 2 a2 share the first slot, since each direction uses one of them
+    always_ff @(posedge raw_clk) begin
+        raw_i[0] <= direction_pipe[2] ? rd_i[95:64] : rd_i[31:0];
+        raw_q[0] <= direction_pipe[2] ? rd_q[95:64] : rd_q[31:0];
+        raw_i[1] <= rd_i[63:32];
+        raw_q[1] <= rd_q[63:32];
+        raw_i[2] <= rd_i[127:96];
+        raw_q[2] <= rd_q[127:96];
+    end
+
+    // REGISTER FILE
+    logic               write_valid;
+    logic [3:0]         write_dest;
+    logic signed [17:0] write_re;
+    logic signed [17:0] write_im;
+    logic signed [11:0] write_exp;
+    logic signed [17:0] entry_re  [ENTRIES];
+    logic signed [17:0] entry_im  [ENTRIES];
+    logic signed [11:0] entry_exp [ENTRIES];
+    logic [ENTRIES-1:0] entry_clk;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+        prx_clock_gate u_entry_gate (
+            .clk         (engine_clk),
+            .enable      (write_valid && write_dest == 4'(entry)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk[entry])
+        );
+
+        logic signed [17:0] stored_re;
+        logic signed [17:0] stored_im;
+        logic signed [11:0] stored_exp;
+
+        always_ff @(posedge entry_clk[entry]) begin
+            stored_re <= write_re;
+            stored_im <= write_im;
+            stored_exp <= write_exp;
+        end
+
+        assign entry_re[entry] = stored_re;
+        assign entry_im[entry] = stored_im;
+        assign entry_exp[entry] = stored_exp;
+    end
+
+    // OPERAND PORTS
+    // Port P reads waves and temporaries, port Q temporaries and terms. Both can take the
+    // normalizer output of the same cycle. Q can replace a real value d by the reciprocal
+    // seed, whose exponent 1 - e(d) puts the product d * seed near one.
+    function automatic logic [SEED_ENTRIES*17-1:0] seed_table();
+        logic [SEED_ENTRIES*17-1:0] table_bits;
+        for (int index = 0; index < SEED_ENTRIES; index++) begin
+            longint divisor;
+            divisor = 65536 + index * 512 + 256;
+            table_bits[index*17 +: 17] = 17'(((64'sd1 <<< 33) + divisor / 2) / divisor);
+        end
+        return table_bits;
+    endfunction
+
+    localparam logic [SEED_ENTRIES*17-1:0] SEED_TABLE = seed_table();
+
+    logic signed [17:0] p_re;
+    logic signed [17:0] p_im;
+    logic signed [11:0] p_exp;
+    logic signed [17:0] q_raw_re;
+    logic signed [17:0] q_raw_im;
+    logic signed [11:0] q_raw_exp;
+    logic signed [17:0] q_re;
+    logic signed [17:0] q_im;
+    logic signed [11:0] q_exp;
+    logic signed [12:0] seed_exp;
+
+    always_comb begin
+        if (uop_p_sel == BYPASS) begin
+            p_re = write_re;
+            p_im = write_im;
+            p_exp = write_exp;
+        end else begin
+            p_re = entry_re[uop_p_sel[3:0]];
+            p_im = entry_im[uop_p_sel[3:0]];
+            p_exp = entry_exp[uop_p_sel[3:0]];
+        end
+
+        if (uop_q_sel == BYPASS) begin
+            q_raw_re = write_re;
+            q_raw_im = write_im;
+            q_raw_exp = write_exp;
+        end else if (uop_q_sel[4]) begin
+            q_raw_re = term_re[uop_q_sel[3:0]];
+            q_raw_im = term_im[uop_q_sel[3:0]];
+            q_raw_exp = 12'(signed'(term_exp[uop_q_sel[3:0]]));
+        end else begin
+            q_raw_re = entry_re[uop_q_sel[3:0]];
+            q_raw_im = entry_im[uop_q_sel[3:0]];
+            q_raw_exp = entry_exp[uop_q_sel[3:0]];
+        end
+
+        seed_exp = 13'sd1 - 13'(q_raw_exp);
+        if (uop_mul_seed) begin
+            q_re = {1'b0, SEED_TABLE[q_raw_re[15:9]*17 +: 17]};
+            q_im = '0;
+            q_exp = (seed_exp > 13'sd2047) ? 12'sd2047 : 12'(seed_exp);
+        end else begin
+            q_re = q_raw_re;
+            q_im = q_raw_im;
+            q_exp = q_raw_exp;
+        end
+    end
+
+    // MULTIPLIERS
+    // A complex product takes two slots: real parts of both products first, then the cross
+    // products. A real product takes one slot and leaves the imaginary part zero.
+    logic               operand_clk;
+    logic signed [17:0] mul_a_re;
+    logic signed [17:0] mul_a_im;
+    logic signed [17:0] mul_b_re;
+    logic signed [17:0] mul_b_im;
+    logic signed [13:0] mul_exp;
+    logic               mul_real;
+    logic               mul_inject;
+    logic [3:0]         mul_signs;
+    logic [3:0]         mul_dest;
+
+    logic               slot_valid;
+    logic               slot_second;
+    logic signed [35:0] low_0;
+    logic signed [35:0] high_0;
+    logic signed [35:0] low_1;
+    logic signed [35:0] high_1;
+
+    logic               sum_valid;
+    logic               sum_inject;
+    logic               sum_real;
+    logic [3:0]         sum_dest;
+    logic signed [13:0] sum_exp;
+
+    logic signed [36:0] product;
+    logic signed [36:0] product_prev;
+    logic               product_valid;
+    logic               product_real;
+    logic [3:0]         product_dest;
+    logic signed [13:0] product_exp;
+
+    prx_clock_gate u_operand_gate (
+        .clk         (engine_clk),
+        .enable      (uop_mul_issue),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        mul_a_re <= p_re;
+        mul_a_im <= p_im;
+        mul_b_re <= q_re;
+        mul_b_im <= q_im;
+        mul_exp <= 14'(p_exp) + 14'(q_exp);
+        mul_real <= uop_mul_real;
+        mul_inject <= uop_mul_inject;
+        mul_signs <= uop_mul_signs;
+        mul_dest <= uop_dest;
+    end
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_valid <= 1'b0;
+            slot_second <= 1'b0;
+        end else if (uop_mul_issue) begin
+            slot_valid <= 1'b1;
+            slot_second <= 1'b0;
+        end else if (slot_valid && !slot_second && !mul_real) begin
+            slot_second <= 1'b1;
+        end else begin
+            slot_valid <= 1'b0;
+            slot_second <= 1'b0;
+        end
+    end
+
+    prx_engine_multiplier u_multiplier_0 (
+        .clk          (engine_clk),
+        .multiplicand (mul_a_re),
+        .multiplier   (slot_second ? mul_b_im : mul_b_re),
+        .negate       (slot_second ? mul_signs[2] : mul_signs[0]),
+        .partial_low  (low_0),
+        .partial_high (high_0)
+    );
+
+    prx_engine_multiplier u_multiplier_1 (
+        .clk          (engine_clk),
+        .multiplicand (mul_a_im),
+        .multiplier   (slot_second ? mul_b_re : mul_b_im),
+        .negate       (slot_second ? mul_signs[3] : mul_signs[1]),
+        .partial_low  (low_1),
+        .partial_high (high_1)
+    );
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+            product_valid <= 1'b0;
+        end else begin
+            sum_valid <= slot_valid && (slot_second || mul_real);
+            product_valid <= sum_valid;
+        end
+    end
+
+    // The Newton step adds 2 in units of the product, which sit at 2^-33 because the
+    // seed exponent makes the exponent sum exactly 1.
+    always_ff @(posedge engine_clk) begin
+        sum_inject <= mul_inject && !slot_second;
+        sum_real <= mul_real;
+        sum_dest <= mul_dest;
+        sum_exp <= mul_exp;
+        product <= 37'(low_0) + 37'(high_0) + 37'(low_1) + 37'(high_1) + (sum_inject ? 37'sd17179869184 : 37'sd0);
+        product_prev <= product;
+        product_real <= sum_real;
+        product_dest <= sum_dest;
+        product_exp <= sum_exp;
+    end
+
+    // ADDER
+    logic signed [17:0] add_a_re;
+    logic signed [17:0] add_a_im;
+    logic signed [11:0] add_a_exp;
+    logic signed [17:0] add_b_re;
+    logic signed [17:0] add_b_im;
+    logic signed [11:0] add_b_exp;
+    logic               add_subtract;
+    logic               add_valid;
+    logic [3:0]         add_dest;
+    logic               aligned_valid;
+    logic [3:0]         aligned_dest;
+    logic signed [22:0] aligned_re;
+    logic signed [22:0] aligned_im;
+    logic signed [11:0] aligned_exp;
+
+    always_ff @(posedge engine_clk) begin
+        add_a_re <= p_re;
+        add_a_im <= p_im;
+        add_a_exp <= p_exp;
+        add_b_re <= q_re;
+        add_b_im <= q_im;
+        add_b_exp <= q_exp;
+        add_subtract <= uop_add_subtract;
+        add_dest <= uop_dest;
+        aligned_dest <= add_dest;
+    end
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_valid <= 1'b0;
+            aligned_valid <= 1'b0;
+        end else begin
+            add_valid <= uop_add_issue;
+            aligned_valid <= add_valid;
+        end
+    end
+
+    prx_engine_adder u_adder (
+        .clk      (engine_clk),
+        .a_re     (add_a_re),
+        .a_im     (add_a_im),
+        .a_exp    (add_a_exp),
+        .b_re     (add_b_re),
+        .b_im     (add_b_im),
+        .b_exp    (add_b_exp),
+        .subtract (add_subtract),
+        .sum_re   (aligned_re),
+        .sum_im   (aligned_im),
+        .sum_exp  (aligned_exp)
+    );
+
+    // WAVE CONVERSION
+    logic       convert_valid;
+    logic [2:0] convert_wave;
+    logic [1:0] convert_slot;
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            convert_valid <= 1'b0;
+        end else begin
+            convert_valid <= uop_convert && !stall;
+        end
+    end
+
+    always_ff @(posedge engine_clk) begin
+        convert_wave <= uop_convert_wave;
+    end
+
+    assign convert_slot = (convert_wave >= 3'd3) ? 2'(convert_wave - 3'd3) : convert_wave[1:0];
+
+    // NORMALIZER
+    // The program gives every cycle at most one source, so the order below never decides.
+    logic               norm_valid;
+    logic [3:0]         norm_dest;
+    logic signed [39:0] norm_re;
+    logic signed [39:0] norm_im;
+    logic signed [13:0] norm_exp;
+
+    always_comb begin
+        norm_valid = 1'b1;
+        if (product_valid) begin
+            norm_dest = product_dest;
+            norm_re = {(product_real ? product : product_prev), 3'b0};
+            norm_im = product_real ? 40'sd0 : {product, 3'b0};
+            norm_exp = product_exp + 14'sd2;
+        end else if (aligned_valid) begin
+            norm_dest = aligned_dest;
+            norm_re = {aligned_re, 17'b0};
+            norm_im = {aligned_im, 17'b0};
+            norm_exp = 14'(aligned_exp) + 14'sd1;
+        end else begin
+            norm_valid = convert_valid;
+            norm_dest = {1'b0, convert_wave};
+            norm_re = 40'(signed'(raw_i[convert_slot])) <<< 7;
+            norm_im = 40'(signed'(raw_q[convert_slot])) <<< 7;
+            norm_exp = 14'sd32;
+        end
+    end
+
+    prx_engine_normalizer u_normalizer (
+        .clk       (engine_clk),
+        .rst_n     (rst_n),
+        .in_valid  (norm_valid),
+        .in_dest   (norm_dest),
+        .in_re     (norm_re),
+        .in_im     (norm_im),
+        .in_exp    (norm_exp),
+        .out_valid (write_valid),
+        .out_dest  (write_dest),
+        .out_re    (write_re),
+        .out_im    (write_im),
+        .out_exp   (write_exp)
+    );
+
+    // RESULTS
+    // Exponents above 127 saturate the mantissas at full scale, and those below -128
+    // flush the result to zero.
+    logic               emit_fire;
+    logic               result_clk;
+    logic signed [17:0] result_re;
+    logic signed [17:0] result_im;
+    logic signed [7:0]  result_exp;
+
+    assign emit_fire = uop_emit_issue && !stall;
+    assign last_accept = res_valid && res_ready && res_data[45];
+
+    function automatic logic signed [17:0] saturate(input logic signed [17:0] value);
+        if (value > 0) begin
+            return 18'sd131071;
+        end
+        if (value < 0) begin
+            return -18'sd131072;
+        end
+        return '0;
+    endfunction
+
+    always_comb begin
+        if ((p_re == 0 && p_im == 0) || p_exp < -12'sd128) begin
+            result_re = '0;
+            result_im = '0;
+            result_exp = -8'sd128;
+        end else if (p_exp > 12'sd127) begin
+            result_re = saturate(p_re);
+            result_im = saturate(p_im);
+            result_exp = 8'sd127;
+        end else begin
+            result_re = p_re;
+            result_im = p_im;
+            result_exp = 8'(p_exp);
+        end
+    end
+
+    prx_clock_gate u_result_gate (
+        .clk         (engine_clk),
+        .enable      (emit_fire),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_data <= '0;
+        end else begin
+            res_data <= {uop_dest[1:0], uop_final && uop_dest[1:0] == 2'd3, 1'b0, result_exp, result_re, result_im};
+        end
+    end
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_valid <= 1'b0;
+            cycles <= '0;
+        end else begin
+            if (emit_fire) begin
+                res_valid <= 1'b1;
+            end else if (res_ready) begin
+                res_valid <= 1'b0;
+            end
+            cycles <= start_q ? 32'd1 : cycles + 32'd1;
+        end
+    end
+
+    // ASSERTIONS
+    // The program places the conversions for a return exactly three cycles after its
+    // request, which also keeps every return within the seven-cycle bound.
+    assert property (@(posedge engine_clk) disable iff (!rst_n) rd_valid == request_pipe[2]);
+    assert property (@(posedge engine_clk) disable iff (!rst_n) 32'(product_valid) + 32'(aligned_valid) + 32'(convert_valid) <= 1);
+
+endmodule
