@@ -11,6 +11,7 @@
     "rtl/rx/prx_rx_mixer.sv",
     "rtl/rx/prx_rx_cic.sv",
     "rtl/rx/prx_rx_gate.sv",
+    "rtl/rx/prx_rx_align.sv",
     "rtl/rx/prx_rx.sv",
     "rtl/top/prx_bank_ram.sv",
     "rtl/top/prx_bank.sv",
@@ -24,24 +25,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.70, "target_ns": 8.70},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "prx_tb",
-    "files": ["tb/prx_tb.sv"],
+    "files": [
+      "tb/prx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/prx_model.py",
-  "macros": ["prx_rx", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "prx_rx",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/prx_top/config.mk", "sdc": ["constraints/prx_top.sdc"]},
-  "goal": {"figure": "bench_updates_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/prx_top/config.mk",
+    "sdc": [
+      "constraints/prx_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

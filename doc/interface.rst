@@ -201,7 +201,7 @@ Partition ports (``prx_rx``)
      - out
      - 8
      - inner
-     - register at ``cfg_addr`` one cycle earlier
+     - register at the ``cfg_addr`` of two cycles earlier
    * - ``clk``, ``rst_n``
      - in
      - 1 each

@@ -1,0 +1,72 @@
+{
+  "top": "prx_rx",
+  "files": [
+    "rtl/common/prx_clock_gate.sv",
+    "rtl/common/prx_sync2.sv",
+    "rtl/common/prx_reset_sync.sv",
+    "rtl/rx/prx_rx_config.sv",
+    "rtl/rx/prx_rx_delay_line.sv",
+    "rtl/rx/prx_rx_nco.sv",
+    "rtl/rx/prx_rx_cordic.sv",
+    "rtl/rx/prx_rx_mixer.sv",
+    "rtl/rx/prx_rx_cic.sv",
+    "rtl/rx/prx_rx_gate.sv",
+    "rtl/rx/prx_rx_align.sv",
+    "rtl/rx/prx_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "prx_tb",
+    "files": [
+      "rtl/top/prx_bank_ram.sv",
+      "rtl/top/prx_bank.sv",
+      "rtl/top/prx_write_xbar.sv",
+      "rtl/top/prx_read_xbar.sv",
+      "rtl/top/prx_sequencer.sv",
+      "rtl/top/prx_engine.sv",
+      "rtl/top/prx_regs.sv",
+      "rtl/top/prx_reg_frontend.sv",
+      "rtl/top/prx_top.sv",
+      "tb/prx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_rx_a1",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/prx_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/prx_rx/config.mk",
+    "sdc": [
+      "constraints/prx_rx.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
