@@ -35,9 +35,15 @@
       "rtl/top/prx_write_xbar.sv",
       "rtl/top/prx_read_xbar.sv",
       "rtl/top/prx_sequencer.sv",
+      "rtl/top/prx_engine_terms.sv",
+      "rtl/top/prx_engine_program.sv",
+      "rtl/top/prx_engine_multiplier.sv",
+      "rtl/top/prx_engine_adder.sv",
+      "rtl/top/prx_engine_normalizer.sv",
       "rtl/top/prx_engine.sv",
       "rtl/top/prx_regs.sv",
       "rtl/top/prx_reg_frontend.sv",
+      "rtl/top/prx_result_stage.sv",
       "rtl/top/prx_top.sv",
       "tb/prx_tb.sv"
     ],

@@ -287,7 +287,7 @@ class Core:
     are built so that neither figure changes their outcome.
     """
 
-    def __init__(self, delay_depth=64, access_cycles=46, mid_delay=0, engine_cycles_per_position=96):
+    def __init__(self, delay_depth=32, access_cycles=46, mid_delay=0, engine_cycles_per_position=96):
         self.access_cycles = access_cycles
         self.mid_delay = mid_delay
         self.engine_cycles_per_position = engine_cycles_per_position

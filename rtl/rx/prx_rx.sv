@@ -1,6 +1,6 @@
 // Receiver partition: delay alignment, NCO, mixer, CIC decimator and gate integrator for one converter lane.
 module prx_rx #(
-    parameter int DELAY_DEPTH = 64
+    parameter int DELAY_DEPTH = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,

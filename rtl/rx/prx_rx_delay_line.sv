@@ -1,6 +1,6 @@
 // Delay-alignment line: a circular buffer of converter samples with one clock gate per row.
 module prx_rx_delay_line #(
-    parameter int DELAY_DEPTH = 64
+    parameter int DELAY_DEPTH = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,
