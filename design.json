@@ -65,7 +65,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nco_phase",
+      "+test=rate16",
+      "+test=spacing",
+      "+test=settings",
+      "+test=terms",
+      "+test=regs",
+      "+test=resets",
+      "+test=reset_traffic",
+      "+test=workload +ready=random"
     ]
   },
   "spec": "doc/spec.rst",
