@@ -337,3 +337,48 @@ The longest access is a raw readback or a partition register read, under
 and the clk-side acknowledge level have cleared and the front end has seen
 that level fall. ``reg_rst_n`` must be held for at least 3 reg_clk cycles,
 which covers its two-flop synchronizer and one cycle of the front end.
+
+Partition port budgets
+----------------------
+
+One set of budgets serves all four placements of the partition, because the
+inner-edge pins are centred and the mirrored copies see the same distances.
+Every budget counts from the mean clock arrival at the partition's
+registers. The top's share of an inner-edge path is its flop's
+clock-to-output (about 0.45 ns at the slow corner), the longest route of the
+floorplan at 0.5 ns/mm of repeated wire, any logic on the way and 0.8 ns of
+clock skew between the levels, rounded up to the next 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - derivation
+   * - ``adc_data`` in
+     - 4.3 ns
+     - the top's lane budget of 3.9 ns, plus the top's port buffer and under
+       300 um of wire
+   * - ``rx_wake``, ``gate_start``, ``nco_reset`` in
+     - 2.5 ns
+     - 0.45 + 2.2 mm x 0.5 + 0.8 = 2.35 ns
+   * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``rst_n`` in
+     - 3.5 ns
+     - from the register block in the south-east corner to a1's inner edge,
+       about 3.6 mm: 0.45 + 1.8 + 0.8 = 3.05 ns
+   * - ``cfg_rdata`` out
+     - 3.5 ns
+     - 3.6 mm, read mux and setup: 1.8 + 0.5 + 0.15 + 0.8 = 3.25 ns
+   * - ``wave_*`` out
+     - 3.0 ns
+     - 2.9 mm to the far end of P3, crossbar mux and setup:
+       1.45 + 0.6 + 0.15 + 0.8 = 3.0 ns
+   * - ``scan_*``, ``test_mode``
+     - 50% of the period
+     - as the top's test ports
+   * - every port in shift mode
+     - 20 ns
+     - 50% of 40 ns
+
+The partition keeps at least 4.15 ns for its side of the lane and 4.95 to
+5.95 ns for its side of an inner-edge path. All minimum delays are 0 ns.

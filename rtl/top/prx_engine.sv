@@ -29,9 +29,12 @@ module prx_engine (
 
     // ENGINE CLOCK
     // The root gate opens one cycle after start, so start itself is kept in start_q,
-    // and busy is the gate enable as well as the port.
+    // and busy is the gate enable as well as the port. The gate is also held open in
+    // reset, so the engine flops are cleared at a clock edge even when rst_n is
+    // already low at power-up and a simulation never sees it fall.
     logic start_q;
     logic engine_clk;
+    logic engine_enable;
     logic last_accept;
     logic last_return;
 
@@ -47,9 +50,11 @@ module prx_engine (
         end
     end
 
+    assign engine_enable = busy || !rst_n;
+
     prx_clock_gate u_engine_gate (
         .clk         (clk),
-        .enable      (busy),
+        .enable      (engine_enable),
         .test_enable (scan_en),
         .gated_clk   (engine_clk)
     );
@@ -594,6 +599,7 @@ module prx_engine (
     // Exponents above 127 saturate the mantissas at full scale, and those below -128
     // flush the result to zero.
     logic               emit_fire;
+    logic               result_enable;
     logic               result_clk;
     logic signed [17:0] result_re;
     logic signed [17:0] result_im;
@@ -628,9 +634,12 @@ module prx_engine (
         end
     end
 
+    // open in reset, as the root gate is
+    assign result_enable = emit_fire || !rst_n;
+
     prx_clock_gate u_result_gate (
         .clk         (engine_clk),
-        .enable      (emit_fire),
+        .enable      (result_enable),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
     );

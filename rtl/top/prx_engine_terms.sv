@@ -21,10 +21,12 @@ module prx_engine_terms (
 
     // LOAD BUFFER
     // Every word has its own clock gate, so software can load it while the engine is stopped.
+    // The gates are open in reset, so the words are cleared at a clock edge even when
+    // rst_n never falls in a simulation that starts with it low.
     for (genvar word = 0; word < 24; word++) begin : g_word
         prx_clock_gate u_word_gate (
             .clk         (clk),
-            .enable      (term_we && term_addr == 5'(word)),
+            .enable      ((term_we && term_addr == 5'(word)) || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (word_clk[word])
         );

@@ -51,13 +51,14 @@ module prx_read_xbar (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= '0;
+            stage_readback <= '0;
         end else begin
             stage_valid <= {stage_valid[2:1], request};
+            stage_readback <= {stage_readback[2:1], readback_request};
         end
     end
 
     always_ff @(posedge clk) begin
-        stage_readback <= {stage_readback[2:1], readback_request};
         stage_dir <= {stage_dir[1], request_dir};
         stage_rotate[1] <= request_pos[1:0];
         stage_rotate[2] <= stage_rotate[1];

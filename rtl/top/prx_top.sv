@@ -375,6 +375,8 @@ module prx_top (
     // Each pair runs behind its own root gate. The enable flop sits beside the
     // gate and is set one cycle before the pair's first edge is needed, because
     // the gate sees the clock well before the leaf flops that would drive it.
+    // Reset sets the enable, so the bank pipelines are cleared at a clock edge
+    // even when rst_n is already low at power-up and never falls.
     logic       read_activity;
     logic [7:0] bank_active;
     logic [3:0] pair_enable;
@@ -392,7 +394,7 @@ module prx_top (
 
         always_ff @(posedge clk or negedge rst_sync_n) begin
             if (!rst_sync_n) begin
-                pair_enable[pair] <= 1'b0;
+                pair_enable[pair] <= 1'b1;
             end else begin
                 pair_enable[pair] <= enable_next;
             end
@@ -426,7 +428,7 @@ module prx_top (
         );
 
         // Checked on the free-running clock, because the pair clock stops
-        // during reset and its history would span the reset.
+        // while the pair is idle and its history would span the pause.
         accumulate_latency : assert property (
             @(posedge clk) disable iff (!rst_sync_n)
             $past(update_valid[bank], 4) |-> bank_writes[bank]
