@@ -71,6 +71,7 @@
       "+test=spacing",
       "+test=settings",
       "+test=terms",
+      "+test=leakage",
       "+test=regs",
       "+test=resets",
       "+test=reset_traffic",

@@ -23,6 +23,9 @@ settings    New receiver and timing settings written with RX_COMMIT during
 terms       Point 1 waits closed for TERM_COMMIT, point 2 reuses the terms
             with a second TERM_COMMIT, and terms rewritten during point 2's
             engine run apply to point 3 only.
+leakage     R=2, S=8, P=32, N=2, corrected, with directivity and crosstalk
+            about 45 times the tracking terms, so the engine's first
+            subtraction of each ratio cancels and its rounding shows in S.
 
 The testbench replays each folder with $readmemh. Each case is also
 replayed on the model with register writes landing up to 300 cycles late,
@@ -484,6 +487,63 @@ def case_terms():
     return setup, stimulus, length, mid, check
 
 
+def polar_value(magnitude, degrees):
+    return magnitude * complex(np.exp(1j * math.radians(degrees)))
+
+
+def case_leakage():
+    rate, gate_len, positions, gate_delay, average, shift = 2, 8, 32, 4, 2, 2
+    freq = 0x2A3D70A4
+    delay = 3
+
+    # Directivity and crosstalk are about 45 times the tracking terms, so
+    # b1 - EDF a1 and b2 - EXF a1 (and their reverse pair) cancel to a few
+    # percent, and a rounding error in the subtracted product shows up about
+    # 45 times larger in S. Match terms stay small, so |DA| is close to |U1 U2|.
+    terms = [polar_value(0.9, 40), polar_value(0.06, -70), polar_value(50, 15),
+             polar_value(0.8, -120), polar_value(0.05, 100), polar_value(56, -30),
+             polar_value(0.85, 160), polar_value(0.07, 20), polar_value(52, -60),
+             polar_value(0.75, 75), polar_value(0.04, -140), polar_value(60, 90)]
+    edf, _, rerf, exf, _, retf, edr, _, rerr, exr, _, retr = terms
+    s11, s21, s12, s22 = polar_value(0.35, 60), polar_value(0.8, -45), polar_value(0.8, -45), polar_value(0.3, -100)
+
+    # lane ratios to the driven port's incident wave, by receiver a1, b1, a2, b2
+    forward = (1, edf + s11 / rerf, 0.06, exf + s21 / retf)
+    reverse = (0.05, exr + s12 / retr, 1, edr + s22 / rerr)
+
+    setup = [("r", model.REG_ID, None)]
+    for r in range(4):
+        setup += [("w", a, d) for a, d in receiver_words(r, freq, 0, delay)]
+    setup += [("w", a, d) for a, d in timing_words(rate, gate_len, positions, shift)]
+    setup += [("w", model.REG_AVG_COUNT, average - 1), ("w", model.REG_GATE_DELAY, gate_delay)]
+    setup += [("w", a, d) for a, d in term_words(terms)]
+    setup += [("w", model.REG_TERM_COMMIT, 1), ("w", model.REG_RX_COMMIT, 1),
+              ("w", model.REG_CONTROL, model.ENABLE | model.CORRECT), ("r", model.REG_STATUS, None)]
+
+    # The tones sit a little off the NCO, so the waves turn by about an
+    # eighth of a turn across the pulse and every position differs.
+    stimulus = Stimulus(seed=707, noise=8)
+    spacing = min_spacing(gate_delay, positions, gate_len, rate) + 20
+    window = span(gate_delay, positions, gate_len, rate) + 16
+    tone = (freq + (1 << 20)) & model.MASK32
+    for index in range(2 * average):
+        cycle = 100 + index * spacing
+        direction = index % 2
+        stimulus.pulse(cycle, direction, reset=True)
+        ratios = (forward, reverse)[direction]
+        incident = 12000 if direction == 0 else 11000
+        start = 0.13 + 0.29 * index
+        amplitudes = [round(abs(ratio) * incident) for ratio in ratios]
+        phases = [start + np.angle(ratio) / (2 * math.pi) for ratio in ratios]
+        pulsed_tones(stimulus, cycle, amplitudes, phases, [tone] * 4, window)
+    length = last_write(cycle, gate_delay, positions, gate_len, rate) + TAIL
+
+    check = [("r", model.REG_STATUS, None), ("r", model.REG_PULSE_COUNT, None),
+             ("r", model.REG_REFUSED, None), ("r", model.REG_UPDATES, None)]
+    check += raw_reads((0, 1), range(4), (0, 31))
+    return setup, stimulus, length, [], check
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "nco_phase": case_nco_phase,
@@ -491,6 +551,7 @@ CASE_BUILDERS = {
     "spacing": case_spacing,
     "settings": case_settings,
     "terms": case_terms,
+    "leakage": case_leakage,
 }
 
 

@@ -153,6 +153,7 @@ module prx_tb;
     int beat_count = 0;
     int beat_in_point = 0;
     int last_point_beats = 0;
+    real largest_error = 0.0;               // relative to the beat's limit
     logic held_valid = 1'b0;
     logic [47:0] held_data = '0;
 
@@ -314,6 +315,7 @@ module prx_tb;
         error_mag = $sqrt((got_re - want_re) ** 2 + (got_im - want_im) ** 2);
         want_mag = $sqrt(want_re ** 2 + want_im ** 2);
         limit = (want_mag > 1.0 ? want_mag : 1.0) / 1024.0;
+        if (error_mag / limit > largest_error) largest_error = error_mag / limit;
         if (error_mag > limit)
             fail($sformatf("beat %0d (position %0d, parameter %0d): got (%0.6f, %0.6f), expected (%0.6f, %0.6f)",
                            beat_count, beat_in_point / 4, param, got_re, got_im, want_re, want_im));
@@ -792,6 +794,7 @@ module prx_tb;
         run_list(0);
         clk_wait(200);
         if (beat_count != expect_beats) fail($sformatf("%0d result beats in total, expected %0d", beat_count, expect_beats));
+        if (expect_beats > 0) note($sformatf("largest result error %0.3f of its limit", largest_error));
 
         if (name == "workload") begin
             reg_read(ADDR_UPDATES, updates);
@@ -886,6 +889,13 @@ module prx_tb;
         reg_write(ADDR_BROADCAST + RX_POSITIONS_LO, 32'((positions - 1) & 'hFF));
         reg_write(ADDR_BROADCAST + RX_POSITIONS_HI, 32'((positions - 1) >> 8));
         reg_write(ADDR_BROADCAST + RX_SHIFT, 32'(shift));
+
+        // The top keeps its own copy of the timing settings. Writes to them
+        // through a receiver window, or to the same offset in the local
+        // window, must reach neither that copy nor the partitions.
+        for (int a = RX_RATE; a <= RX_SHIFT; a++) reg_write(ADDR_RX + 16'h40 * 16'(a & 3) + 16'(a), 32'hFF);
+        reg_write(16'(RX_GATE_LEN), 32'hFF);
+
         reg_write(ADDR_GATE_DELAY, 32'(gate_delay));
         reg_write(ADDR_AVG_COUNT, 32'(avg - 1));
         reg_write(ADDR_RX_COMMIT, 32'h1);
@@ -1547,6 +1557,31 @@ module prx_tb;
         expect_reg(ADDR_PULSE_COUNT, 32'h1, "first pulse after both resets");
         expect_raw(0, 1, 0, "first pulse after both resets, position 0");
         expect_raw(0, 1, 15, "first pulse after both resets, position 15");
+
+        // rst_n just after the gate strobe, then a pulse as soon as the
+        // settings are written again
+        for (int offset = 3; offset <= 9; offset += 2) reset_after_gate(offset);
+    endtask
+
+    // offset counts from the gate sample g = w + K * R at the partition pins
+    task automatic reset_after_gate(input int offset);
+        longint pulse_cycle;
+        string what;
+        what = $sformatf("pulse after rst_n %0d cycles past the gate sample", offset);
+        note($sformatf("rst_n %0d cycles past the gate sample", offset));
+        send_pulse(1'b0, pulse_cycle);
+        clk_wait_until(pulse_cycle + 4 + longint'(cfg_gate_delay * cfg_rate) + offset);
+        pulse_reset(1);
+
+        configure(4, 8, 16, 8, 6, 2);
+        reg_write(ADDR_CONTROL, CONTROL_ENABLE);
+        wait_status_clear(STATUS_RX_COMMIT_PENDING, 2000, "RX_COMMIT after rst_n");
+        send_pulse(1'b0, pulse_cycle);
+        clk_wait_until(pulse_cycle + pulse_cycles());
+        expect_reg(ADDR_PULSE_COUNT, 32'h1, what);
+        expect_reg(ADDR_REFUSED, 32'h0, what);
+        expect_raw(0, 1, 0, {what, ", position 0"});
+        expect_raw(0, 1, 15, {what, ", position 15"});
     endtask
 
     // MAIN
