@@ -1,0 +1,198 @@
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+    puts "FAIL $message"
+}
+
+proc pass {message} {
+    puts "ok   $message"
+}
+
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} { pass $message } else { fail $message }
+}
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set middle [expr {[microns [$die xMin]] + $die_width / 2.0}]
+check {$die_width == $die_height} [format "die is square, %.2f x %.2f um" $die_width $die_height]
+
+# UTILIZATION
+# Cells, SRAMs and partitions over the core, as the target counts it.
+set area 0.0
+set partitions {}
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} { continue }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getName] eq "prx_rx"} {
+        dict set partitions [$inst getName] $inst
+    } elseif {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+check {$utilization >= 48.0 && $utilization <= 60.0} [format "utilization %.1f%% (target 52%%, placed at most 60%%)" $utilization]
+
+# PARTITIONS
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+set expected {u_rx_a1 R0 u_rx_b1 R0 u_rx_a2 MY u_rx_b2 MY}
+foreach {name orient} $expected {
+    if {![dict exists $partitions $name]} {
+        fail "partition $name is missing"
+        continue
+    }
+    set inst [dict get $partitions $name]
+    check {[$inst getOrient] eq $orient} "$name is placed [$inst getOrient], expected $orient"
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {$orient eq "R0"} {
+        check {$x1 < $middle} [format "%s lies on the west half (x %.2f to %.2f)" $name $x0 $x1]
+    } else {
+        check {$x0 > $middle} [format "%s lies on the east half (x %.2f to %.2f)" $name $x0 $x1]
+    }
+}
+
+foreach {upper lower} {u_rx_a1 u_rx_b1 u_rx_a2 u_rx_b2} {
+    if {![dict exists $partitions $upper] || ![dict exists $partitions $lower]} { continue }
+    set top_box [box_of [dict get $partitions $upper]]
+    set bottom_box [box_of [dict get $partitions $lower]]
+    set channel [expr {[lindex $top_box 1] - [lindex $bottom_box 3]}]
+    check {$channel >= 0.0 && $channel <= 40.0} [format "channel between %s and %s is %.2f um (at most 40)" $upper $lower $channel]
+}
+
+# SRAM COLUMN
+# Upper banks of a pair face down (R0), lower banks face up (MX), and the I
+# macro lies west of the Q macro.
+check {[llength $macros] == 16} "[llength $macros] SRAM macros placed (16 expected)"
+set bank_box {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank/u_ram_(i|q)} $name -> bank part]} {
+        fail "macro $name does not follow the bank naming"
+        continue
+    }
+    set orient [expr {$bank % 2 == 0 ? "R0" : "MX"}]
+    check {[$inst getOrient] eq $orient} "bank $bank $part macro is [$inst getOrient], expected $orient"
+    dict set bank_box $bank $part [box_of $inst]
+}
+foreach bank [lsort -integer [dict keys $bank_box]] {
+    if {![dict exists $bank_box $bank i] || ![dict exists $bank_box $bank q]} {
+        fail "bank $bank lacks its I or Q macro"
+        continue
+    }
+    check {[lindex [dict get $bank_box $bank i] 2] <= [lindex [dict get $bank_box $bank q] 0]} "bank $bank: I macro west of Q macro"
+}
+
+proc bank_gap {upper lower} {
+    return [expr {[lindex [dict get $::bank_box $upper i] 1] - [lindex [dict get $::bank_box $lower i] 3]}]
+}
+
+if {[dict size $bank_box] == 8} {
+    foreach {upper lower} {1 2 5 6} {
+        set gap [bank_gap $upper $lower]
+        check {$gap >= 0.0 && $gap <= 40.0} [format "pairs meet back to back between banks %d and %d, %.2f um apart (at most 40)" $upper $lower $gap]
+    }
+    foreach {upper lower} {0 1 2 3 4 5 6 7} {
+        set gap [bank_gap $upper $lower]
+        check {$gap >= 100.0} [format "pair channel between banks %d and %d is %.2f um" $upper $lower $gap]
+    }
+    set band [bank_gap 3 4]
+    check {$band >= 300.0} [format "engine band between banks 3 and 4 is %.2f um high" $band]
+}
+
+# KEEP-OUTS
+# The gaps between back-to-back pairs hold no cells.
+foreach {upper lower} {1 2 5 6} {
+    if {[dict size $bank_box] != 8} { break }
+    set y0 [lindex [dict get $bank_box $lower i] 3]
+    set y1 [lindex [dict get $bank_box $upper i] 1]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[microns [$box yMin]] <= $y0 + 0.01 && [microns [$box yMax]] >= $y1 - 0.01} { set covered 1 }
+    }
+    check {$covered} [format "placement blockage covers the gap between banks %d and %d" $upper $lower]
+}
+
+# PINS
+proc pin_side {term} {
+    set die [$::block getDieArea]
+    foreach pin [$term getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[$shape xMin] <= [$die xMin]} { return west }
+            if {[$shape xMax] >= [$die xMax]} { return east }
+            if {[$shape yMin] <= [$die yMin]} { return south }
+            if {[$shape yMax] >= [$die yMax]} { return north }
+        }
+    }
+    return none
+}
+
+set sides {
+    adc_a1* west adc_b1* west adc_a2* east adc_b2* east
+    res_* south reg_* south clk south rst_n south reg_clk south reg_rst_n south
+    sync_* north scan_* north test_mode north
+}
+set misplaced 0
+set counted 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} { continue }
+    set name [$term getName]
+    foreach {pattern side} $sides {
+        if {![string match $pattern $name]} { continue }
+        incr counted
+        set found [pin_side $term]
+        if {$found ne $side} {
+            incr misplaced
+            fail "pin $name is on the $found edge, not the $side edge"
+        } elseif {[string match res_* $name] || [string match reg_* $name]} {
+            set x [microns [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] xMin]]
+            set half [expr {[string match res_* $name] ? "west" : "east"}]
+            if {($half eq "west") != ($x < $middle)} {
+                incr misplaced
+                fail "pin $name is not on the $half half of the south edge"
+            }
+        }
+        break
+    }
+}
+check {$counted > 0 && $misplaced == 0} "$counted signal pins on their edges"
+
+# ROUTING LAYERS
+# The placement script's layer setting must end at the locked top layer.
+set file [open $::env(PROJECT_DIR)/signoff/prx_top.limits.toml]
+set limits [read $file]
+close $file
+regexp -line {^top_layer\s*=\s*"([^"]+)"} $limits -> top_layer
+set file [open $::env(PROJECT_DIR)/flow/scripts/top_place.tcl]
+set script [read $file]
+close $file
+if {![info exists top_layer]} {
+    fail "no top_layer in signoff/prx_top.limits.toml"
+} elseif {![regexp -line {set_routing_layers -signal (\S+)-(\S+)} $script -> low high]} {
+    fail "flow/scripts/top_place.tcl sets no signal routing layers"
+} else {
+    check {$high eq $top_layer} "signal routing ends at $high (limit $top_layer)"
+}
+
+if {[llength $failures] > 0} {
+    puts "TOP FLOORPLAN CHECK FAIL ([llength $failures])"
+    exit 1
+}
+puts "TOP FLOORPLAN CHECK PASS"

@@ -1,0 +1,70 @@
+Runs
+====
+
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
+uncertainty, 8.70 ns; hold is the worse of slow and fast. Overflow counts
+global-route tiles with overflow. Function runs are ``signoff run`` with
+``--only``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R1
+     - prx_rx, DELAY_DEPTH 64
+     - detailed placement
+     - +0.677 ns
+     - 0
+     - +0.088 ns
+     - not run
+     - not run
+     - 350,225 um2 synthesized
+     - prx_rx_trial_synthesis.rst
+   * - R2
+     - prx_rx, DELAY_DEPTH 32
+     - detailed placement
+     - +0.532 ns
+     - 0
+     - +0.091 ns
+     - not run
+     - not run
+     - 359,627 um2 placed
+     - prx_rx_trial_synthesis.rst
+   * - R3
+     - prx_top
+     - detailed placement, global route
+     - +0.107 ns
+     - 0
+     - -0.676 ns (no tree)
+     - 9,928 tiles
+     - not run
+     - 672,170 um2 cells
+     - prx_top_place_1.rst
+
+.. list-table:: Function runs
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - F1
+     - lock, design, bench (ten runs)
+     - PASS; 4.0 updates per cycle, 69.03 correction cycles per position
+   * - M1
+     - mutants
+     - PASS; 26 of 30, 14 of 20 in control logic
+   * - C1
+     - coverage
+     - PASS; 98.98% of lines, 97.97% of branches
+   * - M2
+     - lock, design, bench (eleven runs), mutants
+     - PASS; 27 of 30, 16 of 20 in control logic
