@@ -382,3 +382,60 @@ clock skew between the levels, rounded up to the next 0.5 ns.
 
 The partition keeps at least 4.15 ns for its side of the lane and 4.95 to
 5.95 ns for its side of an inner-edge path. All minimum delays are 0 ns.
+
+Floorplan
+---------
+
+The floorplan is computed by ``flow/scripts/top_floorplan.tcl`` from the
+macro and partition sizes. The figures below are those of run R3.
+
+- The partition is square, sized for 60% utilization of its synthesized
+  cells with flops counted as scan flops: 782.88 um at DELAY_DEPTH 32. The
+  converter lane sits on its west edge and every other pin is centred on
+  its east edge, on Metal3. Signals route on Metal2 to Metal4, and the
+  supply pins are Metal5 straps.
+- The top die is 3,305.92 um square. Cells, SRAMs and partitions
+  (672,170 um2 and 4,862,007 um2) need a 3,262 um core at 52%, which binds,
+  because the geometry alone needs 3,181 x 3,000 um.
+- The SRAM column is 1,370.98 um wide (x 967.68 to 2,338.66), two
+  685.49 um macros abutting in each bank, I on the west. From north to
+  south it holds P0 (banks 0 and 1), P1 (2, 3), the engine band, P2 (4, 5)
+  and P3 (6, 7). The upper bank of a pair is R0 and the lower one MX, so
+  their pins face a 145 um channel. Back-to-back pairs are 10 um apart,
+  under a placement blockage. The engine band is 442.26 um high, from the
+  engine's and read crossbar's area at 55%.
+- a1 and b1 sit at x 32.16 in R0, a2 and b2 at x 2,490.72 in MY, a1 and a2
+  at y 1,672.96 and b1 and b2 at y 850.08. The channel between a1 and b1
+  (and a2 and b2) is 40 um. The side gaps between partitions and column
+  are 152.64 um, and a1's inner pins face P1's channel and b1's face P2's.
+- Lane pins sit level with their partition's lane pins. The result stream
+  is on the south edge's west half and the register port on its east half,
+  with clocks and resets between them. Pulse sync, scan and test ports are
+  on the north edge.
+- The top's supply is TopMetal1 (4 um at 75.6 um pitch) and TopMetal2
+  (8 um) straps with rings, a Metal5 macro grid every 10 um over the SRAMs'
+  Metal4 supply pins, and TopMetal1 over each partition's Metal5 straps.
+
+Clocking
+--------
+
+``clk`` enters at the south edge. Insertion delay may be at most 5.1 ns
+and skew at most 0.8 ns through both levels. The partition's own tree,
+with its root gate, is built first. Its latency is read from its timing
+views, and the top balances its own sinks to each partition pin's arrival
+plus that latency.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``prx_clock_gate``, with the test
+enable on ``scan_en``. The partition's root gate stops the sine and cosine
+stage and everything after it between pulses, and the top has a root gate
+for each bank pair, for the engine and for the result register. Each root
+gate's enable is a flop placed beside the gate and computed one cycle early,
+because the gate sees the clock about 3 ns before the flops behind it.
+Every root gate is open while its domain is in reset, so that flops behind
+it clear from any power-up state. Synthesis adds fine-grained gates in the
+top.
+
+``reg_clk`` is asynchronous to ``clk``. The only crossings are the register
+port's request and acknowledge levels through ``prx_sync2``, the held
+address, data and read data that those levels qualify, and the reset
+synchronizers. In shift mode both clocks run at 40 ns.
