@@ -6,6 +6,11 @@ synth = "build/prx_rx/synth/prx_rx.v"
 odb = "build/prx_rx/final/prx_rx.odb"
 gds = "build/prx_rx/final/prx_rx.gds"
 
+# The partition is tested inside the top's testbench, whose banks use the
+# kit's two-port SRAM.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prx_rx.sdc"]
