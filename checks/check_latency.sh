@@ -1,0 +1,84 @@
+#!/bin/bash
+set -uo pipefail
+
+harness=$1
+out=$2
+mkdir -p "$out"
+
+if [[ ! -x $harness ]]; then
+    echo "LATENCY FAIL: harness $harness was not built"
+    exit 1
+fi
+
+# RUNS
+# Every run of the bench, as listed in design.json, with the first clock's period.
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || {
+    echo "LATENCY FAIL: cannot read the clock period from design.json"
+    exit 1
+}
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [[ ${#runs[@]} -eq 0 ]]; then
+    echo "LATENCY FAIL: design.json lists no bench runs"
+    exit 1
+fi
+
+status=0
+accumulate_max=-1
+accumulate_total=0
+read_max=-1
+read_total=0
+printf '%-28s %10s %6s %10s %6s\n' run updates max reads max
+
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+    log=$out/$name.log
+    # shellcheck disable=SC2086
+    timeout 120 "$harness" $run +period_ns="$period" > "$log" 2>&1
+    code=$?
+
+    accumulate=$(awk '/^LATENCY accumulate/ { print $4, $6 }' "$log")
+    reads=$(awk '/^LATENCY read/ { print $4, $6 }' "$log")
+    if [[ $code -ne 0 || -z $accumulate || -z $reads ]]; then
+        echo "LATENCY FAIL: run '$run' did not finish (exit $code), see $log"
+        status=1
+        continue
+    fi
+    if ! grep -q '^BENCH PASS' "$log"; then
+        echo "LATENCY FAIL: run '$run' failed its own checks, see $log"
+        status=1
+    fi
+    if ! grep -q '^LATENCY PASS' "$log"; then
+        grep '^LATENCY ERROR' "$log" | head -5
+        echo "LATENCY FAIL: run '$run' broke a latency, see $log"
+        status=1
+    fi
+
+    read -r count max <<< "$accumulate"
+    read -r read_count read_run_max <<< "$reads"
+    printf '%-28s %10d %6s %10d %6s\n' "$run" "$count" "$max" "$read_count" "$read_run_max"
+    accumulate_total=$((accumulate_total + count))
+    read_total=$((read_total + read_count))
+    ((max > accumulate_max)) && accumulate_max=$max
+    ((read_run_max > read_max)) && read_max=$read_run_max
+
+    if [[ $run == "+test=workload" ]] && ((count == 0 || read_count == 0)); then
+        echo "LATENCY FAIL: the workload run saw $count updates and $read_count engine reads"
+        status=1
+    fi
+done
+
+# SUMMARY
+echo "accumulate latency: $accumulate_total updates, maximum $accumulate_max cycles (limit 6)"
+echo "engine read latency: $read_total reads, maximum $read_max cycles (limit 7)"
+if ((accumulate_total == 0 || read_total == 0)); then
+    echo "LATENCY FAIL: no update or no engine read was seen"
+    status=1
+fi
+if ((accumulate_max > 6 || read_max > 7)); then
+    echo "LATENCY FAIL: a latency is over its limit"
+    status=1
+fi
+if ((status == 0)); then
+    echo "LATENCY PASS"
+fi
+exit $status

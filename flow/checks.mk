@@ -1,0 +1,35 @@
+.PHONY: checks check-latency check-four-state check-power
+
+CHECKS_BUILD := build/checks
+CHECKS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_HARNESS := $(CHECKS_BUILD)/latency/Vharness
+CHECKS_TOP_NETLIST := build/prx_top/synth/prx_top.v
+
+checks: check-latency check-four-state check-power
+
+# LATENCY MONITOR
+# The bench, built with our monitor around it. Splitting the C++ and -O1 keep
+# the build to a few minutes.
+$(CHECKS_HARNESS): $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v checks/prx_latency_harness.sv $(CHECKS_SRAM_MODELS)
+	rm -rf $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module prx_latency_harness \
+	    -j $(THREADS) --threads 1 --output-split 4000 -MAKEFLAGS OPT_FAST=-O1 +define+FUNCTIONAL \
+	    --Mdir $(@D) -o Vharness $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) \
+	    checks/prx_latency_harness.sv > $(CHECKS_BUILD)/latency_build.log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/latency_build.log; exit 1; }
+
+check-latency: $(CHECKS_HARNESS)
+	checks/check_latency.sh $< $(CHECKS_BUILD)/latency_runs
+
+# FOUR-STATE RESET
+check-four-state: $(CHECKS_TOP_NETLIST) $(RX_NETLIST) checks/prx_four_state_tb.sv
+	checks/check_four_state.sh $(CHECKS_TOP_NETLIST) $(RX_NETLIST) $(CHECKS_BUILD)/four_state
+
+# IDLE POWER
+# The top's placed database is used when it exists, and its synthesized
+# netlist until then.
+check-power: $(CHECKS_HARNESS) $(RX_BUILD)/3_2_place.odb $(RX_BUILD)/views/prx_rx.lef $(RX_BUILD)/views/prx_rx_typ.lib
+	PLATFORM_DIR=$(PLATFORM_DIR) RX_VIEWS=$(RX_BUILD)/views \
+	    checks/check_power.sh $< $(RX_BUILD)/3_2_place.odb build/prx_top/placed.odb $(CHECKS_TOP_NETLIST) $(CHECKS_BUILD)/power
