@@ -26,6 +26,20 @@ mkdir -p $(RX_BUILD)/logs
 { time $(3) $(OPENROAD) $(1); } 2>&1 | tee $(RX_BUILD)/logs/$(2).log
 endef
 
+# Stream a DEF to GDS with KLayout. The .lyt is written beside the DEF,
+# because KLayout counts its LEF paths from the DEF's folder, and a GDS
+# streamed from elsewhere loses its vias with only a warning.
+define stream_gds
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+    --output $(dir $(1))prx_rx.lyt --reference-dir $(dir $(1)) \
+    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    --map-files $(PLATFORM_DIR)/sg13g2.map
+{ time klayout -zz -rd design_name=prx_rx -rd in_def=$(1) -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+    -rd seal_file= -rd out_file=$(2) -rd tech_file=$(dir $(1))prx_rx.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+    -r $(FLOW_HOME)/util/def2stream.py; } 2>&1 | tee $(RX_BUILD)/logs/$(3).log
+! grep -E 'ERROR|WARNING' $(RX_BUILD)/logs/$(3).log
+endef
+
 .PHONY: all
 all: rx-place
 
@@ -71,18 +85,39 @@ export RX_SETUP_MARGIN := 0.05
 RX_PLACE_SETTINGS := $(RX_MIN_ROUTING_LAYER) $(RX_MAX_ROUTING_LAYER) $(RX_PLACE_DENSITY) $(RX_SETUP_MARGIN)
 
 # CLOCK TREE SETTINGS
+export RX_CTS_BUFFERS := sg13g2_buf_16
 export RX_CTS_CLUSTER_SIZE := 8
 export RX_CTS_CLUSTER_DIAMETER := 60
 export RX_CTS_BUF_DISTANCE := 100
+export RX_CLOCK_REPEATER := sg13g2_buf_16
+export RX_CLOCK_WIRE_LENGTH := 200
 export RX_HOLD_MARGIN := 0.05
-RX_CTS_SETTINGS := $(RX_CTS_CLUSTER_SIZE) $(RX_CTS_CLUSTER_DIAMETER) $(RX_CTS_BUF_DISTANCE) $(RX_HOLD_MARGIN)
+RX_CTS_SETTINGS := $(RX_CTS_BUFFERS) $(RX_CTS_CLUSTER_SIZE) $(RX_CTS_CLUSTER_DIAMETER) $(RX_CTS_BUF_DISTANCE) \
+    $(RX_CLOCK_REPEATER) $(RX_CLOCK_WIRE_LENGTH) $(RX_HOLD_MARGIN)
 
-.PHONY: rx-synth rx-floorplan rx-place rx-cts rx-route rx-final rx-eco rx-views rx-signoff rx-check rx-early
+# ROUTING SETTINGS
+export RX_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.15 Metal4 0.15
+export RX_DIODE := sg13g2_antennanp
+export RX_ANTENNA_ITERATIONS := 5
+export RX_ANTENNA_MARGIN := 20
+RX_ROUTE_SETTINGS := $(RX_LAYER_ADJUSTMENTS) $(RX_DIODE) $(RX_ANTENNA_ITERATIONS) $(RX_ANTENNA_MARGIN)
+
+# FINAL SETTINGS
+export RX_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RX_ECO_HOLD_MARGIN := 0.05
+RX_FINAL_SETTINGS := $(RX_FILL_CELLS) $(RX_ECO_HOLD_MARGIN)
+
+.PHONY: rx-synth rx-floorplan rx-place rx-cts rx-global-route rx-route rx-final rx-eco rx-views rx-signoff rx-check rx-early
 rx-synth: $(RX_NETLIST)
 rx-floorplan: $(RX_BUILD)/2_3_pdn.odb
 rx-place: $(RX_BUILD)/3_2_place.odb
 rx-cts: $(RX_BUILD)/4_cts.odb
-rx-views: $(RX_BUILD)/views/prx_rx.lef $(foreach corner,slow typ fast,$(RX_BUILD)/views/prx_rx_$(corner).lib)
+rx-global-route: $(RX_BUILD)/5_1_grt.odb
+rx-route: $(RX_BUILD)/5_route.odb
+rx-final: $(RX_BUILD)/6_final.gds
+rx-eco: $(RX_BUILD)/final/prx_rx.gds
+rx-views: $(RX_BUILD)/views/prx_rx.lef $(foreach corner,slow typ fast,$(RX_BUILD)/views/prx_rx_$(corner).lib) \
+    $(RX_BUILD)/final/prx_rx.gds
 
 # SYNTHESIS
 $(RX_BUILD)/stamps/synth: FORCE
@@ -142,17 +177,58 @@ $(RX_BUILD)/stamps/cts: FORCE
 $(RX_BUILD)/4_cts.odb: $(RX_BUILD)/3_2_place.odb $(RX_BUILD)/stamps/cts
 	$(call openroad_stage,flow/scripts/rx_cts.tcl,4_cts)
 
+# ROUTING
+# Congestion and timing are judged at global routing, before the long
+# detailed routing starts.
+$(RX_BUILD)/stamps/global_route: FORCE
+	@$(call stamp,flow/scripts/rx_global_route.tcl $(RX_COMMON) $(RX_SDC),$(RX_PLACE_SETTINGS) $(RX_CTS_SETTINGS) $(RX_ROUTE_SETTINGS))
+
+$(RX_BUILD)/5_1_grt.odb: $(RX_BUILD)/4_cts.odb $(RX_BUILD)/stamps/global_route
+	$(call openroad_stage,flow/scripts/rx_global_route.tcl,5_1_grt)
+
+$(RX_BUILD)/stamps/route: FORCE
+	@$(call stamp,flow/scripts/rx_route.tcl $(RX_COMMON),$(RX_PLACE_SETTINGS) $(RX_ROUTE_SETTINGS))
+
+$(RX_BUILD)/5_route.odb: $(RX_BUILD)/5_1_grt.odb $(RX_BUILD)/stamps/route
+	$(call openroad_stage,flow/scripts/rx_route.tcl,5_route)
+
+# FINAL
+$(RX_BUILD)/stamps/final: FORCE
+	@$(call stamp,flow/scripts/rx_final.tcl $(RX_COMMON) $(RX_SDC),$(RX_FINAL_SETTINGS))
+
+$(RX_BUILD)/6_final.odb: $(RX_BUILD)/5_route.odb $(RX_BUILD)/stamps/final
+	$(call openroad_stage,flow/scripts/rx_final.tcl,6_final)
+
+$(RX_BUILD)/6_final.gds: $(RX_BUILD)/6_final.odb
+	$(call stream_gds,$(RX_BUILD)/6_final.def,$@,6_final_gds)
+
+# ECO
+# The round works on the final database and writes the files that sign-off
+# and the top read, even when it changes nothing.
+$(RX_BUILD)/stamps/eco: FORCE
+	@$(call stamp,flow/scripts/rx_eco.tcl $(RX_COMMON) $(RX_SDC),$(RX_PLACE_SETTINGS) $(RX_FINAL_SETTINGS))
+
+$(RX_BUILD)/final/prx_rx.odb: $(RX_BUILD)/6_final.odb $(RX_BUILD)/stamps/eco
+	$(call openroad_stage,flow/scripts/rx_eco.tcl,7_eco)
+
+$(RX_BUILD)/final/prx_rx.gds: $(RX_BUILD)/final/prx_rx.odb
+	$(call stream_gds,$(RX_BUILD)/final/prx_rx.def,$@,7_eco_gds)
+
 # VIEWS FOR THE TOP
 $(RX_BUILD)/stamps/views: FORCE
 	@$(call stamp,flow/scripts/rx_abstract.tcl flow/scripts/rx_timing_view.tcl $(RX_COMMON) $(RX_SDC),)
 
-$(RX_BUILD)/views/prx_rx.lef: $(RX_BUILD)/3_2_place.odb $(RX_BUILD)/stamps/views
+$(RX_BUILD)/views/prx_rx.lef: $(RX_BUILD)/final/prx_rx.odb $(RX_BUILD)/stamps/views
 	$(call openroad_stage,flow/scripts/rx_abstract.tcl,views_lef)
 
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow corner's clock-to-output.
-$(RX_BUILD)/views/prx_rx_%.lib: $(RX_BUILD)/3_2_place.odb $(RX_BUILD)/stamps/views
+$(RX_BUILD)/views/prx_rx_%.lib: $(RX_BUILD)/final/prx_rx.odb $(RX_BUILD)/stamps/views
 	$(call openroad_stage,flow/scripts/rx_timing_view.tcl,views_$*,VIEW_CORNER=$* TIMING_VIEW=1)
+
+# SIGN-OFF
+rx-signoff: $(RX_BUILD)/final/prx_rx.gds $(RX_NETLIST)
+	signoff run signoff/prx_rx.toml -j $(THREADS) --out build/signoff/prx_rx
 
 # CHECKS
 rx-check: $(RX_BUILD)/3_2_place.odb

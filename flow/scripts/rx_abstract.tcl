@@ -1,4 +1,4 @@
-read_db $::env(RX_BUILD)/3_2_place.odb
+read_db $::env(RX_BUILD)/final/prx_rx.odb
 
 # Occupied layers are blocked whole, so the top routes no signal over the
 # partition and joins its Metal5 supply pins from TopMetal1.

@@ -70,6 +70,8 @@ estimate_parasitics -placement
 set reports $::env(RX_BUILD)/reports
 file mkdir $reports
 report_slack_summary "clock tree, repaired"
+report_checks -path_delay max -scenes slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -format end
 report_design_area
 report_clock_latency -scenes slow > $reports/4_latency_slow.rpt
 report_clock_latency -scenes fast > $reports/4_latency_fast.rpt
