@@ -54,7 +54,17 @@
     "seconds": 40,
     "instance": "dut.u_rx_a1",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nco_phase",
+      "+test=rate16",
+      "+test=spacing",
+      "+test=settings",
+      "+test=terms",
+      "+test=leakage",
+      "+test=regs",
+      "+test=resets",
+      "+test=reset_traffic",
+      "+test=workload +ready=random"
     ]
   },
   "spec": "doc/spec.rst",
