@@ -49,6 +49,16 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - not run
      - 672,170 um2 cells
      - prx_top_place_1.rst
+   * - R4
+     - prx_rx
+     - GDS, ECO, full sign-off (SIGNOFF OPEN)
+     - +1.443 ns
+     - 0
+     - +0.051 ns
+     - 0
+     - 0 (router and KLayout deck)
+     - 68.5% utilization
+     - prx_rx_first_pass.rst
 
 .. list-table:: Function runs
    :header-rows: 1

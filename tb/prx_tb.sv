@@ -1109,6 +1109,7 @@ module prx_tb;
             expect_reg(ADDR_RX + 16'h40 * r + RX_RATE, 32'h0, "RATE after a write through the receiver window");
             expect_reg(ADDR_RX + 16'h40 * r + 16'h09, 32'h0, "unlisted receiver register");
             expect_reg(ADDR_RX + 16'h40 * r + RX_ACTIVE + RX_DELAY, 32'h0, "active DELAY before any commit");
+            for (int a = 0; a < 8; a++) expect_reg(ADDR_RX + 16'h40 * r + RX_ACTIVE + 16'(a), 32'h0, "active NCO word byte before any commit");
         end
 
         // broadcast window
