@@ -121,7 +121,7 @@ rx-views: $(RX_BUILD)/views/prx_rx.lef $(foreach corner,slow typ fast,$(RX_BUILD
 
 # SYNTHESIS
 $(RX_BUILD)/stamps/synth: FORCE
-	@$(call stamp,$(RX_RTL) flow/prx_rx/config.mk $(RX_SDC),$(RX_RTL))
+	@$(call stamp,$(RX_RTL) flow/prx_rx/config.mk flow/scripts/clock_gate.tcl $(RX_SDC),$(RX_RTL))
 
 $(RX_NETLIST): $(RX_BUILD)/stamps/synth
 	rm -rf $(RX_ORFS)

@@ -59,6 +59,16 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - 0 (router and KLayout deck)
      - 68.5% utilization
      - prx_rx_first_pass.rst
+   * - R5
+     - prx_rx, inferred clock gates
+     - GDS, ECO, full sign-off
+     - +0.423 ns (flow, extracted)
+     - 0
+     - +0.026 ns (flow, extracted)
+     - 0
+     - see its sign-off
+     - 779.52 um outline, 18,890 logic cells
+     - idle_power_estimate.rst
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -78,3 +88,12 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - M2
      - lock, design, bench (eleven runs), mutants
      - PASS; 27 of 30, 16 of 20 in control logic
+   * - M3
+     - prx_rx: bench, mutants
+     - PASS; three survivors (doc/verification.rst)
+   * - P1
+     - idle power estimate, partition of R2
+     - FAIL; idle 20.0% of full load
+   * - P2
+     - idle power estimate, partition of R5
+     - FAIL; idle 15.9% of full load

@@ -11,3 +11,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8700
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_HDL_FRONTEND = slang
+
+# Registers with an enable get clock gates, so that the configuration and
+# other held registers stop toggling between pulses.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/clock_gate.tcl

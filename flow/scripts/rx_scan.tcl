@@ -33,4 +33,15 @@ foreach inst $flops {
 }
 puts "scan flops [llength $flops]"
 
+# CLOCK GATES
+# Gates that synthesis inferred have their test enable tied low, and every
+# gate must be open while shifting.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set test_enable [$inst findITerm SCE]
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+    }
+}
+
 save_stage $::env(RX_BUILD)/2_2_scan.odb
