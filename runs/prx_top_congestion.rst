@@ -3,7 +3,7 @@ Top congestion at placement
 
 Run R3 met setup at placement (+0.107 ns) but its global route overflowed in
 the side gaps, over the bank column and over the partitions. We re-synthesized
-the top from the current RTL and placed it twice more (R4, R5) with the
+the top from the current RTL and placed it twice more (R6, R7) with the
 partitions' views of 18:51. Neither run is routable yet, and both miss setup,
 so the scripts are not finished.
 
@@ -45,8 +45,8 @@ Changes
 - Buffers from repair join the nearest region within 120 um before each
   legalization, and free cells may move up to 800 um. Without this, 548 cells
   over the SRAMs could not be legalized (DPL-0036).
-- In R5 the register block's raw readback select (449 cells) is placed in the
-  engine band. In R4 it pulled all 256 lane bits to the south-east corner.
+- In R7 the register block's raw readback select (449 cells) is placed in the
+  engine band. In R6 it pulled all 256 lane bits to the south-east corner.
 - Metal2 keeps half of its tracks (adjustment 0.5), which gives about 429
   vertical routes a gap. The adjustments are now set just before the global
   route, so that the placer does not read them.
@@ -65,15 +65,15 @@ Results
 Overflow is given as tiles with overflow and total overflow, vertical then
 horizontal. The router stops reporting after 10,000 tiles of one direction,
 and every run reached that limit for vertical tiles, so those figures are
-lower bounds. R3 used 30 congestion iterations, and R4 and R5 used 10.
+lower bounds. R3 used 30 congestion iterations, and R6 and R7 used 10.
 
 .. list-table::
    :header-rows: 1
 
    * - area
      - R3 (before)
-     - R4 (fences, crossbar in channels)
-     - R5 (R4 and readback in engine band)
+     - R6 (fences, crossbar in channels)
+     - R7 (R6 and readback in engine band)
    * - west gap
      - 221/475, 1/1
      - 711/1,003, 0/0
@@ -107,25 +107,33 @@ lower bounds. R3 used 30 congestion iterations, and R4 and R5 used 10.
      - 12:17
      - 12:52
 
-The gaps and the partitions are nearly clear in R5. The overflow moved into
+The gaps and the partitions are nearly clear in R7. The overflow moved into
 the bank column, with most of it in pair P1 and its banks (y = 1,950 to
 2,400 um, horizontal) and at the edges of the engine band. The east gap still
 carries about 545 nets at bank 4, of which 99 belong to the register block,
 32 are ``engine_cycles`` and 31 come from the sequencer.
 
-Setup got worse because placement is no longer timing driven. In R4 the worst
+Setup got worse because placement is no longer timing driven. In R6 the worst
 path runs through a string of about 35 ``rebuffer`` cells in the normalizer.
 Removing the 55 buffers that drive only another such buffer, followed by
-another repair without buffering, gave only -1.390 ns (TNS -63.4). In R5 the
-worst paths are bank 2's own adder (``w3_i`` to ``w4_i``), which suggests that
-P1's channel is overfilled.
+another repair without buffering, gave only -1.390 ns (TNS -63.4). In R7 the
+worst path is bank 2's own adder (``w3_i`` to ``w4_i``), which reaches 5.9 ns
+at its last gate and then passes a string of more than 20 ``rebuffer`` cells.
+The same removal on R7 left it at -3.829 ns, and a repair without buffering
+afterwards gave -2.181 ns. A placement with buffering left out of the setup
+repair (R8) reached -17.938 ns (TNS -5,415), because the ``buf_1`` fan-out
+trees from the design-rule repair then stay as they are. We stopped R8 during
+its global route and went back to R7's settings.
 
 Not done
 --------
 
-- No run after R5. Its fixes are untested in combination with timing-driven
-  placement.
+- The flow scripts were set back to R3's, which meet setup at placement,
+  because R6 and R7 miss it by far more than their routing gains. R7's
+  scripts are not part of the flow.
+- No routed result after R7. Its fixes are untested with timing-driven
+  placement, and setup is 3.4 ns short of the -0.44 ns that placement must keep.
 - The record has no per-layer overflow table. The check route now prints one
-  (``-verbose``), but R4 and R5 ran without it.
+  (``-verbose``), but R6 and R7 ran without it.
 - Hold, the clock tree and detailed routing were not run.
 - The testbench was not run, because the RTL is unchanged.

@@ -69,6 +69,36 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - see its sign-off
      - 779.52 um outline, 18,890 logic cells
      - idle_power_estimate.rst
+   * - R6
+     - prx_top, regions kept, crossbar in channels
+     - global route
+     - -1.503 ns
+     - -203.1 ns
+     - not run
+     - 10,000+ tiles (gaps 711 and 787)
+     - not run
+     - same floorplan as R3
+     - prx_top_congestion.rst
+   * - R7
+     - prx_top, R6 and readback select in engine band
+     - global route
+     - -3.829 ns
+     - -418.7 ns
+     - not run
+     - 10,000+ tiles (gaps 77 and 262, column)
+     - not run
+     - same floorplan as R3
+     - prx_top_congestion.rst
+   * - R8
+     - prx_top, setup repair without buffering
+     - stopped in global route
+     - -17.938 ns
+     - -5,415 ns
+     - not run
+     - not reached
+     - not run
+     - same floorplan as R3
+     - prx_top_congestion.rst
 
 .. list-table:: Function runs
    :header-rows: 1
