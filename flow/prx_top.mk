@@ -15,7 +15,7 @@ PRX_TOP_YOSYS := $(PRX_TOP_ORFS)/results/ihp-sg13g2/prx_top/base/1_2_yosys.v
 
 top-synth: $(PRX_TOP_BUILD)/synth/prx_top.v
 
-$(PRX_TOP_BUILD)/synth/prx_top.v: $(PRX_TOP_RTL) $(PRX_TOP_SDC) flow/prx_top/config.mk flow/scripts/top_clock_gate.tcl \
+$(PRX_TOP_BUILD)/synth/prx_top.v: $(PRX_TOP_RTL) $(PRX_TOP_SDC) flow/prx_top/config.mk flow/scripts/clock_gate.tcl \
     $(PRX_RX_VIEWS)/prx_rx_slow.lib
 	rm -rf $(PRX_TOP_ORFS)
 	mkdir -p $(@D) $(PRX_TOP_BUILD)/reports $(PRX_TOP_BUILD)/logs

@@ -29,4 +29,4 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
-export SYNTH_CANONICALIZE_TCL = $(PRX_ROOT)/flow/scripts/top_clock_gate.tcl
+export SYNTH_CANONICALIZE_TCL = $(PRX_ROOT)/flow/scripts/clock_gate.tcl

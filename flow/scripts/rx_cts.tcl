@@ -45,6 +45,29 @@ foreach load $far_loads {
     puts [format "clock repeater at (%.1f, %.1f) for [$inst getName]" $x $y]
 }
 
+# CLOCK FANOUT
+# The tree builder can leave a root buffer driving more clusters than the
+# Liberty fanout limit of 8. Its loads are split in groups of 8, each behind
+# one more buffer, so every branch of that net gets the same extra stage.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} { continue }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} { continue }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $loads] <= 8} { continue }
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        insert_buffer -net [$net getName] -load_pins [lrange $loads $first [expr {$first + 7}]] \
+            -buffer_cell $::env(RX_CLOCK_REPEATER) -buffer_name clk_split -net_name clk_split
+    }
+    puts "clock net [$net getName] split into groups of 8 ([llength $loads] loads)"
+}
+
 # PORT BUDGETS
 # Input and output delays count from the mean register arrival once the
 # tree exists, so the constraints are read again before any repair.
