@@ -26,6 +26,14 @@ its floorplan check and early sign-off, and the top's synthesis and floorplan
 with its floorplan check and early sign-off. `.ci/run` installs what it needs
 and calls it.
 
+## Sign-off
+
+`make signoff` builds every level from a clean checkout and runs `signoff` on
+each, then the project's own checks (`make checks check-scan`: latency
+monitor, four-state reset simulation, idle power, scan shift). It has not yet
+run end to end from a clean checkout: the partition's flow and sign-off took
+about an hour (R4), and the top stops at placement.
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD,
@@ -39,21 +47,27 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 |---|---|---|---|
 | averaging throughput | 4 updates per cycle | 4.0 | F1, M2 |
 | correction | at most 96 cycles per position | 69.03 | F1 |
-| accumulate latency | at most 6 cycles | 4 (by design; monitor pending) | F1 |
-| engine read latency | at most 7 cycles | 3 (by design; monitor pending) | F1 |
-| partition cells | about 16,000 | 19,475 (DELAY_DEPTH 32) | R2 |
+| accumulate latency | at most 6 cycles | 4 (monitor, 38,040 updates) | check-latency |
+| engine read latency | at most 7 cycles | 3 (monitor, 2,392 reads) | check-latency |
+| idle standard-cell power | at most 15% of full load | 15.9% (estimate) | P2 |
+| partition cells | about 16,000 | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | about 17,000 | 31,569 | R3 |
-| partition placed setup, 8.70 ns | WNS no worse than -0.44 ns | +0.532 ns | R2 |
-| top placed setup, 8.70 ns | WNS no worse than -0.44 ns | +0.107 ns | R3 |
-| partition utilization | 60% start | 60.7% floorplan, 62% placed | R2 |
+| partition setup at 8.70 ns, placed | WNS no worse than -0.44 ns | +0.532 ns | R2 |
+| top setup at 8.70 ns, placed | WNS no worse than -0.44 ns | +0.107 ns | R3 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (setup +1.443 ns, hold +0.051 ns) | R4 |
+| partition clock | insertion 5.1 ns, skew 0.8 ns through both levels | 1.88 ns, 0.28 ns in the partition alone | R4 |
+| partition utilization | 60% start | 60.7% floorplan | R2 |
 | top utilization | 52% start | 52.0% | R3 |
 | channels between partitions | at most 40 um | 40.00 um | R3 |
-| top global route | no overflow | 9,928 tiles overflow | R3 |
+| top global route | no overflow | 9,928 overflowing tiles | R3 |
+| static IR drop, partition | 1% | 0.055% | R4 |
 | coverage | 90% lines and branches | 98.98% / 97.97% | C1 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | M2 |
+| mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | M2 |
+| scan chains | 4 per partition, 8 in the top | 4 x 783 flops; 24 top chains shift | check-scan |
 
 Runs are listed in `runs/runs.rst`, with a record of each that decided
-something.
+something. The power figure is an estimate from placed netlists without a
+clock tree.
 
 ## Layout of the repository
 
@@ -74,8 +88,14 @@ something.
 
 ## Open items
 
-- The top's global route overflows in the side gaps and the bank column
-  (R3); the top has no clock tree, routing or GDS yet.
-- The partition is 22% and the top's own logic 86% over their planned
-  sizes (R2, R3). No function was cut.
-- The full sign-off of `prx_rx` and the items in `signoff/pending`.
+Every open item stands in `signoff/pending` with its figure. The main ones:
+
+- The top does not route: global routing of the placed top overflows in the
+  side gaps and the SRAM column (R3). Keeping the crossbars in the pair
+  channels cleared the gaps but lost setup (R6, R7). The top has no clock
+  tree, routing, GDS or sign-off yet, so flat timing and the clock figures
+  through both levels are not measured.
+- Idle power is 15.9% of full load against 15% (P2, estimate).
+- The partition is 18% and the top's own logic 86% over their planned
+  sizes. No function was cut.
+- Only `SIGNOFF PASS` counts as signed off; neither level has it.
