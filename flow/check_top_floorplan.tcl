@@ -146,7 +146,7 @@ proc pin_side {term} {
 
 set sides {
     adc_a1* west adc_b1* west adc_a2* east adc_b2* east
-    res_* south reg_* south clk south rst_n south reg_clk south reg_rst_n south
+    reg_clk south reg_rst_n south res_* south reg_* south clk south rst_n south
     sync_* north scan_* north test_mode north
 }
 set misplaced 0
@@ -161,7 +161,7 @@ foreach term [$block getBTerms] {
         if {$found ne $side} {
             incr misplaced
             fail "pin $name is on the $found edge, not the $side edge"
-        } elseif {[string match res_* $name] || [string match reg_* $name]} {
+        } elseif {([string match res_* $name] || [string match reg_* $name]) && $name ni {reg_clk reg_rst_n}} {
             set x [microns [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] xMin]]
             set half [expr {[string match res_* $name] ? "west" : "east"}]
             if {($half eq "west") != ($x < $middle)} {
