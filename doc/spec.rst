@@ -387,10 +387,11 @@ Floorplan
 ---------
 
 The floorplan is computed by ``flow/scripts/top_floorplan.tcl`` from the
-macro and partition sizes. The figures below are those of run R3.
+macro and partition sizes. The figures below are those of run R3 unless another run is named.
 
 - The partition is square, sized for 60% utilization of its synthesized
-  cells with flops counted as scan flops: 782.88 um at DELAY_DEPTH 32. The
+  cells with flops counted as scan flops: 782.88 um at DELAY_DEPTH 32 in
+  R3, and 779.52 um once synthesis infers clock gates (R5). The
   converter lane sits on its west edge and every other pin is centred on
   its east edge, on Metal3. Signals route on Metal2 to Metal4, and the
   supply pins are Metal5 straps.
