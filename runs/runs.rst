@@ -61,12 +61,12 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - prx_rx_first_pass.rst
    * - R5
      - prx_rx, inferred clock gates
-     - GDS, ECO, full sign-off
-     - +0.423 ns (flow, extracted)
+     - GDS, ECO, full sign-off (SIGNOFF FAIL, clock fanout 16)
+     - +0.917 ns
      - 0
-     - +0.026 ns (flow, extracted)
+     - +0.023 ns
      - 0
-     - see its sign-off
+     - 0
      - 779.52 um outline, 18,890 logic cells
      - idle_power_estimate.rst
    * - R6
@@ -99,6 +99,16 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - not run
      - same floorplan as R3
      - prx_top_congestion.rst
+   * - R9
+     - prx_rx, clock fanout split
+     - GDS, ECO, full sign-off (SIGNOFF PASS)
+     - +0.871 ns
+     - 0
+     - +0.027 ns
+     - 0
+     - 0 (router and KLayout deck)
+     - 69.8% utilization
+     - prx_rx_signoff.rst
 
 .. list-table:: Function runs
    :header-rows: 1

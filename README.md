@@ -10,8 +10,9 @@ arrives over a request/acknowledge register port on its own 25 MHz clock.
 
 ![placed top, run R3](runs/pictures/prx_top_place.png)
 
-The design is **not signed off**. Both levels are placed at full size; the
-partition has been taken to GDS, and the top does not route yet. See
+The design is **not signed off**. Both levels are placed at full size. The
+partition `prx_rx` has passed its own sign-off (SIGNOFF PASS, run R9); the
+top does not route yet. See
 "Open items".
 
 ## Test command
@@ -54,13 +55,13 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | top's own cells | about 17,000 | 31,569 | R3 |
 | partition setup at 8.70 ns, placed | WNS no worse than -0.44 ns | +0.532 ns | R2 |
 | top setup at 8.70 ns, placed | WNS no worse than -0.44 ns | +0.107 ns | R3 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (setup +1.443 ns, hold +0.051 ns) | R4 |
-| partition clock | insertion 5.1 ns, skew 0.8 ns through both levels | 1.88 ns, 0.28 ns in the partition alone | R4 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.871 ns, hold +0.027 ns) | R9 |
+| partition clock | insertion 5.1 ns, skew 0.8 ns through both levels | 2.33 ns, 0.52 ns in the partition alone | R9 |
 | partition utilization | 60% start | 60.7% floorplan | R2 |
 | top utilization | 52% start | 52.0% | R3 |
 | channels between partitions | at most 40 um | 40.00 um | R3 |
 | top global route | no overflow | 9,928 overflowing tiles | R3 |
-| static IR drop, partition | 1% | 0.055% | R4 |
+| static IR drop, partition | 1% | 0.059% | R9 |
 | coverage | 90% lines and branches | 98.98% / 97.97% | C1 |
 | mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | M2 |
 | scan chains | 4 per partition, 8 in the top | 4 x 783 flops; 24 top chains shift | check-scan |
@@ -98,4 +99,5 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
 - Idle power is 15.9% of full load against 15% (P2, estimate).
 - The partition is 18% and the top's own logic 86% over their planned
   sizes. No function was cut.
-- Only `SIGNOFF PASS` counts as signed off; neither level has it.
+- Only `SIGNOFF PASS` counts as signed off; the partition has it (R9), the
+  top does not.
