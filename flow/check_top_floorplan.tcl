@@ -130,6 +130,25 @@ foreach {upper lower} {1 2 5 6} {
     check {$covered} [format "placement blockage covers the gap between banks %d and %d" $upper $lower]
 }
 
+# The side gaps beside the partitions hold no rows, so that their tracks carry the vertical buses.
+if {[dict size $partitions] == 4 && [dict size $bank_box] == 8} {
+    set column_x0 [lindex [dict get $bank_box 0 i] 0]
+    set column_x1 [lindex [dict get $bank_box 0 q] 2]
+    set west_x [lindex [box_of [dict get $partitions u_rx_a1]] 2]
+    set east_x [lindex [box_of [dict get $partitions u_rx_a2]] 0]
+    set gap_y0 [lindex [box_of [dict get $partitions u_rx_b1]] 1]
+    set gap_y1 [lindex [box_of [dict get $partitions u_rx_a1]] 3]
+    set rows_in_gaps 0
+    foreach row [$block getRows] {
+        lassign [box_of $row] x0 y0 x1 y1
+        if {$y1 <= $gap_y0 || $y0 >= $gap_y1} { continue }
+        if {($x0 < $column_x0 && $x1 > $west_x) || ($x0 < $east_x && $x1 > $column_x1)} {
+            incr rows_in_gaps
+        }
+    }
+    check {$rows_in_gaps == 0} [format "side gaps hold no rows beside the partitions (%d found)" $rows_in_gaps]
+}
+
 # PINS
 proc pin_side {term} {
     set die [$::block getDieArea]

@@ -7,7 +7,7 @@ CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 CHECKS_HARNESS := $(CHECKS_BUILD)/latency/Vharness
 CHECKS_TOP_NETLIST := build/prx_top/synth/prx_top.v
 
-checks: check-latency check-four-state check-power
+checks: check-latency check-four-state check-power check-flat check-topmetal2
 
 # LATENCY MONITOR
 # The bench, built with our monitor around it. Splitting the C++ and -O1 keep
@@ -33,3 +33,12 @@ check-four-state: $(CHECKS_TOP_NETLIST) $(RX_NETLIST) checks/prx_four_state_tb.s
 check-power: $(CHECKS_HARNESS) $(RX_BUILD)/3_2_place.odb $(RX_BUILD)/views/prx_rx.lef $(RX_BUILD)/views/prx_rx_typ.lib
 	PLATFORM_DIR=$(PLATFORM_DIR) RX_VIEWS=$(RX_BUILD)/views \
 	    checks/check_power.sh $< $(RX_BUILD)/3_2_place.odb build/prx_top/placed.odb $(CHECKS_TOP_NETLIST) $(CHECKS_BUILD)/power
+
+# FLAT TIMING AND TOPMETAL2
+.PHONY: check-flat check-topmetal2
+check-flat: build/prx_top/final/prx_top.odb $(RX_BUILD)/final/prx_rx.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) checks/check_flat.sh $(CHECKS_BUILD)/flat
+
+check-topmetal2: build/prx_top/final/prx_top.gds
+	klayout -b -r checks/tm2_spacing.py -rd gds=$< -rd report=$(CHECKS_BUILD)/topmetal2.txt
+	cat $(CHECKS_BUILD)/topmetal2.txt

@@ -1,8 +1,9 @@
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds
 
 PRX_TOP_BUILD ?= build/prx_top
 PRX_TOP_SDC ?= constraints/prx_top.sdc
 PRX_RX_VIEWS ?= build/prx_rx/views
+PRX_RX_GDS ?= build/prx_rx/final/prx_rx.gds
 PRX_TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PRX_TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PRX_TOP_SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -34,6 +35,23 @@ PRX_TOP_STAGE = PRX_ROOT=$(CURDIR) PLATFORM_DIR=$(PRX_TOP_PLATFORM) \
         $(PRX_TOP_SRAM)/lib/$(PRX_TOP_SRAM_NAME)_fast_1p32V_m55C.lib $(abspath $(PRX_RX_VIEWS))/prx_rx_fast.lib" \
     TOP_LEFS="$(PRX_TOP_PLATFORM)/lef/sg13g2_tech.lef $(PRX_TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
         $(PRX_TOP_SRAM)/lef/$(PRX_TOP_SRAM_NAME).lef $(abspath $(PRX_RX_VIEWS))/prx_rx.lef"
+
+# CLOCK TREE, ROUTING AND FINAL SETTINGS
+export TOP_CTS_BUFFERS := sg13g2_buf_16
+export TOP_CTS_CLUSTER_SIZE := 8
+export TOP_CTS_CLUSTER_DIAMETER := 60
+export TOP_CTS_BUF_DISTANCE := 150
+export TOP_SETUP_MARGIN := 0.05
+export TOP_HOLD_MARGIN := 0.05
+export TOP_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export TOP_DIODE := sg13g2_antennanp
+export TOP_ANTENNA_ITERATIONS := 5
+export TOP_ANTENNA_MARGIN := 20
+export TOP_ROUTE_ITERATIONS := 30
+export TOP_ROUTE_ANTENNA_ROUNDS := 2
+export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export TOP_ECO_HOLD_MARGIN := 0.05
+PRX_TOP_ROUTE_THREADS ?= 8
 
 PRX_TOP_OPENROAD = openroad -no_init -exit -threads 4
 
@@ -71,3 +89,57 @@ $(PRX_TOP_BUILD)/reports/placed.png: $(PRX_TOP_BUILD)/placed.odb flow/scripts/to
 .PHONY: top-early
 top-early: $(PRX_TOP_BUILD)/placed.odb
 	signoff run signoff/prx_top.toml --early $< --out $(PRX_TOP_BUILD)/early
+
+# CLOCK TREE AND ROUTING
+top-cts: $(PRX_TOP_BUILD)/cts.odb
+
+$(PRX_TOP_BUILD)/cts.odb: $(PRX_TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl
+	rm -f $@
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_cts.tcl; } \
+	    2>&1 | tee $(PRX_TOP_BUILD)/logs/cts.log
+
+top-global-route: $(PRX_TOP_BUILD)/grt.odb
+
+$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_gaps.tcl
+	rm -f $@
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_global_route.tcl; } \
+	    2>&1 | tee $(PRX_TOP_BUILD)/logs/grt.log
+
+top-route: $(PRX_TOP_BUILD)/route.odb
+
+$(PRX_TOP_BUILD)/route.odb: $(PRX_TOP_BUILD)/grt.odb flow/scripts/top_route.tcl
+	rm -f $@
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
+	    $(PRX_TOP_OPENROAD) flow/scripts/top_route.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/route.log
+
+# FINAL AND ECO
+# The ECO stage works on the filled, extracted database and writes the files that sign-off reads, even
+# when it changes nothing.
+top-final: $(PRX_TOP_BUILD)/final/prx_top.odb
+
+$(PRX_TOP_BUILD)/final_routed.odb: $(PRX_TOP_BUILD)/route.odb flow/scripts/top_final.tcl
+	rm -f $@
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_final.tcl; } \
+	    2>&1 | tee $(PRX_TOP_BUILD)/logs/final.log
+
+$(PRX_TOP_BUILD)/final/prx_top.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl
+	rm -f $@
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
+	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco.log
+
+# GDS
+# The partition's and the SRAMs' layouts are merged in. The .lyt is written beside the DEF, because KLayout
+# counts its LEF paths from the DEF's folder.
+top-gds: $(PRX_TOP_BUILD)/final/prx_top.gds
+
+$(PRX_TOP_BUILD)/final/prx_top.gds: $(PRX_TOP_BUILD)/final/prx_top.odb $(PRX_RX_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PRX_TOP_PLATFORM)/sg13g2.lyt \
+	    --output $(@D)/prx_top.lyt --reference-dir $(abspath $(@D)) \
+	    --lef-files $(PRX_TOP_PLATFORM)/lef/sg13g2_tech.lef $(PRX_TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	        $(PRX_TOP_SRAM)/lef/$(PRX_TOP_SRAM_NAME).lef $(abspath $(PRX_RX_VIEWS))/prx_rx.lef \
+	    --map-files $(PRX_TOP_PLATFORM)/sg13g2.map
+	{ time klayout -zz -rd design_name=prx_top -rd in_def=$(@D)/prx_top.def \
+	    -rd in_files="$(PRX_TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(PRX_TOP_SRAM)/gds/$(PRX_TOP_SRAM_NAME).gds $(abspath $(PRX_RX_GDS))" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/prx_top.lyt -rd layer_map=$(PRX_TOP_PLATFORM)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/gds.log
+	! grep -E 'ERROR|WARNING' $(PRX_TOP_BUILD)/logs/gds.log

@@ -5,5 +5,5 @@
 signoff:
 	$(MAKE) -k rx-signoff top-signoff checks check-scan
 
-top-signoff: $(PRX_TOP_BUILD)/placed.odb
+top-signoff: $(PRX_TOP_BUILD)/final/prx_top.gds
 	signoff run signoff/prx_top.toml -j 8 --out build/signoff/prx_top

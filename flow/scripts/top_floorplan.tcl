@@ -79,8 +79,8 @@ set util_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
 set channel 145.0          ;# read-add-write channel of a bank pair
 set back_gap 10.0          ;# pairs back to back
-set engine_density 0.55
-set engine_patterns {u_engine/* u_read_xbar/*}
+set engine_density 0.45
+set engine_patterns {u_engine/* u_read_xbar/* u_regs/* u_sequencer/*}
 set rx_gap 40.0            ;# plain channel between a1 and b1, and a2 and b2
 set side_gap 110.0         ;# vertical buses beside the column
 set lane_strip 12.0        ;# lane buffers between the core edge and a partition
@@ -90,7 +90,9 @@ set core_margin 20.0       ;# supply ring
 set column_w [expr {2 * $sram_w}]
 set row_h 3.78
 
-# The engine band is 300 um at least and tall enough to hold the engine and read crossbar at 55%.
+# The engine band is 300 um at least and tall enough to hold the engine, the read crossbar, the register
+# block and the sequencer at 45%. At 55% the timing-driven placement spilled the engine into the channels. The last two sit here rather than in the corners, so that their buses
+# to the engine, the partitions and the banks stay out of the side gaps.
 set engine_area 0.0
 foreach inst [matching_cells $engine_patterns] {
     set engine_area [expr {$engine_area + [cell_area $inst]}]
@@ -195,12 +197,53 @@ foreach pair {0 2} {
     create_blockage -region "$column_x $y0 [expr {$column_x + $column_w}] $y1"
 }
 
+# Beside the partitions every vertical route between the northern and southern halves must pass a side
+# gap, since the SRAMs block Metal1 to Metal4. The gaps hold no cells there, so that all their tracks carry
+# those buses. The rows are cut rather than blocked, because the placer counts a blockage as fixed area in
+# every region (GPL-0301).
+proc cut_rows_in {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set x0 [um $x0]
+    set y0 [um $y0]
+    set x1 [um $x1]
+    set y1 [um $y1]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set pitch [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        set left_sites [expr {($x0 - $origin_x) / $pitch}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $left_sites $pitch
+        }
+        set right_x [expr {$origin_x + (($x1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+        set right_sites [expr {($row_x1 - $right_x) / $pitch}]
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $right_x $origin_y $orient HORIZONTAL $right_sites $pitch
+        }
+    }
+}
+
+set gap_y0 [expr {$rx_lower - 50.0}]
+set gap_y1 [expr {$rx_upper + $rx_h + 50.0}]
+cut_rows_in [expr {$rx_west + $rx_w}] $gap_y0 $column_x $gap_y1
+cut_rows_in [expr {$column_x + $column_w}] $gap_y0 $rx_east $gap_y1
+puts $report [format "side gaps without rows from y %.2f to %.2f um" $gap_y0 $gap_y1]
+
 # TOP PINS
 # Each lane bit enters level with its partition's pin, so the lane is a straight wire through one buffer.
 set pin_w 0.2
 foreach {port inst} {adc_a1 u_rx_a1 adc_b1 u_rx_b1 adc_a2 u_rx_a2 adc_b2 u_rx_b2} {
     set rx [$block findInst $inst]
-    set edge_x [expr {[string match *1 $port] ? 0.0 : $die_side}]
+    # The location is the pin's centre, so it stands half its length inside the die edge.
+    set edge_x [expr {[string match *1 $port] ? 0.5 : $die_side - 0.5}]
     for {set bit 0} {$bit < 16} {incr bit} {
         set box [[$rx findITerm "adc_data\[$bit\]"] getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -219,8 +262,7 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0
 
 # PLACEMENT REGIONS
 # Logic is kept next to the macros and pins it serves. Cells outside every region may go anywhere.
-proc add_region {name box patterns} {
-    set members [matching_cells $patterns]
+proc add_region {name box members} {
     set area 0.0
     foreach inst $members {
         set area [expr {$area + [cell_area $inst]}]
@@ -240,21 +282,66 @@ proc add_region {name box patterns} {
     }
 }
 
+# WRITE CROSSBAR
+# A select gate whose fan-out ends only at the W1 flops of one pair is placed in that pair's channel, so
+# that the gaps carry each wave once rather than eight bank buses. Shared decode stays free.
+set crossbar_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_write_xbar/* [$inst getName]]} {
+        continue
+    }
+    set pairs [dict create]
+    set visited [dict create]
+    set frontier [list $inst]
+    while {$frontier ne ""} {
+        set next {}
+        foreach cell $frontier {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach sink [[$iterm getNet] getITerms] {
+                    if {![$sink isInputSignal]} {
+                        continue
+                    }
+                    set load [$sink getInst]
+                    set load_name [string map {\\ ""} [$load getName]]
+                    if {[regexp {^g_bank\[(\d)\]} $load_name -> bank]} {
+                        dict set pairs [expr {$bank / 2}] 1
+                    } elseif {![string match u_write_xbar/* $load_name]} {
+                        dict set pairs other 1
+                    } elseif {![dict exists $visited $load_name]} {
+                        dict set visited $load_name 1
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[dict size $pairs] == 1 && [dict keys $pairs] ne "other"} {
+        dict lappend crossbar_cells [dict keys $pairs] $inst
+    }
+}
+
 set column_top [expr {[lindex $pair_y 0] + $pair_h}]
 set column_bottom [lindex $pair_y 3]
-add_region south_west "$core_x0 $core_y0 $centre $column_bottom" {u_result_stage/*}
-add_region south_east "$centre $core_y0 $core_x1 $column_bottom" \
-    {u_regs/* u_frontend/* u_rst_sync/* u_reg_rst_sync/* u_clk_reset_seen_sync/*}
-add_region north "$column_x $column_top [expr {$column_x + $column_w}] $core_y1" {u_sequencer/*}
+add_region south_west "$core_x0 $core_y0 $centre $column_bottom" [matching_cells {u_result_stage/*}]
 set engine_y0 [expr {$centre - $engine_band / 2.0}]
-add_region engine "$column_x $engine_y0 [expr {$column_x + $column_w}] [expr {$engine_y0 + $engine_band}]" $engine_patterns
+add_region engine "$column_x $engine_y0 [expr {$column_x + $column_w}] [expr {$engine_y0 + $engine_band}]" \
+    [matching_cells $engine_patterns]
+add_region south_east "$centre $core_y0 $core_x1 $column_bottom" \
+    [matching_cells {u_frontend/* u_rst_sync/* u_reg_rst_sync/* u_clk_reset_seen_sync/*}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set y0 [expr {[lindex $pair_y $pair] + $sram_h}]
     set y1 [expr {$y0 + $channel}]
     set upper [expr {2 * $pair}]
     set lower [expr {2 * $pair + 1}]
-    add_region pair$pair "$column_x $y0 [expr {$column_x + $column_w}] $y1" \
-        [list "g_bank\\\[$upper\\\]*" "g_bank\\\[$lower\\\]*" "g_pair\\\[$pair\\\]*"]
+    set members [matching_cells [list "g_bank\\\[$upper\\\]*" "g_bank\\\[$lower\\\]*" "g_pair\\\[$pair\\\]*"]]
+    if {[dict exists $crossbar_cells $pair]} {
+        lappend members {*}[dict get $crossbar_cells $pair]
+    }
+    add_region pair$pair "$column_x $y0 [expr {$column_x + $column_w}] $y1" $members
 }
 
 close $report

@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 
 # LIBRARIES
 define_corners slow fast

@@ -10,8 +10,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # SEED PLACEMENT AND SCAN
 # The regions fence the first placement, which also orders the chains. They are then dropped, so that the
-# timing-driven placement starts from grouped logic but may still pull crossbar cells and repair buffers
-# into the channels, which a fence would keep for its own members.
+# timing-driven placement starts from grouped logic but may still pull repair buffers and shared decode into
+# the channels. Kept, they made the timing-driven placement diverge (GPL-0307).
 global_placement -density 0.6
 source $::env(PRX_ROOT)/flow/scripts/top_scan.tcl
 foreach region [$block getRegions] {
@@ -28,7 +28,7 @@ global_placement -skip_initial_place -density 0.6 -timing_driven -routability_dr
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
-detailed_placement
+detailed_placement -max_displacement {800 400}
 write_db $::env(TOP_RESULTS)/prx_top_legal.odb
 estimate_parasitics -placement
 report_checks -path_delay max -scenes slow -digits 3 -fields {fanout cap} > $reports/place_legal_setup.txt
@@ -39,7 +39,7 @@ report_checks -path_delay max -scenes slow -digits 3 -fields {fanout cap} > $rep
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer"
-detailed_placement
+detailed_placement -max_displacement {800 400}
 optimize_mirroring
 check_placement -verbose
 
@@ -80,36 +80,11 @@ puts $count "logic cells $logic"
 puts $count "buffers, delay cells and ties $others"
 close $count
 
-# CONGESTION
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+source $::env(PRX_ROOT)/flow/scripts/top_gaps.tcl
 
-# SIDE GAPS
-# The congestion report lists each overflowing tile. Those between the partitions and the bank column are
-# counted apart, because the vertical buses run there.
-set west_edge 0
-set east_edge [[$block getDieArea] xMax]
-set column_x0 $east_edge
-set column_x1 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    switch [[$inst getMaster] getName] {
-        prx_rx {
-            if {[$inst getOrient] eq "R0"} {
-                set west_edge [expr {max($west_edge, [$box xMax])}]
-            } else {
-                set east_edge [expr {min($east_edge, [$box xMin])}]
-            }
-        }
-        RM_IHPSG13_2P_512x32_c2_bm_bist {
-            set column_x0 [expr {min($column_x0, [$box xMin])}]
-            set column_x1 [expr {max($column_x1, [$box xMax])}]
-        }
-    }
-}
-set west_edge [expr {$west_edge / double($dbu)}]
-set east_edge [expr {$east_edge / double($dbu)}]
-set column_x0 [expr {$column_x0 / double($dbu)}]
-set column_x1 [expr {$column_x1 / double($dbu)}]
+# CONGESTION
+# The congestion report lists each overflowing tile. Those in the side gaps are counted apart below.
+global_route -verbose -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/place_congestion.rpt
 
 set areas {west_gap east_gap column outside}
 set totals [dict create]

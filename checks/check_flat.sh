@@ -1,0 +1,47 @@
+#!/bin/bash
+set -uo pipefail
+
+# Flat timing of the final top with the final partition, each corner and mode in a session of its own.
+out=$1
+mkdir -p "$out"
+export TOP_NETLIST=${TOP_NETLIST:-build/prx_top/final/prx_top.v}
+export TOP_SPEF=${TOP_SPEF:-build/prx_top/final/prx_top.spef}
+export RX_NETLIST=${RX_NETLIST:-build/prx_rx/final/prx_rx.v}
+export RX_SPEF=${RX_SPEF:-build/prx_rx/final/prx_rx.spef}
+export TOP_SDC=constraints/prx_top.sdc
+export SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+
+pids=()
+for corner in slow fast; do
+    for mode in func shift; do
+        FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_REPORT=$out/${corner}_$mode.txt \
+            sta -no_init -exit checks/flat_timing.tcl > "$out/${corner}_$mode.log" 2>&1 &
+        pids+=($!)
+    done
+done
+for pid in "${pids[@]}"; do
+    wait "$pid"
+done
+
+status=0
+for corner in slow fast; do
+    for mode in func shift; do
+        report=$out/${corner}_$mode.txt
+        if [[ ! -f $report ]] || ! tail -1 "$report" | grep -qx 'PASS\|FAIL'; then
+            echo "FLAT FAIL: $corner $mode did not finish"
+            tail -5 "$out/${corner}_$mode.log"
+            status=1
+            continue
+        fi
+        sed "s/^/$corner $mode: /" "$report"
+        if [[ $(tail -1 "$report") != PASS ]]; then
+            status=1
+        fi
+    done
+done
+if (( status )); then
+    echo "FLAT FAIL"
+else
+    echo "FLAT PASS"
+fi
+exit $status

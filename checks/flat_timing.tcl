@@ -1,0 +1,92 @@
+# FLAT TIMING ACROSS BOTH LEVELS
+# One corner and one mode a session, with both final netlists and each partition's parasitics by instance path.
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report_file $::env(FLAT_REPORT)
+set stdcell [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(RX_NETLIST) $::env(RX_SPEF)] {
+    if {![file exists $file]} {
+        error "missing input $file"
+    }
+}
+
+read_liberty $::env(PLATFORM_DIR)/lib/$stdcell.lib
+read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram.lib
+read_verilog $::env(RX_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design prx_top
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+set partitions {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "prx_rx"} {
+        lappend partitions [get_full_name $cell]
+    }
+}
+if {[llength $partitions] != 4} {
+    error "expected 4 partitions, found [llength $partitions]"
+}
+foreach path $partitions {
+    read_spef -path $path $::env(RX_SPEF)
+}
+
+# CONSTRAINTS
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# SLACK
+set out [open $report_file w]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts $out [format "setup WNS %.3f ns TNS %.3f ns" $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $out [format "hold WNS %.3f ns TNS %.3f ns" $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+# CLOCK ARRIVALS
+# Insertion delay and skew over the active edge at every register and SRAM clock pin, partitions included,
+# with the arrival midway between early and late as the port budgets use it.
+set failed [expr {$setup < 0.0 || $hold < 0.0}]
+set arrivals [::clock_arrival::latencies]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $arrivals $name]} {
+        puts $out "clock $name reaches no register"
+        set failed 1
+        continue
+    }
+    set times {}
+    dict for {pin corners} [dict get $arrivals $name] {
+        dict for {scene time} $corners {
+            lappend times [sta::time_sta_ui $time]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set skew [expr {$latest - $earliest}]
+    puts $out [format "clock %s pins %d insertion max %.3f ns min %.3f ns skew %.3f ns" \
+        $name [dict size [dict get $arrivals $name]] $latest $earliest $skew]
+    if {$latest > 5.1 || $skew > 0.8} {
+        set failed 1
+    }
+}
+
+# CLOCK PIN SLEW
+# The SDC sets no clock slew limit, so the worst slew at a register clock pin is reported for the record.
+set worst 0.0
+set worst_pin ""
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts $out [format "clock pin slew max %.3f ns at %s" $worst $worst_pin]
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report_file.setup
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $report_file.hold
+puts $out [expr {$failed ? "FAIL" : "PASS"}]
+close $out

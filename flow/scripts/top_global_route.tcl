@@ -1,0 +1,95 @@
+source $::env(PRX_ROOT)/flow/scripts/top_load.tcl
+
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# GLOBAL ROUTE
+# Metal2 is reserved most around the cells, because crowding it there slows the detailed router far more
+# than the lost capacity costs.
+foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source $::env(PRX_ROOT)/flow/scripts/top_gaps.tcl
+
+# PARTITION EDGE DIODES
+# The partition's abstract has no antenna values, so the router cannot see the gates behind its inputs, nor
+# that its outputs reach their loads only through upper metal. A diode goes beside every partition input
+# and beside every gate that a partition drives.
+set diode_master [[ord::get_db] findMaster $::env(TOP_DIODE)]
+set diodes 0
+proc add_diode {net x y} {
+    set block [ord::get_db_block]
+    set name "partition_diode_$::diodes"
+    set diode [odb::dbInst_create $block $::diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr ::diodes
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "prx_rx"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+                || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            add_diode $net $x $y
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "partition edge diodes $diodes"
+detailed_placement
+check_placement
+
+pin_access
+global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING REPAIR
+repair_design
+# Shift runs at 40 ns, so setup repair holds the test controls at their functional value. Hold repair
+# sees them free, so that the shift paths are repaired too.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas $::env(TOP_DIODE) -iterations $::env(TOP_ANTENNA_ITERATIONS) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+check_placement
+check_antennas -report_file $reports/grt_antennas.rpt
+
+# REPORTS
+# Functional mode, as sign-off times it, with the test controls held.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+report_tns -digits 3 > $reports/grt_tns.txt
+report_worst_slack -max -digits 3 >> $reports/grt_tns.txt
+report_worst_slack -min -digits 3 >> $reports/grt_tns.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 \
+    -format full_clock_expanded > $reports/grt_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.txt
+
+write_db $::env(TOP_RESULTS)/grt.odb

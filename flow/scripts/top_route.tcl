@@ -1,0 +1,23 @@
+source $::env(PRX_ROOT)/flow/scripts/top_load.tcl
+
+set reports $::env(TOP_REPORTS)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# DETAILED ROUTE
+# The iterations are bounded, so that a congested run ends with its violations listed rather than running on.
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1 \
+    -droute_end_iteration $::env(TOP_ROUTE_ITERATIONS)
+
+# Diodes added after detailed routing need their own routing pass.
+set iteration 0
+while {[check_antennas] > 0 && $iteration < $::env(TOP_ROUTE_ANTENNA_ROUNDS)} {
+    repair_antennas $::env(TOP_DIODE) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iteration $::env(TOP_ROUTE_ITERATIONS)
+    incr iteration
+}
+check_antennas -report_file $reports/route_antennas.rpt
+global_connect
+
+write_db $::env(TOP_RESULTS)/route.odb
