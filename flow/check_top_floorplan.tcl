@@ -165,9 +165,10 @@ proc pin_side {term} {
 
 set sides {
     adc_a1* west adc_b1* west adc_a2* east adc_b2* east
-    reg_clk south reg_rst_n south res_* south reg_* south clk south rst_n south
+    res_* west reg_* east clk south rst_n south
     sync_* north scan_* north test_mode north
 }
+set middle_y [expr {([microns [[$block getDieArea] yMin]] + [microns [[$block getDieArea] yMax]]) / 2.0}]
 set misplaced 0
 set counted 0
 foreach term [$block getBTerms] {
@@ -180,12 +181,13 @@ foreach term [$block getBTerms] {
         if {$found ne $side} {
             incr misplaced
             fail "pin $name is on the $found edge, not the $side edge"
-        } elseif {([string match res_* $name] || [string match reg_* $name]) && $name ni {reg_clk reg_rst_n}} {
-            set x [microns [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] xMin]]
-            set half [expr {[string match res_* $name] ? "west" : "east"}]
-            if {($half eq "west") != ($x < $middle)} {
+        } elseif {[string match res_* $name] || [string match reg_* $name]} {
+            # The result and register ports pass the plain channel between two partitions.
+            set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+            set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+            if {abs($y - $middle_y) > 20.0} {
                 incr misplaced
-                fail "pin $name is not on the $half half of the south edge"
+                fail [format "pin %s at y %.2f is outside the channel between the partitions" $name $y]
             }
         }
         break

@@ -80,7 +80,8 @@ set util_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set channel 145.0          ;# read-add-write channel of a bank pair
 set back_gap 10.0          ;# pairs back to back
 set engine_density 0.45
-set engine_patterns {u_engine/* u_read_xbar/* u_regs/* u_sequencer/*}
+set engine_patterns {u_engine/* u_read_xbar/* u_regs/* u_sequencer/* u_result_stage/* u_frontend/* u_rst_sync/*
+    u_reg_rst_sync/* u_clk_reset_seen_sync/*}
 set rx_gap 40.0            ;# plain channel between a1 and b1, and a2 and b2
 set side_gap 110.0         ;# vertical buses beside the column
 set lane_strip 12.0        ;# lane buffers between the core edge and a partition
@@ -90,9 +91,10 @@ set core_margin 20.0       ;# supply ring
 set column_w [expr {2 * $sram_w}]
 set row_h 3.78
 
-# The engine band is 300 um at least and tall enough to hold the engine, the read crossbar, the register
-# block and the sequencer at 45%. At 55% the timing-driven placement spilled the engine into the channels. The last two sit here rather than in the corners, so that their buses
-# to the engine, the partitions and the banks stay out of the side gaps.
+# The engine band is 300 um at least and tall enough to hold the engine and read crossbar, the register
+# port and block, the sequencer, the result stage and the reset synchronizers at 45%. At 55% the
+# timing-driven placement spilled the engine into the channels. The control logic sits here rather than in
+# the corners, so that its buses stay out of the side gaps.
 set engine_area 0.0
 foreach inst [matching_cells $engine_patterns] {
     set engine_area [expr {$engine_area + [cell_area $inst]}]
@@ -251,12 +253,38 @@ foreach {port inst} {adc_a1 u_rx_a1 adc_b1 u_rx_b1 adc_a2 u_rx_a2 adc_b2 u_rx_b2
     }
 }
 
-set south_west "0-[expr {$centre - 60}]"
+# The result stream leaves on the west edge and the register port enters on the east edge, each through the
+# plain channel between its two partitions. Their logic then sits in the engine band, and none of their
+# buses needs a side gap. The pins alternate between Metal3 and Metal5 at two tracks, which fits 90 pins
+# into the 40 um channel.
+proc place_channel_pins {names edge_x} {
+    set count [llength $names]
+    set y0 [expr {$::centre - ($count / 2) / 2 * 0.84}]
+    set index 0
+    foreach name $names {
+        set layer [expr {$index % 2 ? "Metal5" : "Metal3"}]
+        set y [expr {round(($y0 + ($index / 2) * 0.84) / 0.42) * 0.42}]
+        place_pin -pin_name $name -layer $layer -location "$edge_x $y" -pin_size "1.0 $::pin_w"
+        incr index
+    }
+}
+
+set result_pins {res_valid res_ready}
+set register_pins {reg_clk reg_rst_n reg_req reg_we reg_ack}
+for {set bit 0} {$bit < 48} {incr bit} {
+    lappend result_pins "res_data\[$bit\]"
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend register_pins "reg_addr\[$bit\]"
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend register_pins "reg_wdata\[$bit\]" "reg_rdata\[$bit\]"
+}
+place_channel_pins $result_pins 0.5
+place_channel_pins $register_pins [expr {$die_side - 0.5}]
+
 set south_middle "[expr {$centre - 60}]-[expr {$centre + 60}]"
-set south_east "[expr {$centre + 60}]-$die_side"
-set_io_pin_constraint -pin_names {res_data* res_valid res_ready} -region "bottom:$south_west"
-set_io_pin_constraint -pin_names {clk rst_n reg_clk reg_rst_n} -region "bottom:$south_middle"
-set_io_pin_constraint -pin_names {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*} -region "bottom:$south_east"
+set_io_pin_constraint -pin_names {clk rst_n} -region "bottom:$south_middle"
 set_io_pin_constraint -pin_names {sync_* scan_en test_mode scan_in* scan_out*} -region "top:*"
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0
 
@@ -324,14 +352,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-set column_top [expr {[lindex $pair_y 0] + $pair_h}]
-set column_bottom [lindex $pair_y 3]
-add_region south_west "$core_x0 $core_y0 $centre $column_bottom" [matching_cells {u_result_stage/*}]
 set engine_y0 [expr {$centre - $engine_band / 2.0}]
 add_region engine "$column_x $engine_y0 [expr {$column_x + $column_w}] [expr {$engine_y0 + $engine_band}]" \
     [matching_cells $engine_patterns]
-add_region south_east "$centre $core_y0 $core_x1 $column_bottom" \
-    [matching_cells {u_frontend/* u_rst_sync/* u_reg_rst_sync/* u_clk_reset_seen_sync/*}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set y0 [expr {[lindex $pair_y $pair] + $sram_h}]
     set y1 [expr {$y0 + $channel}]

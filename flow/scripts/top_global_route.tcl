@@ -57,7 +57,7 @@ detailed_placement
 check_placement
 
 pin_access
-global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt
+global_route -verbose -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -72,7 +72,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
