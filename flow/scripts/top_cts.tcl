@@ -44,9 +44,67 @@ foreach inst [$block getInsts] {
     puts "clock net [$net getName] split into groups of 8 ([llength $loads] loads)"
 }
 
+# PARTITION CLOCK PINS
+# The builder drives each partition's pin early by the view's largest clock tree path, so the partition's
+# registers arrive before the top's. Each pin gets buffers beside it, one at a time, until the middle of the
+# view's clock tree paths lies within the tolerance of the mean arrival of the top's registers at the slow
+# corner.
+proc view_tree_paths {} {
+    foreach lib $::env(TOP_SLOW_LIBS) {
+        if {[file tail $lib] ne "prx_rx_slow.lib"} {
+            continue
+        }
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> early]
+            || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> late]} {
+            error "no clock tree paths in $lib"
+        }
+        return [list $early $late]
+    }
+    error "no slow view of prx_rx among TOP_SLOW_LIBS"
+}
+
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+lassign [view_tree_paths] tree_early tree_late
+set partition_pins {}
+set top_arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set arrival [sta::time_sta_ui [dict get $corners slow]]
+    if {[get_property $pin lib_pin_name] eq "clk" && [[[$pin instance] cell] name] eq "prx_rx"} {
+        dict set partition_pins [get_full_name $pin] $arrival
+    } else {
+        lappend top_arrivals $arrival
+    }
+}
+if {[dict size $partition_pins] != 4} {
+    error "found [dict size $partition_pins] partition clock pins, expected 4"
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set target [expr {$top_mean - ($tree_early + $tree_late) / 2.0}]
+dict for {pin arrival} $partition_pins {
+    set box [[[$block findInst [file dirname $pin]] findITerm clk] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set count 0
+    while {$target - $arrival > $::env(TOP_PARTITION_CLOCK_TOLERANCE)} {
+        set net [get_name [get_nets -of_objects [get_pins $pin]]]
+        insert_buffer -net $net -load_pins [get_pins $pin] -buffer_cell $::env(TOP_CTS_BUFFERS) \
+            -location $location -buffer_name partition_clock_delay -net_name partition_clock_delay
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set vertex [lindex [[get_pins $pin] vertices] 0]
+        set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+        incr count
+    }
+    puts [format "%s arrives at %.3f ns for a target of %.3f ns, %d buffers added" $pin $arrival $target $count]
+}
+
 # PORT BUDGETS
 # Input and output delays count from the mean register arrival once the tree exists.
-set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 detailed_placement
 estimate_parasitics -placement
