@@ -2,12 +2,11 @@
 set -uo pipefail
 
 # Flat timing of the final top with the final partition, each corner and mode in a session of its own.
+# The netlists and parasitics are those that sign-off wrote for each level.
 out=$1
 mkdir -p "$out"
-export TOP_NETLIST=${TOP_NETLIST:-build/prx_top/final/prx_top.v}
-export TOP_SPEF=${TOP_SPEF:-build/prx_top/final/prx_top.spef}
-export RX_NETLIST=${RX_NETLIST:-build/prx_rx/final/prx_rx.v}
-export RX_SPEF=${RX_SPEF:-build/prx_rx/final/prx_rx.spef}
+export TOP_SIGNOFF=${TOP_SIGNOFF:-build/signoff/prx_top}
+export RX_SIGNOFF=${RX_SIGNOFF:-build/signoff/prx_rx}
 export TOP_SDC=constraints/prx_top.sdc
 export SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 

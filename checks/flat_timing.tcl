@@ -1,24 +1,29 @@
 # FLAT TIMING ACROSS BOTH LEVELS
-# One corner and one mode a session, with both final netlists and each partition's parasitics by instance path.
+# One corner and one mode a session, with the netlists and parasitics that sign-off extracted from each
+# level's final layout, the partition's by instance path.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report_file $::env(FLAT_REPORT)
-set stdcell [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set extraction [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(RX_NETLIST) $::env(RX_SPEF)] {
+set top_netlist $::env(TOP_SIGNOFF)/layout/final.v
+set top_spef $::env(TOP_SIGNOFF)/parasitics/$extraction.spef
+set rx_netlist $::env(RX_SIGNOFF)/layout/final.v
+set rx_spef $::env(RX_SIGNOFF)/parasitics/$extraction.spef
+foreach file [list $top_netlist $top_spef $rx_netlist $rx_spef] {
     if {![file exists $file]} {
         error "missing input $file"
     }
 }
 
-read_liberty $::env(PLATFORM_DIR)/lib/$stdcell.lib
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$extraction.lib
 read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram.lib
-read_verilog $::env(RX_NETLIST)
-read_verilog $::env(TOP_NETLIST)
+read_verilog $rx_netlist
+read_verilog $top_netlist
 link_design prx_top
 
 # PARASITICS
-read_spef $::env(TOP_SPEF)
+read_spef $top_spef
 set partitions {}
 foreach cell [get_cells *] {
     if {[get_property $cell ref_name] eq "prx_rx"} {
@@ -29,7 +34,7 @@ if {[llength $partitions] != 4} {
     error "expected 4 partitions, found [llength $partitions]"
 }
 foreach path $partitions {
-    read_spef -path $path $::env(RX_SPEF)
+    read_spef -path $path $rx_spef
 }
 
 # CONSTRAINTS

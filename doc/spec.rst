@@ -387,7 +387,8 @@ Floorplan
 ---------
 
 The floorplan is computed by ``flow/scripts/top_floorplan.tcl`` from the
-macro and partition sizes. The figures below are those of run R3 unless another run is named.
+macro and partition sizes. The figures below are those of run R14 unless
+another run is named.
 
 - The partition is square, sized for 60% utilization of its synthesized
   cells with flops counted as scan flops: 782.88 um at DELAY_DEPTH 32 in
@@ -395,24 +396,36 @@ macro and partition sizes. The figures below are those of run R3 unless another 
   converter lane sits on its west edge and every other pin is centred on
   its east edge, on Metal3. Signals route on Metal2 to Metal4, and the
   supply pins are Metal5 straps.
-- The top die is 3,305.92 um square. Cells, SRAMs and partitions
-  (672,170 um2 and 4,862,007 um2) need a 3,262 um core at 52%, which binds,
-  because the geometry alone needs 3,181 x 3,000 um.
-- The SRAM column is 1,370.98 um wide (x 967.68 to 2,338.66), two
+- The top die is 3,298.36 um square. Cells, SRAMs and partitions
+  (672,355 um2 and 4,841,008 um2) need a 3,256 um core at 52%, which binds,
+  because the geometry alone needs 3,174 x 3,186 um.
+- The SRAM column is 1,370.98 um wide (x 963.84 to 2,334.82), two
   685.49 um macros abutting in each bank, I on the west. From north to
   south it holds P0 (banks 0 and 1), P1 (2, 3), the engine band, P2 (4, 5)
   and P3 (6, 7). The upper bank of a pair is R0 and the lower one MX, so
   their pins face a 145 um channel. Back-to-back pairs are 10 um apart,
-  under a placement blockage. The engine band is 442.26 um high, from the
-  engine's and read crossbar's area at 55%.
-- a1 and b1 sit at x 32.16 in R0, a2 and b2 at x 2,490.72 in MY, a1 and a2
-  at y 1,672.96 and b1 and b2 at y 850.08. The channel between a1 and b1
-  (and a2 and b2) is 40 um. The side gaps between partitions and column
-  are 152.64 um, and a1's inner pins face P1's channel and b1's face P2's.
+  under a placement blockage.
+- The engine band is 627.48 um high. It holds the engine, the read
+  crossbar, the register block and its front end, the sequencer, the
+  result stage and the reset synchronizers at 45%, so that none of their
+  buses needs a side gap (R14). At 55% the timing-driven placement spread
+  the engine into the pair channels (R10).
+- a1 and b1 sit at x 32.16 in R0, a2 and b2 at x 2,486.40 in MY, a1 and a2
+  at y 1,669.18 and b1 and b2 at y 849.66. The channel between a1 and b1
+  (and a2 and b2) is 40 um.
+- The side gaps between partitions and column are 152.16 um. Beside the
+  partitions (and 50 um beyond) they hold no rows, because every vertical
+  route between the northern and southern halves must pass them: the
+  SRAMs block Metal1 to Metal4 and Metal5 runs horizontally over them. Global
+  routing keeps 90% of Metal2 and 95% of Metal4 there. About 600 nets cross
+  each of banks 3 and 4, nearly all of them waves, read data and read
+  addresses (R14).
 - Lane pins sit level with their partition's lane pins. The result stream
-  is on the south edge's west half and the register port on its east half,
-  with clocks and resets between them. Pulse sync, scan and test ports are
-  on the north edge.
+  leaves on the west edge and the register port (with ``reg_clk`` and
+  ``reg_rst_n``) enters on the east edge, each through the channel between
+  two partitions, on Metal3 and Metal5 at 0.84 um. ``clk`` and ``rst_n`` are
+  at the middle of the south edge. Pulse sync, scan and test ports are on
+  the north edge.
 - The top's supply is TopMetal1 (4 um at 75.6 um pitch) and TopMetal2
   (8 um) straps with rings, a Metal5 macro grid every 10 um over the SRAMs'
   Metal4 supply pins, and TopMetal1 over each partition's Metal5 straps.
@@ -422,9 +435,11 @@ Clocking
 
 ``clk`` enters at the south edge. Insertion delay may be at most 5.1 ns
 and skew at most 0.8 ns through both levels. The partition's own tree,
-with its root gate, is built first. Its latency is read from its timing
-views, and the top balances its own sinks to each partition pin's arrival
-plus that latency.
+with its root gate, is built first. Its views give the earliest and latest
+register arrival behind the pin (1.94 and 2.47 ns at the slow corner, R9).
+The top's tree builder drives each partition pin early by the latest one,
+and the tree stage then adds buffers beside each pin until the middle of
+the two lies within 0.05 ns of the mean arrival of the top's registers.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``prx_clock_gate``, with the test
 enable on ``scan_en``. The partition's root gate stops the sine and cosine

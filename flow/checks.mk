@@ -35,8 +35,9 @@ check-power: $(CHECKS_HARNESS) $(RX_BUILD)/3_2_place.odb $(RX_BUILD)/views/prx_r
 	    checks/check_power.sh $< $(RX_BUILD)/3_2_place.odb build/prx_top/placed.odb $(CHECKS_TOP_NETLIST) $(CHECKS_BUILD)/power
 
 # FLAT TIMING AND TOPMETAL2
+# Flat timing reads the netlists and parasitics of the last sign-off run of each level.
 .PHONY: check-flat check-topmetal2
-check-flat: build/prx_top/final/prx_top.odb $(RX_BUILD)/final/prx_rx.odb
+check-flat:
 	PLATFORM_DIR=$(PLATFORM_DIR) checks/check_flat.sh $(CHECKS_BUILD)/flat
 
 check-topmetal2: build/prx_top/final/prx_top.gds

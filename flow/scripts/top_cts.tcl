@@ -9,7 +9,9 @@ estimate_parasitics -placement
 # CLOCK TREE
 # The partitions' views carry their own insertion delay (min and max_clock_tree_path), so the builder
 # drives their clock pins early by that much. Leaf clusters hold 8 sinks, the Liberty fanout limit.
-clock_tree_synthesis -sink_clustering_enable \
+# The tree gets no non-default rule. With one, global routing drops the rule net by net while congestion
+# remains, and restarts its iterations after each (GRT-0273).
+clock_tree_synthesis -sink_clustering_enable -apply_ndr none \
     -buf_list $::env(TOP_CTS_BUFFERS) \
     -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
