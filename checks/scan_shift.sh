@@ -12,10 +12,10 @@ start=$SECONDS
 # The latest stage that exists is taken. SCAN_ODB names another database.
 case $level in
     prx_rx)
-        stages="6_final 5_route 5_2_route 4_cts 3_2_place"
+        stages="final/prx_rx 6_final 5_route 5_2_route 4_cts 3_2_place"
         ;;
     prx_top)
-        stages="6_final 5_route 4_cts placed"
+        stages="final/prx_top route cts placed"
         ;;
     *)
         echo "scan shift: unknown level $level" >&2

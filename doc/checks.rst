@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Three targets that sign-off does not measure are checked by our own scripts
+The targets that sign-off does not measure are checked by our own scripts
 in ``checks/``. Each exits non-zero with a message when its figure misses,
 and also when a tool, file or report line it needs is missing.
 
@@ -24,6 +24,16 @@ and also when a tool, file or report line it needs is missing.
      - idle against full-load standard-cell power
      - 15%
      - about 3.5 minutes
+   * - ``make check-flat``
+     - setup and hold across both levels, insertion delay and skew through
+       both levels, clock-pin slew
+     - no negative slack, 5.1 ns, 0.8 ns
+     - a few minutes
+   * - ``make check-topmetal2``
+     - spacing of TopMetal2 lines wider than 5 um over a parallel run of more
+       than 50 um
+     - 5 um
+     - under a minute
 
 Latency monitor
 ---------------
@@ -160,3 +170,38 @@ flip-flops.
 
 The check needs about 3.5 minutes: two replays of about 2.5 and 1.5 minutes
 run side by side, followed by two OpenROAD sessions of about a minute.
+
+Flat timing
+-----------
+
+``checks/check_flat.sh`` times the top and its four partitions as one
+netlist in OpenSTA, once for each corner (slow, fast) and mode (func,
+shift), each in a session of its own. It reads the netlists and the
+per-corner parasitics that the last ``signoff run`` of each level wrote
+(``build/signoff/NAME/layout/final.v`` and
+``build/signoff/NAME/parasitics/CORNER.spef``), the partition's once for
+each instance with ``read_spef -path``, and the top's SDC in the named mode
+with propagated clocks.
+
+Each session reports the worst setup and hold slack, and for each clock the
+latest and earliest arrival at any register or SRAM clock pin, partitions
+included, taken midway between early and late as the port budgets take
+it. Insertion delay is the latest arrival and skew the difference between
+latest and earliest, both held to the specification's 5.1 ns and 0.8 ns.
+This skew is global over every sink of the clock, which is stricter than
+the skew between the two ends of a timed path. The worst slew at a
+register clock pin is reported for the record, because the SDC sets no
+clock slew limit. The check fails on negative slack, on a clock figure over
+its limit, on a missing input file, and when a session does not finish.
+
+TopMetal2 spacing
+-----------------
+
+``checks/tm2_spacing.py`` reads the top's GDS in KLayout, merges
+TopMetal2 (134/0 and 134/2), and finds the lines wider than 5 um by an
+opening of just over half that width. It then runs a projection space check
+of 5 um with a minimum parallel run of 50 um over all TopMetal2 and keeps
+the pairs in which either edge belongs to a wide line. It fails on any such
+pair, on a layout with no TopMetal2 and on a GDS with other than one top
+cell. On a test layout it found the pair of 8 um lines 4 um apart over
+100 um, and passed them 6 um apart.

@@ -52,6 +52,8 @@ export TOP_ROUTE_ITERATIONS := 30
 export TOP_ROUTE_ANTENNA_ROUNDS := 2
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_ECO_HOLD_MARGIN := 0.05
+# The timing round is off until the top routes without congestion, because each costs a detailed route.
+export TOP_ECO_ROUNDS := 0
 PRX_TOP_ROUTE_THREADS ?= 8
 
 PRX_TOP_OPENROAD = openroad -no_init -exit -threads 4

@@ -86,12 +86,19 @@ iterations. Setup is the placed database in functional mode, slow corner.
        in the channels between partitions
      - +0.033 ns
      - 2,259 after 10 iterations; gaps 163 and 169 vertical tiles
+   * - R15 (F)
+     - E, with the 1,676 cells that the timing-driven placement had pulled
+       out of their regions put back at the nearest edge
+     - -0.370 ns
+     - 3,372 after 10 iterations
 
 After E, the nets across bank 4 fell to 584 and across bank 3 to 651, nearly
 all of them waves, read data and read addresses. The remaining overflow lies
 over the SRAMs next to the engine band, where the router still takes some of
-these nets straight across the macros instead of round them. The flow
-continues from E (R15).
+these nets straight across the macros instead of round them. Putting the
+write crossbar's select gates back into the pair channels (F) made both
+routing and timing worse, so the timing-driven placement's choice stands.
+The flow continues from E (R16).
 
 Not done
 --------

@@ -110,6 +110,68 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - 69.8% utilization
      - prx_rx_signoff.rst
 
+   * - R10
+     - prx_top, side gaps without rows, control in a 55% band (A)
+     - global route, 3 iterations
+     - +0.031 ns
+     - 0
+     - not run
+     - total 57,060 (column 9,950 tiles, gaps 37 and 13)
+     - not run
+     - 3,298.36 um die
+     - prx_top_side_gaps.rst
+   * - R11
+     - prx_top, A with regions kept (B)
+     - global placement (GPL-0307)
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not run
+     - as R10
+     - prx_top_side_gaps.rst
+   * - R12
+     - prx_top, A with a 45% band (C)
+     - global route, 30 iterations
+     - +0.097 ns
+     - 0
+     - not run
+     - total 3,083
+     - not run
+     - as R10
+     - prx_top_side_gaps.rst
+   * - R13
+     - prx_top, C with regions kept (D)
+     - stopped in setup repair
+     - -47.643 ns before repair
+     - -33,172 ns
+     - not run
+     - not reached
+     - not run
+     - as R10
+     - prx_top_side_gaps.rst
+   * - R14
+     - prx_top, C with all control in the band, result and register pins between partitions (E)
+     - global route, 10 iterations
+     - +0.033 ns
+     - 0
+     - not run
+     - total 2,259 (gaps 163 and 169 tiles)
+     - not run
+     - 672,355 um2 cells
+     - prx_top_side_gaps.rst
+
+   * - R15
+     - prx_top, E with strayed cells put back into their regions (F)
+     - global route, 10 iterations
+     - -0.370 ns
+     - -0.370 ns
+     - not run
+     - total 3,372
+     - not run
+     - as R14
+     - prx_top_side_gaps.rst
+
 .. list-table:: Function runs
    :header-rows: 1
 

@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < 0.0 || $hold_slack < $::env(TOP_ECO_HOLD_MARGIN)} {
+if {$::env(TOP_ECO_ROUNDS) > 0 && ($setup_slack < 0.0 || $hold_slack < $::env(TOP_ECO_HOLD_MARGIN))} {
     remove_fillers
     set masters {}
     set fixed {}

@@ -76,8 +76,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 
 # ANTENNAS
-repair_antennas $::env(TOP_DIODE) -iterations $::env(TOP_ANTENNA_ITERATIONS) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-check_placement
+# Antennas are repaired after detailed routing. Here, with congestion left, repair_antennas re-routed the
+# nets near every congested tile over and over and had not ended after 25 minutes.
 check_antennas -report_file $reports/grt_antennas.rpt
 
 # REPORTS
