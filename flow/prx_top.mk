@@ -1,3 +1,6 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds
 
 PRX_TOP_BUILD ?= build/prx_top
@@ -48,13 +51,13 @@ export TOP_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export TOP_DIODE := sg13g2_antennanp
 export TOP_ANTENNA_ITERATIONS := 5
 export TOP_ANTENNA_MARGIN := 20
-export TOP_ROUTE_ITERATIONS := 30
+export TOP_ROUTE_ITERATIONS := 20
 export TOP_ROUTE_ANTENNA_ROUNDS := 2
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_ECO_HOLD_MARGIN := 0.05
 # The timing round is off until the top routes without congestion, because each costs a detailed route.
 export TOP_ECO_ROUNDS := 0
-PRX_TOP_ROUTE_THREADS ?= 8
+PRX_TOP_ROUTE_THREADS ?= 12
 
 PRX_TOP_OPENROAD = openroad -no_init -exit -threads 4
 

@@ -46,9 +46,18 @@ floorplan check confirmed every gate's test enable on ``scan_en``.
      - 3.2 to 3.4 mW / 18.8 to 20.1 mW
      - 14.2 / 89.0 mW
      - 15.9%
+   * - P3
+     - as P2
+     - 14.2 / 88.9 mW
+     - 16.0%
 
 The design is still 0.9 points over the limit. What remains in idle is the
 delay line, the NCO accumulator and the pin registers, which must run
 between pulses, and the delay line's row gates, which are clocked every
 cycle. The figure has not been measured with a clock tree, which adds to
 idle on the ungated branch and to full load on the gated one.
+
+P3 repeats P2 with the top placed as in R14, where the control logic sits in
+the engine band. The top's own ratio stays at 11.1% (10.618 and 1.181 mW),
+and the design's rises to 16.0% because the placed top's full-load power is
+slightly lower.

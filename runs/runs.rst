@@ -199,3 +199,6 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - P2
      - idle power estimate, partition of R5
      - FAIL; idle 15.9% of full load
+   * - P3
+     - idle power estimate, partition of R5, top of R14
+     - FAIL; idle 16.0% of full load
