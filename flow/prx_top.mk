@@ -52,7 +52,10 @@ export TOP_DIODE := sg13g2_antennanp
 export TOP_ANTENNA_ITERATIONS := 5
 export TOP_ANTENNA_MARGIN := 20
 export TOP_ROUTE_ITERATIONS := 20
-export TOP_ROUTE_ANTENNA_ROUNDS := 2
+# A round of antenna repair after routing raised the violations from 2,467 to 4,778 (R16), so it is off
+# until the top routes without congestion.
+export TOP_ROUTE_ANTENNA_ROUNDS := 0
+export TOP_ANTENNA_ROUTE_ITERATIONS := 5
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_ECO_HOLD_MARGIN := 0.05
 # The timing round is off until the top routes without congestion, because each costs a detailed route.
@@ -147,5 +150,9 @@ $(PRX_TOP_BUILD)/final/prx_top.gds: $(PRX_TOP_BUILD)/final/prx_top.odb $(PRX_RX_
 	{ time klayout -zz -rd design_name=prx_top -rd in_def=$(@D)/prx_top.def \
 	    -rd in_files="$(PRX_TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(PRX_TOP_SRAM)/gds/$(PRX_TOP_SRAM_NAME).gds $(abspath $(PRX_RX_GDS))" \
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/prx_top.lyt -rd layer_map=$(PRX_TOP_PLATFORM)/sg13g2.map \
-	    -r $(FLOW_HOME)/util/def2stream.py; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/gds.log
-	! grep -E 'ERROR|WARNING' $(PRX_TOP_BUILD)/logs/gds.log
+	    -r $(FLOW_HOME)/util/def2stream.py; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/gds.log || true
+	# The SRAM's LEF also holds its bit-cell kit, which has no GDS of its own and is not instantiated. The
+	# streamer counts those cells as errors in its exit status, so the log is judged instead.
+	! grep -E 'ERROR|WARNING' $(PRX_TOP_BUILD)/logs/gds.log | grep -v "LEF Cell 'RM_IHPSG13_2P_BITKIT_"
+	grep -q 'No orphan cells in the final layout' $(PRX_TOP_BUILD)/logs/gds.log
+	test -s $@

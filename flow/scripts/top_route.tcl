@@ -7,14 +7,17 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # DETAILED ROUTE
 # The iterations are bounded, so that a congested run ends with its violations listed rather than running on.
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1 \
+detailed_route -output_drc $reports/route_drc_main.rpt -output_maze $reports/route_maze.log -verbose 1 \
     -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)
 
-# Diodes added after detailed routing need their own routing pass.
+write_db $::env(TOP_RESULTS)/route_main.odb
+
+# Diodes added after detailed routing need their own routing pass. It repairs only around the diodes, so it
+# gets fewer iterations.
 set iteration 0
 while {[check_antennas] > 0 && $iteration < $::env(TOP_ROUTE_ANTENNA_ROUNDS)} {
     repair_antennas $::env(TOP_DIODE) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ANTENNA_ROUTE_ITERATIONS)
     incr iteration
 }
 check_antennas -report_file $reports/route_antennas.rpt
