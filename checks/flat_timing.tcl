@@ -83,7 +83,7 @@ foreach clock [all_clocks] {
 set worst 0.0
 set worst_pin ""
 foreach pin [sta::all_registers -clock_pins] {
-    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+    set slew [get_property $pin slew_max]
     if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]

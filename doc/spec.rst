@@ -455,3 +455,14 @@ top.
 port's request and acknowledge levels through ``prx_sync2``, the held
 address, data and read data that those levels qualify, and the reset
 synchronizers. In shift mode both clocks run at 40 ns.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``04052d1`` and the testbench at ``eab82d8``.
+The first full pass (partition sign-off R9, routed top R16 with sign-off S1
+to S3 and the project's checks) called for no change to the RTL: the top's
+congestion was met by the floorplan, and its remaining misses lie in
+routing, timing closure and the clock tree. The idle power estimate (16.0%
+against 15%, run P3) is still open. A later RTL change needs a reason from
+a report, a review or a failing test, and is recorded with it.

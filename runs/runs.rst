@@ -172,6 +172,17 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - as R14
      - prx_top_side_gaps.rst
 
+   * - R16
+     - prx_top, placement E, tree, routing, fill, ECO stage (no round), GDS
+     - GDS, sign-off (S1)
+     - -2.547 ns (flow, nominal RC); -3.514 ns (sign-off)
+     - -100.4 ns (flow)
+     - -0.044 ns (sign-off, fast)
+     - total 1,494 after 15 iterations
+     - 2,467 (router); sign-off DRC in prx_top_first_route.rst
+     - 3,298.36 um die, 31,632 logic cells
+     - prx_top_first_route.rst
+
 .. list-table:: Function runs
    :header-rows: 1
 
@@ -202,3 +213,18 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - P3
      - idle power estimate, partition of R5, top of R14
      - FAIL; idle 16.0% of full load
+   * - S1
+     - prx_top, every check, on R16
+     - SIGNOFF FAIL; see prx_top_first_route.rst
+   * - S2
+     - prx_top: equiv, crossings, with [[inserted]] and [[crossing]] entries
+     - both pass once their pending rows are gone
+   * - S3
+     - prx_top: rtl, with [[inserted]]
+     - see prx_top_first_route.rst
+   * - X1
+     - make check-flat on R16 and R9
+     - FAIL; setup -3.617 ns slow, hold -0.044 ns fast, clk insertion 5.780 ns, skew 1.159 ns
+   * - X2
+     - make check-topmetal2, check-scan on R16
+     - PASS; 86 wide TopMetal2 lines, no spacing miss; 24 chains shift

@@ -23,3 +23,47 @@ sdc = ["constraints/prx_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/prx_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in at the floorplan and stitched after global placement"
+
+# The register port passes its request and acknowledge levels through two-flop synchronizers, and holds its
+# address, data and read data stable while those levels cross.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.ack_level", "u_frontend.request_level"]
+reason = "request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frontend.access_addr", "u_frontend.access_wdata", "u_frontend.access_we"]
+reason = "held from the request level's change until its acknowledge returns; taken in clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata"]
+to = ["u_frontend.reg_rdata"]
+reason = "held until the next request; taken in reg_clk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.stage1", "u_reg_rst_sync.stage2"]
+reason = "asynchronous assertion, release through the reg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clk_reset_seen_sync.stage1", "u_clk_reset_seen_sync.stage2", "u_rst_sync.stage1", "u_rst_sync.stage2"]
+reason = "asynchronous assertion, release through the clk reset synchronizer and the reset-seen synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "test_mode bypasses the reset synchronizers while shifting, so the resets are held static by the tester"
