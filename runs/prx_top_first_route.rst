@@ -106,6 +106,10 @@ routed top were still listed). These miss:
    electrical   slow: 614 pins over slew (4.71 ns against 2.507), 312 over capacitance (886 fF against 600)
    clocks       clock-pin slew 353.62 ps against 150 at typical, pair_enable[3]
    lvs          1 short: VDD with VSS with bank_data_q[64]
+   drc          M4.b 45, M4.e 17, M5.b 86, M5.e 2, V4.b 24, all over the SRAMs beside the engine band
+   record       runs/signoff.csv has no row for prx_top yet
+
+The whole run took 56 minutes, most of it in the DRC deck (3,334 s).
 
 S1 ran without ``[[inserted]]`` for the top's own scan chains and without
 ``[[crossing]]`` entries, so equiv, rtl and crossings failed on scan paths

@@ -179,7 +179,7 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - -100.4 ns (flow)
      - -0.044 ns (sign-off, fast)
      - total 1,494 after 15 iterations
-     - 2,467 (router); sign-off DRC in prx_top_first_route.rst
+     - 2,467 (router), 174 (kit deck)
      - 3,298.36 um die, 31,632 logic cells
      - prx_top_first_route.rst
 

@@ -8,12 +8,17 @@ two-port SRAMs (sixteen macros), applies the twelve-term error correction and
 streams corrected S-parameters over a 48-bit valid/ready link. Configuration
 arrives over a request/acknowledge register port on its own 25 MHz clock.
 
-![placed top, run R3](runs/pictures/prx_top_place.png)
+![routed top, run R16](runs/pictures/prx_top_route.png)
 
-The design is **not signed off**. Both levels are placed at full size. The
-partition `prx_rx` has passed its own sign-off (SIGNOFF PASS, run R9); the
-top does not route yet. See
-"Open items".
+The design is **not signed off**. The partition `prx_rx` has passed its own
+sign-off (SIGNOFF PASS, run R9). The top is routed to GDS at full size (R16),
+but its routing still has short circuits over the SRAMs next to the engine
+band, so its sign-off (S1) fails. See "Open items".
+
+RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench):
+the runs of the first full pass (R9, R16, S1) call for no RTL change. The
+idle power estimate (P3) still misses its limit. Any later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Test command
 
@@ -29,11 +34,13 @@ and calls it.
 
 ## Sign-off
 
-`make signoff` builds every level from a clean checkout and runs `signoff` on
-each, then the project's own checks (`make checks check-scan`: latency
-monitor, four-state reset simulation, idle power, scan shift). It has not yet
-run end to end from a clean checkout: the partition's flow and sign-off took
-about an hour (R4), and the top stops at placement.
+`make signoff` builds every level from a clean checkout to GDS and runs
+`signoff` on each, then the project's own checks (`make checks check-scan`:
+latency monitor, four-state reset simulation, idle power, flat timing,
+TopMetal2 spacing, scan shift). It has not run end to end from one clean
+checkout. Its stages ran one by one in this checkout: the partition's flow
+and sign-off take about an hour (R4, R9), and the top from synthesis to GDS
+about an hour and three quarters (R16: placement with its check route 23 minutes, tree 4, global routing 25, detailed routing 40, final, ECO stage and GDS 15), plus sign-off (S1, 56 minutes with every check).
 
 ## Tools
 
@@ -50,21 +57,26 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | correction | at most 96 cycles per position | 69.03 | F1 |
 | accumulate latency | at most 6 cycles | 4 (monitor, 38,040 updates) | check-latency |
 | engine read latency | at most 7 cycles | 3 (monitor, 2,392 reads) | check-latency |
-| idle standard-cell power | at most 15% of full load | 15.9% (estimate) | P2 |
+| idle standard-cell power | at most 15% of full load | 16.0% (estimate) | P3 |
 | partition cells | about 16,000 | 18,890 (DELAY_DEPTH 32) | R5 |
-| top's own cells | about 17,000 | 31,569 | R3 |
-| partition setup at 8.70 ns, placed | WNS no worse than -0.44 ns | +0.532 ns | R2 |
-| top setup at 8.70 ns, placed | WNS no worse than -0.44 ns | +0.107 ns | R3 |
+| top's own cells | about 17,000 | 31,632 | R16 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.871 ns, hold +0.027 ns) | R9 |
-| partition clock | insertion 5.1 ns, skew 0.8 ns through both levels | 2.33 ns, 0.52 ns in the partition alone | R9 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, antenna, slack, electrical, clocks, lvs, drc, record) | S1 to S3 |
+| top setup at 8.70 ns, slow corner | no negative slack | -3.514 ns (sign-off), -3.617 ns (flat) | S1, X1 |
+| hold, fast corner | no negative slack | -0.044 ns (sign-off and flat) | S1, X1 |
+| clock insertion through both levels | at most 5.1 ns | 5.780 ns (flat, slow) | X1 |
+| clock skew through both levels | at most 0.8 ns | 1.159 ns (flat, slow, every sink) | X1 |
 | partition utilization | 60% start | 60.7% floorplan | R2 |
-| top utilization | 52% start | 52.0% | R3 |
-| channels between partitions | at most 40 um | 40.00 um | R3 |
-| top global route | no overflow | 9,928 overflowing tiles | R3 |
-| static IR drop, partition | 1% | 0.059% | R9 |
+| top utilization | 52% start | 52.4% placed | R16 |
+| channels between partitions | at most 40 um | 40.00 um | R14 |
+| top global route | no overflow | total overflow 1,494 | R16 |
+| top detailed route | no violation | 2,467 router violations, shorts over the SRAMs | R16 |
+| top DRC (kit deck) | no violation | 174 spacing violations over the SRAMs | S1 |
+| static IR drop | 1% partition, 2% top | 0.059% partition; top passes | R9, S1 |
+| TopMetal2 lines over 5 um | 5 um spacing over 50 um runs | no violation, 86 wide lines | X2 |
 | coverage | 90% lines and branches | 98.98% / 97.97% | C1 |
-| mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | M2 |
-| scan chains | 4 per partition, 8 in the top | 4 x 783 flops; 24 top chains shift | check-scan |
+| mutants | 26 of 30, 14 of 20 control | pass | M2, S1 |
+| scan chains | 4 per partition, 8 in the top | 4 x 783 flops; 24 top chains shift on the routed top | X2 |
 
 Runs are listed in `runs/runs.rst`, with a record of each that decided
 something. The power figure is an estimate from placed netlists without a
@@ -80,9 +92,9 @@ clock tree.
 | `tests/cases/` | generated test cases (do not edit; `model/gen_cases.py`) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | ORFS configuration, our own Tcl stages, make fragments, floorplan checks |
-| `checks/` | the project's own checks (scan shift, four-state reset, latency, power) |
+| `checks/` | the project's own checks (scan shift, four-state reset, latency, power, flat timing, TopMetal2) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, verification |
+| `doc/` | specification, interface, design review, verification, checks |
 | `runs/` | run table, run records and layout pictures |
 
 `build/` holds every generated file and is not committed.
@@ -91,13 +103,18 @@ clock tree.
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- The top does not route: global routing of the placed top overflows in the
-  side gaps and the SRAM column (R3). Keeping the crossbars in the pair
-  channels cleared the gaps but lost setup (R6, R7). The top has no clock
-  tree, routing, GDS or sign-off yet, so flat timing and the clock figures
-  through both levels are not measured.
-- Idle power is 15.9% of full load against 15% (P2, estimate).
+- The top routes, but not cleanly (R16). Global routing leaves an overflow
+  of 1,494, nearly all over bank 3 and in the side gaps beside a1 and a2,
+  and the detailed router ends with 2,467 violations, mostly shorts with the
+  SRAMs' supply over bank 3. These shorts cause the LVS short, the routing
+  failures, and through the detours the setup miss (-3.5 ns), the slew and
+  capacitance misses and the antenna misses.
+- Clock insertion (5.78 ns) and skew (1.16 ns) through both levels miss
+  their limits in flat timing (X1). Clock-pin slew is 354 ps against 150 ps
+  on three pair-enable flops.
+- Idle power is 16.0% of full load against 15% (P3, estimate).
 - The partition is 18% and the top's own logic 86% over their planned
   sizes. No function was cut.
-- Only `SIGNOFF PASS` counts as signed off; the partition has it (R9), the
-  top does not.
+- The ECO stage of the top runs without a timing round, and the post-route
+  antenna round is off (both in `flow/prx_top.mk`), until routing is clean.
+- `make signoff` has not run end to end from one clean checkout.
