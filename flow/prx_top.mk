@@ -51,20 +51,26 @@ export TOP_CTS_BUF_DISTANCE := 150
 export TOP_PARTITION_CLOCK_TOLERANCE := 0.05
 export TOP_SETUP_MARGIN := 0.05
 export TOP_HOLD_MARGIN := 0.05
-export TOP_GRT_ITERATIONS := 30
-export TOP_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export TOP_GRT_ITERATIONS := 15
+# Metal2 and Metal4 carry every vertical route past the banks, in the gaps. With 0.65 and 0.15 and the
+# gaps' region adjustments the check route of the gap-crossing placement overflowed by 6,654; with 0.3 and
+# 0.1 and no region adjustments by 331 (R34, GR tests A to C). Region adjustments are not used: they
+# replaced rather than added to the layer's value and gave resource counts that do not match the area.
+export TOP_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.5 Metal4 0.1 Metal5 0.15
 export TOP_DIODE := sg13g2_antennanp
 export TOP_ANTENNA_ITERATIONS := 5
+# Antenna repair on the global routes, now that they end without congestion (R34).
+export TOP_GRT_ANTENNA := 1
 export TOP_ANTENNA_MARGIN := 20
 export TOP_ROUTE_ITERATIONS := 20
-# A round of antenna repair after routing raised the violations from 2,467 to 4,778 (R16), so it is off
-# until the top routes without congestion.
-export TOP_ROUTE_ANTENNA_ROUNDS := 0
+# A round of antenna repair after routing raised the violations from 2,467 to 4,778 on the congested R16.
+# With the gap crossings (R34) one round takes what the global-route repair left.
+export TOP_ROUTE_ANTENNA_ROUNDS := 1
 export TOP_ANTENNA_ROUTE_ITERATIONS := 5
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_ECO_HOLD_MARGIN := 0.05
-# The timing round is off until the top routes without congestion, because each costs a detailed route.
-export TOP_ECO_ROUNDS := 0
+# One timing round on the routed database for the last violations; it costs a detailed route.
+export TOP_ECO_ROUNDS := 1
 PRX_TOP_ROUTE_THREADS ?= 12
 
 PRX_TOP_OPENROAD = openroad -no_init -exit -threads 4
@@ -87,7 +93,8 @@ $(PRX_TOP_BUILD)/prx_top_pdn.odb: $(PRX_TOP_BUILD)/prx_top_floorplan.odb flow/sc
 
 top-place: $(PRX_TOP_BUILD)/placed.odb
 
-$(PRX_TOP_BUILD)/placed.odb: $(PRX_TOP_BUILD)/prx_top_pdn.odb flow/scripts/top_place.tcl flow/scripts/top_scan.tcl
+$(PRX_TOP_BUILD)/placed.odb: $(PRX_TOP_BUILD)/prx_top_pdn.odb flow/scripts/top_place.tcl flow/scripts/top_scan.tcl \
+    flow/scripts/top_crossings.tcl flow/scripts/top_trapped.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_place.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/place.log
@@ -114,7 +121,7 @@ $(PRX_TOP_BUILD)/cts.odb: $(PRX_TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl
 
 top-global-route: $(PRX_TOP_BUILD)/grt.odb
 
-$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_gaps.tcl
+$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_global_route.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/grt.log

@@ -12,7 +12,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-source $::env(PRX_ROOT)/flow/scripts/top_gaps.tcl
 
 # PARTITION EDGE DIODES
 # The partition's abstract has no antenna values, so the router cannot see the gates behind its inputs, nor
@@ -76,8 +75,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 
 # ANTENNAS
-# Antennas are repaired after detailed routing. Here, with congestion left, repair_antennas re-routed the
-# nets near every congested tile over and over and had not ended after 25 minutes.
+# Diodes go in on the global routes, so that detailed routing takes them in its first pass. With the
+# congestion of R16 to R31 left, repair_antennas re-routed the nets near every congested tile over and
+# over and had not ended after 25 minutes; with the gap crossings (R34) it runs here.
+if {$::env(TOP_GRT_ANTENNA)} {
+    repair_antennas $::env(TOP_DIODE) -iterations $::env(TOP_ANTENNA_ITERATIONS) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+    detailed_placement
+    check_placement
+}
 check_antennas -report_file $reports/grt_antennas.rpt
 
 # REPORTS

@@ -7,23 +7,27 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-source $::env(PRX_ROOT)/flow/scripts/top_gaps.tcl
 
-# SEED PLACEMENT AND SCAN
-# The regions fence the first placement, which also orders the chains. They are then dropped, so that the
-# timing-driven placement starts from grouped logic but may still pull repair buffers and shared decode into
-# the channels. Kept, they made the timing-driven placement diverge (GPL-0307).
+# PLACEMENT, SCAN AND GAP CROSSINGS
+# The regions fence the placement: the engine band's logic, and each pair's banks and crossbar gates, so
+# that the buses between areas of the column are known and get their gap crossings (top_crossings.tcl).
+# A timing-driven placement with the regions kept diverged (GPL-0307), and one without them spread the
+# crossbars over the column, so the placement is the wirelength-driven one and timing is repaired below.
 global_placement -density 0.6
 source $::env(PRX_ROOT)/flow/scripts/top_scan.tcl
+# The crossings are judged on legal positions, since global placement leaves cells over the macros.
+detailed_placement -max_displacement {800 400}
+source $::env(PRX_ROOT)/flow/scripts/top_crossings.tcl
+source $::env(PRX_ROOT)/flow/scripts/top_trapped.tcl
+
+# The regions are then dropped: detailed placement with them took over ten minutes after repair, and
+# cells no longer travel far, since no global placement follows.
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
 }
-
-# GLOBAL PLACEMENT
-global_placement -skip_initial_place -density 0.6 -timing_driven -routability_driven
 
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement
@@ -43,6 +47,9 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 20 -sequence "unbuffer,sizeup
 detailed_placement -max_displacement {800 400}
 optimize_mirroring
 check_placement -verbose
+
+set trapped [report_trapped_nets $reports/place_trapped.txt]
+puts "nets without a gap route $trapped"
 
 write_db $::env(TOP_RESULTS)/placed.odb
 write_def $::env(TOP_RESULTS)/placed.def
@@ -82,47 +89,5 @@ puts $count "buffers, delay cells and ties $others"
 close $count
 
 # CONGESTION
-# The congestion report lists each overflowing tile. Those in the side gaps are counted apart below.
+# The check route's congestion report lists each overflowing tile; flow/scripts/congestion_map.py draws it.
 global_route -verbose -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/place_congestion.rpt
-
-set areas {west_gap east_gap column outside}
-set totals [dict create]
-foreach area $areas {
-    foreach key {Horizontal Vertical} {
-        dict set totals $area $key [list 0 0]
-    }
-}
-set congestion [open $reports/place_congestion.rpt]
-while {[gets $congestion line] >= 0} {
-    if {[regexp {violation type: (\w+)} $line -> direction]} {
-        continue
-    }
-    if {[regexp {overflow:(\d+)} $line -> overflow]} {
-        continue
-    }
-    if {![regexp {bbox = \(([-\d.]+), [-\d.]+\) - \(([-\d.]+),} $line -> x0 x1]} {
-        continue
-    }
-    set x [expr {($x0 + $x1) / 2.0}]
-    if {$x >= $west_edge && $x < $column_x0} {
-        set area west_gap
-    } elseif {$x >= $column_x1 && $x < $east_edge} {
-        set area east_gap
-    } elseif {$x >= $column_x0 && $x < $column_x1} {
-        set area column
-    } else {
-        set area outside
-    }
-    lassign [dict get $totals $area $direction] tiles sum
-    dict set totals $area $direction [list [incr tiles] [expr {$sum + $overflow}]]
-}
-close $congestion
-
-set gaps [open $reports/place_side_gaps.txt w]
-puts $gaps [format "west gap %.2f to %.2f um, east gap %.2f to %.2f um" $west_edge $column_x0 $column_x1 $east_edge]
-puts $gaps [format "%-10s %22s %22s" area "horizontal tiles/ovfl" "vertical tiles/ovfl"]
-foreach area $areas {
-    puts $gaps [format "%-10s %22s %22s" $area [join [dict get $totals $area Horizontal] /] \
-        [join [dict get $totals $area Vertical] /]]
-}
-close $gaps
