@@ -492,7 +492,7 @@ Floorplan
 ---------
 
 The floorplan is computed by ``flow/scripts/top_floorplan.tcl`` from the
-macro and partition sizes. The figures below are those of run R14 unless
+macro and partition sizes. The figures below are those of run R35 unless
 another run is named.
 
 - The partition is square, sized for 60% utilization of its synthesized
@@ -503,16 +503,15 @@ another run is named.
   supply pins are Metal5 straps.
 - The top die is 3,298.36 um square. Cells, SRAMs and partitions
   (672,355 um2 and 4,841,008 um2) need a 3,256 um core at 52%, which binds,
-  because the geometry alone needs 3,174 x 3,186 um.
-- The SRAM column is 1,410.98 um wide (x 943.68 to 2,354.66), two
-  685.49 um macros in each bank, I on the west, with a 40 um gap between
-  them that holds no rows. Inside the column, a vertical route can cross a
-  bank row only there. From north to
+  because the geometry alone needs 3,254 x 3,133 um.
+- The SRAM column is 1,490.98 um wide (x 903.84 to 2,394.82), two
+  685.92 um macros in each bank, I on the west, with a 120 um centre gap
+  between them that holds no rows beside the macros. From north to
   south it holds P0 (banks 0 and 1), P1 (2, 3), the engine band, P2 (4, 5)
   and P3 (6, 7). The upper bank of a pair is R0 and the lower one MX, so
   their pins face a 145 um channel. Back-to-back pairs are 10 um apart,
   under a placement blockage.
-- The engine band is 627.48 um high. It holds the engine, the read
+- The engine band is 574.56 um high. It holds the engine, the read
   crossbar, the register block and its front end, the sequencer, the
   result stage and the reset synchronizers at 45%, so that none of their
   buses needs a side gap (R14). At 55% the timing-driven placement spread
@@ -520,13 +519,21 @@ another run is named.
 - a1 and b1 sit at x 32.16 in R0, a2 and b2 at x 2,486.40 in MY, a1 and a2
   at y 1,669.18 and b1 and b2 at y 849.66. The channel between a1 and b1
   (and a2 and b2) is 40 um.
-- The side gaps between partitions and column are 132 um. Beside the
-  partitions (and 50 um beyond) they hold no rows, because every vertical
-  route between the northern and southern halves must pass them: the
-  SRAMs block Metal1 to Metal4 and Metal5 runs horizontally over them. Global
-  routing keeps 90% of Metal2 and 95% of Metal4 there. About 600 nets cross
-  each of banks 3 and 4, nearly all of them waves, read data and read
-  addresses (R14).
+- The side gaps between partitions and column are 92.16 um. Beside the
+  partitions (and 50 um beyond) they hold no rows but a 30 um strip at the
+  column's edge at the heights of the channels and the engine band.
+- Inside the column a vertical route can cross a bank row only in the
+  centre gap, and beside it only in a side gap, because the SRAMs block
+  Metal1 to Metal4 and Metal5 runs horizontally over them. Every signal
+  net between two areas of the column (the bands and the pair channels)
+  therefore gets a buffer in a gap at each end (``top_crossings.tcl``):
+  the driver's buffer in its own area, a load buffer in each other area
+  with loads, and between them a trunk whose pins all stand in gaps, so
+  that its vertical segments can lie nowhere else. Buses to a partition
+  use the side gap of that partition, the others the centre gap. R35 has
+  978 such nets with 2,516 buffers, and after placement no net is left
+  without a route inside its bounding box. Global routing keeps 70% of
+  Metal2 and 90% of Metal4 for the whole die (R34).
 - Lane pins sit level with their partition's lane pins. The result stream
   leaves on the west half of the south edge and the register port (with
   ``reg_clk`` and ``reg_rst_n``) enters on its east half, both clear of the

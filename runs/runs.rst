@@ -312,6 +312,36 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - not run
      - as R31
      - prx_top_routing_cause.rst
+   * - R34a
+     - prx_top, R31's netlist, regions kept, gap crossings (978 nets, 2,516 buffers), old layer adjustments
+     - placement, check route
+     - -0.377 ns (placement)
+     - -10.308 ns
+     - -0.695 ns (placement)
+     - 6,654 check route; 0 nets without a route in their box
+     - not run
+     - as R31
+     - prx_top_gap_crossings.rst
+   * - GA to GC
+     - prx_top, global route of R34a's placement: as R34a; no region adjustments; and Metal2 0.3, Metal4 0.1
+     - global route only
+     - not read
+     - not read
+     - not read
+     - 6,654; 2,525; 331
+     - not run
+     - as R31
+     - prx_top_gap_crossings.rst
+   * - R34b
+     - prx_top, R34a with GC's adjustments and spread buffers
+     - placement, check route
+     - -0.346 ns (placement)
+     - -8.275 ns
+     - -0.695 ns (placement)
+     - 115 check route; 12 nets without a route in their box
+     - not run
+     - as R31
+     - prx_top_gap_crossings.rst
 
 .. list-table:: Function runs
    :header-rows: 1

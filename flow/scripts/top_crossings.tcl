@@ -103,15 +103,15 @@ set strip [expr {round($::env(TOP_EDGE_STRIP) * $dbu)}]
 # The buffers keep clear of the macros' edges, so that detailed placement, which may shift them a few um,
 # leaves them in their gap (R34 placed 12 trunks' ends just outside it).
 set margin [expr {round(4 * $dbu)}]
-set centre_margin [expr {round(12 * $dbu)}]
+set centre_margin [expr {round(8 * $dbu)}]
 set gap_x [dict create \
     west [list [expr {$column_x0 - $strip}] [expr {$column_x0 - $margin}]] \
     centre [list [expr {$i_x1 + $centre_margin}] [expr {$q_x0 - $centre_margin}]] \
     east [list [expr {$column_x1 + $margin}] [expr {$column_x1 + $strip}]]]
 
-# For each gap and slot, a list of rows {y x0 x1 cursor orient pitch}. A row takes buffers up to 40% of its
+# For each gap and slot, a list of rows {y x0 x1 cursor orient pitch}. A row takes buffers up to 60% of its
 # width, so that the trunks' ends spread over several rows rather than crowd one spot of a band.
-set fill 0.4
+set fill 0.6
 set gap_rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -210,7 +210,10 @@ proc new_buffer {master side slot toward_y} {
     # Where the gap is full, or has no rows in this slot, the centre gap of the slot serves, and then the
     # neighbouring slots.
     set placed 0
-    foreach try_slot [list $slot [expr {$slot - 1}] [expr {$slot + 1}]] {
+    foreach try_slot [list $slot [expr {$slot - 1}] [expr {$slot + 1}] [expr {$slot - 2}] [expr {$slot + 2}]] {
+        if {$try_slot < 0 || $try_slot >= [llength $::slot_edges]} {
+            continue
+        }
         foreach try_side [expr {$side eq "centre" ? "centre" : [list $side centre]}] {
             if {[place_in_gap $inst $try_side $try_slot [clamp_to_slot $toward_y $try_slot]]} {
                 set side $try_side

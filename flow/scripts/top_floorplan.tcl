@@ -360,7 +360,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set y1 [expr {$y0 + $channel}]
     set upper [expr {2 * $pair}]
     set lower [expr {2 * $pair + 1}]
-    set members [matching_cells [list "g_bank\\\[$upper\\\]*" "g_bank\\\[$lower\\\]*" "g_pair\\\[$pair\\\]*"]]
+    # The pair's root gate and the enable flop beside it belong to the pair.
+    set members [matching_cells [list "g_bank\\\[$upper\\\]*" "g_bank\\\[$lower\\\]*" "g_pair\\\[$pair\\\]*" \
+        "pair_enable\\\[$pair\\\]*"]]
     if {[dict exists $crossbar_cells $pair]} {
         lappend members {*}[dict get $crossbar_cells $pair]
     }
