@@ -94,7 +94,7 @@ $(PRX_TOP_BUILD)/prx_top_pdn.odb: $(PRX_TOP_BUILD)/prx_top_floorplan.odb flow/sc
 top-place: $(PRX_TOP_BUILD)/placed.odb
 
 $(PRX_TOP_BUILD)/placed.odb: $(PRX_TOP_BUILD)/prx_top_pdn.odb flow/scripts/top_place.tcl flow/scripts/top_scan.tcl \
-    flow/scripts/top_crossings.tcl flow/scripts/top_trapped.tcl
+    flow/scripts/top_crossings.tcl flow/scripts/top_trapped.tcl flow/scripts/top_chains.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_place.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/place.log
@@ -121,7 +121,7 @@ $(PRX_TOP_BUILD)/cts.odb: $(PRX_TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl
 
 top-global-route: $(PRX_TOP_BUILD)/grt.odb
 
-$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl
+$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_chains.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_global_route.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/grt.log

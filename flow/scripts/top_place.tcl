@@ -44,6 +44,11 @@ report_checks -path_delay max -scenes slow -digits 3 -fields {fanout cap} > $rep
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer"
+source $::env(PRX_ROOT)/flow/scripts/top_chains.tcl
+if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -repair_tns 20 -sequence "unbuffer,sizeup,swap"
+}
 detailed_placement -max_displacement {800 400}
 optimize_mirroring
 check_placement -verbose
