@@ -817,6 +817,9 @@ proc balance {clock} {
             set value [expr {[mean [dict get [lindex $group 1] slow]] + [dict get $::delay_points $point]}]
             set late [expr {$value - $target}]
             if {-$late > $::trim_step / 2.0} {
+                # A swap earlier in the round leaves parasitics pending, and buffer insertion then stops on
+                # EST-0104 (inconsistent parasitics state, R35), so they are estimated first.
+                estimate_parasitics -placement
                 add_buffer [$point getNet] [list $point] {*}[pin_xy $point] clock_delay $::delay_cell
                 set late [expr {$late + $::delay_step}]
             }

@@ -25,7 +25,11 @@ proc add_diode {net x y} {
     set diode [odb::dbInst_create $block $::diode_master $name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # The gap trunks are kept from repair; a diode may still join one.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     incr ::diodes
 }
 foreach inst [$block getInsts] {
@@ -84,6 +88,12 @@ estimate_parasitics -global_routing
 # congestion of R16 to R31 left, repair_antennas re-routed the nets near every congested tile over and
 # over and had not ended after 25 minutes; with the gap crossings (R34) it runs here.
 if {$::env(TOP_GRT_ANTENNA)} {
+    # Timing repair is done, so the gap trunks need no protection now, and diodes may join them.
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
     repair_antennas $::env(TOP_DIODE) -iterations $::env(TOP_ANTENNA_ITERATIONS) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
     detailed_placement
     check_placement
