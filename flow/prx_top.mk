@@ -59,8 +59,10 @@ export TOP_GRT_ITERATIONS := 15
 export TOP_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.5 Metal4 0.1 Metal5 0.15
 export TOP_DIODE := sg13g2_antennanp
 export TOP_ANTENNA_ITERATIONS := 5
-# Antenna repair on the global routes, now that they end without congestion (R34).
-export TOP_GRT_ANTENNA := 1
+# Antenna repair on the global routes had not ended 25 minutes after its first 269 diodes in R35, on
+# global routes with an overflow of 23, and was stopped; the partition-edge diodes go in here and the
+# post-route round takes the rest.
+export TOP_GRT_ANTENNA := 0
 export TOP_ANTENNA_MARGIN := 20
 export TOP_ROUTE_ITERATIONS := 20
 # A round of antenna repair after routing raised the violations from 2,467 to 4,778 on the congested R16.
@@ -121,7 +123,7 @@ $(PRX_TOP_BUILD)/cts.odb: $(PRX_TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl
 
 top-global-route: $(PRX_TOP_BUILD)/grt.odb
 
-$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_chains.tcl
+$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_global_route.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/grt.log

@@ -71,11 +71,8 @@ repair_design
 # sees them free, so that the shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20
-source $::env(PRX_ROOT)/flow/scripts/top_chains.tcl
-if {[remove_rebuffer_chains] > 0} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup,swap"
-}
+# Rebuffer chains are removed at placement only: remove_buffers on the global routes crashed in
+# grt::GlobalRouter::removeNet (R35).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_route -start_incremental
