@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# The gap trunks were kept from timing repair up to here; antenna repair below may add diodes to them.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+
 # DETAILED ROUTE
 # The iterations are bounded, so that a congested run ends with its violations listed rather than running on.
 detailed_route -output_drc $reports/route_drc_main.rpt -output_maze $reports/route_maze.log -verbose 1 \
