@@ -66,13 +66,16 @@ export TOP_GRT_ANTENNA := 0
 export TOP_ANTENNA_MARGIN := 20
 export TOP_ROUTE_ITERATIONS := 20
 # A round of antenna repair after routing raised the violations from 2,467 to 4,778 on the congested R16.
-# With the gap crossings (R34) one round takes what the global-route repair left.
-export TOP_ROUTE_ANTENNA_ROUNDS := 1
+# In R35 one round (462 diodes) took the antenna nets from 236 to 66, but its routing pass started over and,
+# bounded at 5 iterations, ended with 206 violations where the main pass had reached 0. It is off until
+# its routing pass is given the main pass's iterations.
+export TOP_ROUTE_ANTENNA_ROUNDS := 0
 export TOP_ANTENNA_ROUTE_ITERATIONS := 5
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_ECO_HOLD_MARGIN := 0.05
-# One timing round on the routed database for the last violations; it costs a detailed route.
-export TOP_ECO_ROUNDS := 1
+# The timing round on the routed database stopped in R35 on RSZ-0074 (no tree from the global routes of a
+# net that detailed routing had changed), so it is off until it is rewritten.
+export TOP_ECO_ROUNDS := 0
 PRX_TOP_ROUTE_THREADS ?= 12
 
 PRX_TOP_OPENROAD = openroad -no_init -exit -threads 4
@@ -96,7 +99,7 @@ $(PRX_TOP_BUILD)/prx_top_pdn.odb: $(PRX_TOP_BUILD)/prx_top_floorplan.odb flow/sc
 top-place: $(PRX_TOP_BUILD)/placed.odb
 
 $(PRX_TOP_BUILD)/placed.odb: $(PRX_TOP_BUILD)/prx_top_pdn.odb flow/scripts/top_place.tcl flow/scripts/top_scan.tcl \
-    flow/scripts/top_crossings.tcl flow/scripts/top_trapped.tcl flow/scripts/top_chains.tcl
+    flow/scripts/top_crossings.tcl flow/scripts/top_trapped.tcl flow/scripts/top_chains.tcl flow/scripts/top_port_nets.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_place.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/place.log
@@ -145,7 +148,7 @@ $(PRX_TOP_BUILD)/final_routed.odb: $(PRX_TOP_BUILD)/route.odb flow/scripts/top_f
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_final.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/final.log
 
-$(PRX_TOP_BUILD)/final/prx_top.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl
+$(PRX_TOP_BUILD)/final/prx_top.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl flow/scripts/top_port_nets.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
 	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco.log

@@ -360,6 +360,9 @@ foreach trunk $trunks {
     $trunk setDoNotTouch 1
 }
 
+source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
+name_port_nets
+
 puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index"
 foreach key [lsort [dict keys $buffers]] {
     puts $crossing_report [format "  %-12s %5d" $key [dict get $buffers $key]]

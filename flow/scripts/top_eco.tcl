@@ -71,6 +71,10 @@ if {$::env(TOP_ECO_ROUNDS) > 0 && ($setup_slack < 0.0 || $hold_slack < $::env(TO
     puts [format "no timing round: setup WNS %.3f ns, hold WNS %.3f ns" $setup_slack $hold_slack]
 }
 
+# PORT NET NAMES
+source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
+name_port_nets
+
 # OUTPUTS
 set final $::env(TOP_RESULTS)/final
 file mkdir $final
