@@ -127,3 +127,44 @@ R34b:
 Setup at placement is -0.346 ns (R34b) against -0.003 ns in R31, since the
 placement is no longer timing driven; the engine's operand select paths
 are the worst. The tree and global-route stages repair it further.
+
+Flow run R35
+------------
+
+R35 takes the gap crossings through the whole top flow (``make top-gds``
+in ``build/prx_top``, synthesis to GDS) with the R32 partition views. Five
+attempts stopped early and were fixed in the flow before the run went on:
+
+- the crossing buffers could not all be placed with 40% of each row and a
+  12 um margin from the macros (60% and 8 um since);
+- the seed placement put one pair-enable flop (``pair_enable[2]``) in the
+  south band, where the tree stage refuses a sink: each pair's enable flop
+  now belongs to its pair's region;
+- setup repair at placement had strung 60 single-fanout ``rebuffer`` cells
+  on the normalizer path (-1.244 ns); chains are now removed after the
+  repair and the repair is run again without new buffers (-0.460 ns);
+- the tree stage stopped on EST-0104 (inconsistent parasitics state) when
+  a trim round inserted a buffer after a swap: parasitics are estimated
+  before each such buffer;
+- a partition-edge diode and later antenna repair tried to join a
+  ``dont_touch`` trunk (ODB-0373): the trunks are released once timing
+  repair is done. Removing rebuffer chains on the global routes crashed in
+  ``grt::GlobalRouter::removeNet`` and is done at placement only. Antenna
+  repair on the global routes had not ended 25 minutes after its first 269
+  diodes and is left to the post-route round.
+
+.. code-block:: text
+
+   placement   nets given gap crossings 978, buffers 2,516; 2 nets without
+               a route in their box; check route overflow 238;
+               setup -0.460 ns, hold -0.690 ns (before the tree)
+   tree        setup -0.972 ns, hold +0.018 ns; clk 3.63 to 4.43 ns
+               (top sinks, placement parasitics), reg_clk skew 0.26 ns
+   global      Metal2 0 / Metal3 4 / Metal4 1 / Metal5 18, total 23 after
+   route       15 iterations; none after the repairs' incremental route;
+               setup -0.891 ns, hold +0.033 ns after repair
+               waves +0.479 ns, SRAM reads +1.260 ns, engine reads
+               +0.519 ns; the worst paths are inside the engine
+   detailed    violations by iteration 23,056, 8,420, 7,288, 178, 11, 4,
+   route       4, 0 (13 minutes, 12 threads)
+               antennas after routing: 236 nets, 298 pins

@@ -62,8 +62,6 @@ from = ["rst_n"]
 to = ["u_clk_reset_seen_sync.stage1", "u_clk_reset_seen_sync.stage2", "u_rst_sync.stage1", "u_rst_sync.stage2"]
 reason = "asynchronous assertion, release through the clk reset synchronizer and the reset-seen synchronizer"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "reg_rst_n"]
-reason = "test_mode bypasses the reset synchronizers while shifting, so the resets are held static by the tester"
+# No entry for the shift mode: sign-off takes it as a mode that only shifts the scan chains and does not
+# search it, so an entry there matched no crossing and failed (S8). test_mode bypasses the reset
+# synchronizers while shifting, and the tester holds both resets static then (doc/integration.rst).
