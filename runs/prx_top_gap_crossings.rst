@@ -168,3 +168,65 @@ attempts stopped early and were fixed in the flow before the run went on:
    detailed    violations by iteration 23,056, 8,420, 7,288, 178, 11, 4,
    route       4, 0 (13 minutes, 12 threads)
                antennas after routing: 236 nets, 298 pins
+
+The post-route antenna round (462 diodes, 236 to 66 antenna nets) started
+its routing pass over and, bounded at 5 iterations, ended with 206
+violations, and the ECO timing round stopped on RSZ-0074 (no tree from the
+global routes of a net that detailed routing had changed). Both are off, so
+the route stage's database is that of the main pass (``route_main.odb``,
+copied by hand to ``route.odb`` for this run; ``make`` with
+``TOP_ROUTE_ANTENNA_ROUNDS = 0`` writes the same database).
+
+.. code-block:: text
+
+   final (flow extraction)  setup -1.192 ns, hold -0.009 ns
+                            clk 3.28 to 4.22 ns at the top's sinks (slow)
+
+Sign-off
+--------
+
+S7 found that the crossings had left each output port's driver on a net
+with the port's name and the port itself on the trunk, which the written
+netlist reads as two drivers of the port (82 combinational loops, 82
+outputs differing in equiv and rtl, gate-level benches failing at the first
+cycle). ``flow/scripts/top_port_nets.tcl`` now gives each port's net the
+port's name, in the crossing step and before the final outputs; the final
+database of R35 was rewritten by the ECO stage with it (90 nets renamed, no
+geometry changed) and signed off again (S8):
+
+.. code-block:: text
+
+   PASS  structure, equiv, bench, coverage, placement, grid, parasitics,
+         corners, power, gatesim, exceptions, constrained, sdc, macros, ir,
+         rtl, mutants
+   PASS  routing, clocks, lvs (their pending rows are stale and removed)
+   FAIL  crossings: the shift-mode reset entry matched no crossing, since
+         sign-off does not search a mode that only shifts; entry removed,
+         crossings then pass (S9)
+   FAIL  slack: setup -1.602 ns slow func (240 of 12,805 endpoints),
+         -0.059 ns shift (1 path); hold -0.016 ns fast (SRAM write address)
+   FAIL  electrical: 20 slew, 10 capacitance and 1 fanout pins at slow
+   FAIL  antenna: 236 nets, worst ratio 344.6 against 200
+
+The worst setup paths lie inside the engine (operand select to the
+normalizer and the adder); they met at placement in R31, whose placement
+was timing driven. The next steps are a timing-driven placement of the
+engine band inside its region, a post-route antenna round whose routing
+pass gets the main pass's iterations, and an ECO timing round that
+repairs on the extracted database without the global routes.
+
+The routed top, rendered from its GDS (``make top-picture``), and the
+global-route congestion map (17 tiles before repair):
+
+.. image:: pictures/prx_top_r35_layout.png
+   :width: 400
+
+.. image:: pictures/prx_top_r35_congestion.png
+   :width: 300
+
+An accidental ``make pin-order`` after the flow scripts changed started
+the flow over from placement in ``build/prx_top`` and was stopped in
+detailed routing; it overwrote ``placed.odb``, ``cts.odb`` and ``grt.odb``
+but left R35's final database, which S8 read, unchanged. The pin order
+(``doc/pin_order.csv``) was then written from R35's final database by the
+rule's own command, and ``check_pin_order.py`` passes on it.

@@ -342,6 +342,16 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - not run
      - as R31
      - prx_top_gap_crossings.rst
+   * - R35
+     - prx_top, gap crossings through the whole flow, partition of R32 (``make top-gds``)
+     - GDS, sign-off (S8)
+     - -1.602 ns (sign-off); -0.891 ns (global route)
+     - -127.5 ns (240 endpoints)
+     - -0.016 ns (sign-off, fast)
+     - 238 check route; 23 global route, 0 after repair
+     - 0 router violations (main pass)
+     - 3,298.36 um die
+     - prx_top_gap_crossings.rst
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -409,3 +419,12 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - P5
      - idle power on routed databases: partition of R32, top of R16
      - FAIL; idle 16.5% (partitions 14.5 to 15.4%, top 23.7%); trees ahead of the gates 2.25 mW per partition and 6.55 mW in the top
+   * - S7
+     - prx_top, every check, on R35 before the port-net fix (stopped during the DRC deck)
+     - FAIL; 82 output ports driven twice in the written netlist (structure, equiv, rtl, gatesim, power, ir); routing, clocks pass
+   * - S8
+     - prx_top, every check, on R35 with the port nets named after their ports
+     - SIGNOFF FAIL on slack, electrical, antenna and stale pending rows; structure, equiv, rtl, gatesim, power, ir, routing, clocks and LVS pass
+   * - S9
+     - prx_top, crossings, on R35 without the shift-mode entry
+     - PASS
