@@ -84,7 +84,7 @@ unless another run is named.
 | correction | at most 96 cycles per position | 69.03 | S6, `2d7bb69` |
 | accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f` |
 | engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f` |
-| strobes on the same cycle | all four partitions | together in every run; flat slack +2.317 ns setup, +0.763 ns hold | X4, X3 at `f04ac4f` |
+| strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.391 ns fast, setup met | X4 at `f04ac4f`; X5 |
 | idle standard-cell power | at most 15% of full load | 16.5% on routed databases (partitions 14.5 to 15.4%, top of R16 23.7%); not measured on R35 | P5, `2d7bb69` |
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 31,632 | R16 |
@@ -92,8 +92,8 @@ unless another run is named.
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, antenna, drc open; crossings fixed after (S9) | R35, S8 at `5ef6efb` |
 | top setup at 8.70 ns, slow corner | no negative slack | -1.602 ns (240 endpoints, worst inside the engine) | R35, S8 |
 | hold, fast corner | no negative slack | -0.016 ns (one SRAM write address) | R35, S8 |
-| clock insertion through both levels | at most 5.1 ns | 5.346 ns flat on R16's top; 3.782 to 4.183 ns at the tree stage of the new top | X3; R31 at `94a260e` |
-| clock skew through both levels | at most 0.8 ns | 1.439 ns flat on R16's top; 0.401 ns at the tree stage of the new top | X3; R31 at `94a260e` |
+| clock insertion through both levels | at most 5.1 ns | 4.081 ns slow, 1.783 ns fast (flat, 18,330 sinks) | X5 on R35 and R32 |
+| clock skew through both levels | at most 0.8 ns | 0.563 ns slow, 0.256 ns fast (flat) | X5 on R35 and R32 |
 | partition clock skew | at most 0.25 ns (our target) | 0.144 ns slow, 0.115 ns fast (tree stage) | R32 |
 | partition utilization | 60% start | 60.7% floorplan | R2 |
 | top utilization | 52% start | 52.5% placed | R29 |
@@ -145,9 +145,10 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
 - 20 slew and 10 capacitance pins on write-crossbar nets and one
   gap-crossing buffer with 11 loads; 4 NW.b1 DRC violations where rows meet
   SRAM corners.
-- Clock insertion and skew through both levels and flat timing have not
-  been measured on R35 (`flat_timing`, `clock_hierarchy` carry R16's
-  figures); the tree stage of R35 reads 3.63 to 4.43 ns at the top's sinks.
+- Flat timing through both levels (X5, R35 with the R32 partition) meets
+  the clock limits (insertion 4.081 ns, skew 0.563 ns at the slow corner)
+  and the strobes, and misses setup and hold by the same paths as S8
+  (`flat_timing`).
 - Idle power is 16.5% of full load on the routed databases (P5, R16's
   top), held up by the clock trees ahead of the gates and the partitions'
   delay lines; not measured on R35.
