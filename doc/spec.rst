@@ -531,8 +531,9 @@ another run is named.
   with loads, and between them a trunk whose pins all stand in gaps, so
   that its vertical segments can lie nowhere else. Buses to a partition
   use the side gap of that partition, the others the centre gap. R35 has
-  978 such nets with 2,516 buffers, and after placement no net is left
-  without a route inside its bounding box. Global routing keeps 70% of
+  978 such nets with 2,516 buffers; after placement two trunks are left
+  without a route inside their bounding box (a buffer shifted a few um out
+  of its gap), and global routing ends without overflow after repair. Global routing keeps 70% of
   Metal2 and 90% of Metal4 for the whole die (R34).
 - Lane pins sit level with their partition's lane pins. The result stream
   leaves on the west half of the south edge and the register port (with
