@@ -428,6 +428,9 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - S9
      - prx_top, crossings, on R35 without the shift-mode entry
      - PASS
+   * - P6
+     - idle power on routed databases: partition of R32, top of R35 (make check-power)
+     - FAIL; idle 15.3% (partitions 14.5 to 15.4%, top 17.1%); top tree ahead of the gates 5.29 mW
    * - X5
      - make check-flat on R35 (S8) and R32 (S6)
      - FAIL on setup -1.602 ns slow func, -0.059 ns slow shift, hold -0.016 ns fast; clk insertion 4.081 ns slow (1.783 fast), skew 0.563 ns (0.256), clock-pin slew 0.091 ns, strobes PASS

@@ -85,7 +85,7 @@ unless another run is named.
 | accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f` |
 | engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f` |
 | strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.391 ns fast, setup met | X4 at `f04ac4f`; X5 |
-| idle standard-cell power | at most 15% of full load | 16.5% on routed databases (partitions 14.5 to 15.4%, top of R16 23.7%); not measured on R35 | P5, `2d7bb69` |
+| idle standard-cell power | at most 15% of full load | 15.3% on routed databases (partitions 14.5 to 15.4%, top 17.1%) | P6 on R32 and R35 |
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 31,632 | R16 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69` |
@@ -149,9 +149,9 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   the clock limits (insertion 4.081 ns, skew 0.563 ns at the slow corner)
   and the strobes, and misses setup and hold by the same paths as S8
   (`flat_timing`).
-- Idle power is 16.5% of full load on the routed databases (P5, R16's
-  top), held up by the clock trees ahead of the gates and the partitions'
-  delay lines; not measured on R35.
+- Idle power is 15.3% of full load on the routed databases (P6, R35 and
+  R32), held up by the top's clock tree ahead of the gates (5.29 mW) and
+  the partitions' trees ahead of their gates and delay lines.
 - The top's share misses the partition port budgets on R16; not measured
   on R35 (`partition_budgets`).
 - The interface has one hazard that the RTL leaves open: a timing-setting
