@@ -533,7 +533,8 @@ another run is named.
   use the side gap of that partition, the others the centre gap. R35 has
   978 such nets with 2,516 buffers; after placement two trunks are left
   without a route inside their bounding box (a buffer shifted a few um out
-  of its gap), and global routing ends without overflow after repair. Global routing keeps 70% of
+  of its gap); global routing ends with an overflow of 23 (R35), and
+  detailed routing without a violation. Global routing keeps 70% of
   Metal2 and 90% of Metal4 for the whole die (R34).
 - Lane pins sit level with their partition's lane pins. The result stream
   leaves on the west half of the south edge and the register port (with

@@ -161,7 +161,8 @@ attempts stopped early and were fixed in the flow before the run went on:
    tree        setup -0.972 ns, hold +0.018 ns; clk 3.63 to 4.43 ns
                (top sinks, placement parasitics), reg_clk skew 0.26 ns
    global      Metal2 0 / Metal3 4 / Metal4 1 / Metal5 18, total 23 after
-   route       15 iterations; none after the repairs' incremental route;
+   route       15 iterations; the repairs' incremental route ends with
+               congestion left (GRT-0115, no count in its report);
                setup -0.891 ns, hold +0.033 ns after repair
                waves +0.479 ns, SRAM reads +1.260 ns, engine reads
                +0.519 ns; the worst paths are inside the engine

@@ -348,7 +348,7 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - -1.602 ns (sign-off); -0.891 ns (global route)
      - -127.5 ns (240 endpoints)
      - -0.016 ns (sign-off, fast)
-     - 238 check route; 23 global route, 0 after repair
+     - 238 check route; 23 global route, congestion left after repair (not counted)
      - 0 router violations (main pass)
      - 3,298.36 um die
      - prx_top_gap_crossings.rst

@@ -19,8 +19,9 @@ The design is **not signed off**. The partition `prx_rx` is signed off
 (SIGNOFF PASS, run R32, sign-off S6). The top now routes: every net between
 two areas of the bank column gets a buffer in a gap at each end, so that its
 vertical routes can only lie in the gaps (`flow/scripts/top_crossings.tcl`,
-`runs/prx_top_gap_crossings.rst`). R35 routes globally without overflow and
-in detail without a violation, and its sign-off (S8) passes structure,
+`runs/prx_top_gap_crossings.rst`). R35 routes globally with an overflow of 23 (the incremental route after
+repair reports congestion left, without a count) and in detail without a
+violation, and its sign-off (S8) passes structure,
 equivalence, the gate-level benches, routing, clocks, LVS and IR. It fails
 on setup (-1.602 ns inside the engine), a few slew and capacitance pins, 236
 antenna nets and 4 NWell-spacing DRC violations at SRAM corners. See "Open
@@ -100,7 +101,7 @@ unless another run is named.
 | top die area goal | at most 10,930,000 um2 | 10,879,178 um2 (3,298.36 um square) | R31 |
 | channels between partitions | at most 40 um | 40.00 um | R31 |
 | top pin sides | result and register ports south | south; pin order written from R35 and checked | R35 |
-| top global route | no overflow | 23 after 15 iterations, 0 after repair | R35 at `5ef6efb` |
+| top global route | no overflow | 23 after 15 iterations; congestion left after the repairs' incremental route (not counted) | R35 at `5ef6efb` |
 | top detailed route | no violation | 0 (main pass, 8 iterations) | R35 |
 | top DRC (kit deck) | no violation | 4 NW.b1 at SRAM corners | R35, S8 |
 | top LVS | clean | clean (partitions and SRAMs black boxes) | R35, S8 |
