@@ -12,14 +12,14 @@ notes cover what the chip around the block must provide and what the block
 presents at its boundary.
 
 The design is not signed off. The partition passes its own sign-off
-(SIGNOFF PASS, R32, sign-off S6). The top is routed to GDS (R16), but its sign-off fails
-(S1), mainly on router shorts over the SRAMs next to the engine band, and
-``signoff/pending`` lists every miss. As long as that file lists a miss,
-the design is not signed off. Every top-level figure below comes from the
-R16 layout, which is dirty. The top's floorplan and SRAM grid have changed
-since R16 (routing blockages over the SRAMs, Metal5 SRAM straps every 50 um
-instead of 20 um), and the changed scripts have not been routed yet, so the
-R16 figures are also superseded.
+(SIGNOFF PASS, R32, sign-off S6). The top is routed to GDS (R35) with no
+router violation, and its sign-off (S8) passes structure, equivalence, the
+gate-level benches, routing, clocks, LVS and IR, but fails on setup inside
+the engine, a few slew and capacitance pins, antenna ratios and four DRC
+violations at SRAM corners; ``signoff/pending`` lists every miss. As long
+as that file lists a miss, the design is not signed off. Top-level figures
+below that name R16 or S1 come from the older, dirty layout and have not
+been re-measured on R35 unless a run of R35 (S8, X5, P6) is named.
 
 Runs are named as in ``runs/runs.rst``.
 
@@ -461,13 +461,9 @@ gives the position, edge, pin, direction, layer, pin centre in um, and the
 clock, maximum and minimum delay in each mode, with a note for the clocks,
 the resets and the test controls.
 
-The committed file comes from the routed R16 database, in which the
-result stream and the register port still pass the 40 um channels between
-the partitions on the west and east edges, their pins alternating between
-Metal3 and Metal5 at 0.84 um. The floorplan puts them on the south edge
-since R20, as required, so ``make check-pin-order`` fails on the committed
-file (135 pins on the wrong edge) until a top with that floorplan is
-routed. Lane pins are on Metal3. These pins and the lane pins are 1.0 um by 0.2 um. North and south
+The committed file comes from the routed R35 database, with the result
+stream and the register port on the south edge as required, and
+``flow/scripts/pin_order.tcl``'s check passes on it. Lane pins are on Metal3. These pins and the lane pins are 1.0 um by 0.2 um. North and south
 pins are on Metal2.
 
 ``make pin-order`` writes the file from the final top database
@@ -475,8 +471,8 @@ pins are on Metal2.
 into ``build/pins/``. ``make check-pin-order`` writes it again and fails if
 ``doc/pin_order.csv`` differs, if a pin lies off its edge or on the wrong
 edge, if the order turns back, if two pins overlap on one layer, or if a
-row does not parse. The committed file comes from the R16 database, the
-one that S1 judged.
+row does not parse. The committed file comes from R35's final database,
+the one that S8 judged.
 
 Views and rebuilding
 --------------------
@@ -535,7 +531,8 @@ Open items
 ----------
 
 Every row of ``signoff/pending`` is open, and the block is not signed off
-while any remains.
+while any remains. Each row there carries its figure and run; in short
+(R35 and R32 unless named):
 
 .. list-table::
    :header-rows: 1
@@ -543,60 +540,36 @@ while any remains.
    * - item
      - figure
      - run
-   * - top routing
-     - 2,467 router violations over the SRAMs beside the engine band, with
-       1,681 Metal4 and 481 Metal5 shorts with the SRAM supply and 140 via
-       shorts. Global routing left an overflow of 1,494 at bank 3 and in the
-       side gaps beside a1 and a2.
-     - R16, S1
+   * - top setup and hold
+     - setup -1.602 ns at the slow corner (240 endpoints, the worst inside
+       the engine), -0.059 ns in shift; hold -0.016 ns fast at an SRAM
+       write address. Flat timing gives the same.
+     - S8, X5
    * - top antennas
-     - 233 nets over the ratio, worst 275 against 200. The post-route
-       antenna round is off, because it raised the violations to 4,778.
-     - R16, S1
-   * - top setup
-     - -3.514 ns at the slow corner on 254 endpoints, waves through the
-       detoured write crossbar. Flat timing gives -3.617 ns (TNS
-       -273.2 ns).
-     - S1, X1
-   * - top hold
-     - -0.044 ns fast and -0.011 ns typical, also -0.044 ns flat
-     - S1, X1
-   * - shift recovery from ``rst_n``
-     - -19.4 ns (S1) and -19.493 ns flat (X1), into the reg_clk domain.
-       Both predate the SDC that holds the resets at 1 in shift and have
-       not been timed again since.
-     - S1, X1
+     - 236 nets over the ratio, worst 344.6 against 200; the post-route
+       antenna round is off.
+     - S8
    * - electrical
-     - at the slow corner 614 pins over the slew limit (worst 4.71 ns
-       against 2.507 ns) and 312 over the capacitance limit (worst 886 fF
-       against 600 fF), on detoured write-crossbar nets
-     - S1
-   * - clock-pin slew
-     - 353.6 ps against 150 ps at typical on three pair-enable flops
-     - S1
-   * - clock through both levels
-     - insertion 5.780 ns against 5.1 ns and skew 1.159 ns against 0.8 ns at
-       the slow corner
-     - X1
-   * - idle power
-     - 16.0% of full load against 15%, an estimate from placed netlists
-       without a clock tree (partition of R5, top of R14)
-     - P3
-   * - LVS
-     - one short joining VDD, VSS and ``bank_data_q[64]`` over bank 2
-     - S1
+     - 20 slew, 10 capacitance and 1 fanout pins at the slow corner.
+     - S8
    * - DRC
-     - 174 deck violations, Metal4, Metal5 and Via4 spacing over the SRAMs
-     - S1
+     - 4 NW.b1 violations where rows meet SRAM corners.
+     - S8
+   * - idle power
+     - 15.3% of full load against 15% (top 17.1%).
+     - P6
+   * - partition budgets
+     - the top's share misses the partition port budgets on R16; not
+       re-measured on R35.
+     - R16
    * - sign-off record
-     - ``runs/signoff.csv`` has no row for ``prx_top``
-     - S1
+     - no row for the top in ``runs/signoff.csv``.
+     - S8
 
 Beyond the pending list:
 
 - The top's ECO stage runs without a timing round (``TOP_ECO_ROUNDS`` = 0
-  in ``flow/prx_top.mk``) until the top routes cleanly.
+  in ``flow/prx_top.mk``): the round stopped on RSZ-0074 in R35.
 - ``make signoff`` has not run end to end from one clean checkout. Its
   stages ran one at a time in one checkout.
-- The current top floorplan (blockages over the SRAMs) and SRAM grid
-  (50 um) have not been routed, so no top figure reflects them.
+- No hand-off views were built from R35.
