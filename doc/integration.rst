@@ -463,7 +463,7 @@ the resets and the test controls.
 
 The committed file comes from the routed R35 database, with the result
 stream and the register port on the south edge as required, and
-``flow/scripts/pin_order.tcl``'s check passes on it. Lane pins are on Metal3. These pins and the lane pins are 1.0 um by 0.2 um. North and south
+``checks/check_pin_order.py`` passes on it. Lane pins are on Metal3. These pins and the lane pins are 1.0 um by 0.2 um. North and south
 pins are on Metal2.
 
 ``make pin-order`` writes the file from the final top database
