@@ -76,8 +76,9 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 ## Targets and results
 
 Each figure names its run (`runs/runs.rst`) and the commit the run was
-made from. The top's figures are of R35 (flow at `5ef6efb`, sign-off S8)
-unless another run is named.
+made from. The top's figures are of R35 (placed and routed with the flow of
+`b878c71`, its final database rewritten with the port-net names of
+`5ef6efb`; sign-off S8) unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
