@@ -43,6 +43,11 @@ PRX_TOP_STAGE = PRX_ROOT=$(CURDIR) PLATFORM_DIR=$(PRX_TOP_PLATFORM) \
 export TOP_CENTRE_GAP := 120
 export TOP_EDGE_STRIP := 30
 
+# The longest net that design repair leaves without a repeater, in um.
+export TOP_MAX_WIRE := 800
+# Setup margin of the repair after placement, in ns.
+export TOP_PLACE_SETUP_MARGIN := 0.3
+
 # CLOCK TREE, ROUTING AND FINAL SETTINGS
 export TOP_CTS_BUFFERS := sg13g2_buf_16
 export TOP_CTS_CLUSTER_SIZE := 8
@@ -50,7 +55,9 @@ export TOP_CTS_CLUSTER_DIAMETER := 60
 export TOP_CTS_BUF_DISTANCE := 150
 export TOP_PARTITION_CLOCK_TOLERANCE := 0.05
 export TOP_SETUP_MARGIN := 0.05
-export TOP_HOLD_MARGIN := 0.05
+# Hold is repaired to 0.1 ns on the estimates: with 0.05 ns sign-off's extraction left -0.016 ns at an SRAM
+# write address at the fast corner (R35, S8), and the timing round on the routed database is off.
+export TOP_HOLD_MARGIN := 0.1
 export TOP_GRT_ITERATIONS := 15
 # Metal2 and Metal4 carry every vertical route past the banks, in the gaps. With 0.65 and 0.15 and the
 # gaps' region adjustments the check route of the gap-crossing placement overflowed by 6,654; with 0.3 and
@@ -65,12 +72,11 @@ export TOP_ANTENNA_ITERATIONS := 5
 export TOP_GRT_ANTENNA := 0
 export TOP_ANTENNA_MARGIN := 20
 export TOP_ROUTE_ITERATIONS := 20
-# A round of antenna repair after routing raised the violations from 2,467 to 4,778 on the congested R16.
-# In R35 one round (462 diodes) took the antenna nets from 236 to 66, but its routing pass started over and,
-# bounded at 5 iterations, ended with 206 violations where the main pass had reached 0. It is off until
-# its routing pass is given the main pass's iterations.
-export TOP_ROUTE_ANTENNA_ROUNDS := 0
-export TOP_ANTENNA_ROUTE_ITERATIONS := 5
+# Each round of antenna repair after routing adds diodes and routes again with the main pass's iterations:
+# on R35's routed database one round took the antenna nets from 236 to 54 (462 diodes, 0 router violations
+# after 10.4 minutes at 8 threads), where a routing pass bounded at 5 iterations had left 206 violations.
+export TOP_ROUTE_ANTENNA_ROUNDS := 3
+export TOP_ANTENNA_ROUTE_ITERATIONS := 20
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_ECO_HOLD_MARGIN := 0.05
 # The timing round on the routed database stopped in R35 on RSZ-0074 (no tree from the global routes of a

@@ -28,5 +28,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8700
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
+# The speed script: with the area script the engine's leading-sign count stayed a 39-stage chain and the
+# placed top missed setup by 0.460 ns with ideal clocks; with the speed script by 0.158 ns (E1), at the same
+# cell area.
+export ABC_AREA = 0
 export SYNTH_CANONICALIZE_TCL = $(PRX_ROOT)/flow/scripts/clock_gate.tcl

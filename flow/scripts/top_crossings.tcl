@@ -201,6 +201,7 @@ set treated 0
 set buffers [dict create]
 set crossing_cells {}
 set trunks {}
+set split_trunks 0
 
 proc new_buffer {master side slot toward_y} {
     set block [ord::get_db_block]
@@ -317,18 +318,19 @@ foreach net $candidates {
     }
     set toward [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
     set head [new_buffer $master $gap $head_slot $toward]
-    set trunk [odb::dbNet_create $block "${name}_gap_trunk"]
-    [$head findITerm A] connect $net
-    [$head findITerm X] connect $trunk
+    set head_y [lindex [$head getLocation] 1]
+
+    # The trunk's loads: the pins outside the column, and one load buffer for each other slot with loads.
+    set side_pins {}
     set moved [dict create]
+    set slot_y [dict create]
     foreach pin $pins {
         lassign $pin object kind x y side slot is_driver
         if {$is_driver} {
             continue
         }
         if {$side ne "column"} {
-            $object disconnect
-            $object connect $trunk
+            lappend side_pins [list $object $y]
             continue
         }
         if {$slot == $driver_slot} {
@@ -339,11 +341,45 @@ foreach net $candidates {
             continue
         }
         dict lappend moved $slot $object
+        dict lappend slot_y $slot $y
+    }
+
+    # A trunk with more loads than the fanout limit gets a second head, which takes the southern half of
+    # its loads. One head drove 11 loads in R35 (pulse_dir), and scan_en's single head drove four partition
+    # pins and five load buffers over the whole column (slew 2.67 ns against 2.51 ns, sign-off S8). Splitting
+    # every long trunk as well added 245 heads, filled the gaps and left 60 nets without a gap route (E5).
+    set load_ys {}
+    foreach item $side_pins {
+        lappend load_ys [lindex $item 1]
+    }
+    dict for {slot ys} $slot_y {
+        lappend load_ys [lindex $ys 0]
+    }
+    set load_ys [lsort -integer $load_ys]
+    set split_y [expr {[llength $load_ys] > 8 ? [lindex $load_ys [expr {[llength $load_ys] / 2 - 1}]] : -1e12}]
+    set trunk [odb::dbNet_create $block "${name}_gap_trunk"]
+    [$head findITerm A] connect $net
+    [$head findITerm X] connect $trunk
+    set south_trunk $trunk
+    if {[llength $load_ys] > 8} {
+        set south_ys [lrange $load_ys 0 [expr {[llength $load_ys] / 2 - 1}]]
+        set south_head [new_buffer $master $gap $head_slot \
+            [expr {[tcl::mathop::+ {*}$south_ys] / [llength $south_ys]}]]
+        set south_trunk [odb::dbNet_create $block "${name}_gap_trunk_south"]
+        [$south_head findITerm A] connect $net
+        [$south_head findITerm X] connect $south_trunk
+        lappend trunks $south_trunk
+        incr split_trunks
+    }
+    foreach item $side_pins {
+        lassign $item object y
+        $object disconnect
+        $object connect [expr {$y > $split_y ? $trunk : $south_trunk}]
     }
     dict for {slot objects} $moved {
         set tail [new_buffer $load_master $gap $slot $driver_y]
         set local [odb::dbNet_create $block "${name}_gap_$slot"]
-        [$tail findITerm A] connect $trunk
+        [$tail findITerm A] connect [expr {[lindex [dict get $slot_y $slot] 0] > $split_y ? $trunk : $south_trunk}]
         [$tail findITerm X] connect $local
         foreach object $objects {
             $object disconnect
@@ -363,7 +399,7 @@ foreach trunk $trunks {
 source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
 name_port_nets
 
-puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index"
+puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index, trunks split for fanout $split_trunks"
 foreach key [lsort [dict keys $buffers]] {
     puts $crossing_report [format "  %-12s %5d" $key [dict get $buffers $key]]
 }

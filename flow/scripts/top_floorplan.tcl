@@ -259,6 +259,36 @@ foreach pair_base $pair_y {
 }
 puts $report [format "side gaps without rows from y %.2f to %.2f um" $gap_y0 $gap_y1]
 
+# NWELL BESIDE THE SRAMS
+# The rows stop 2 um short of an SRAM, and a row whose NWell half faces the SRAM leaves less than the
+# deck's 1.8 um of PWell between its NWell and the SRAM's (NW.b1, 4 violations at SRAM edges and corners
+# in sign-off S8 of R35). A row that faces an SRAM edge with its NWell (an R0 row below the SRAM, an MX row
+# above it) within 3 um is cut over the SRAM's width and 3 um beyond each corner; the next row faces it
+# with its PWell half.
+set nwell_cuts 0
+foreach sram $srams {
+    set box [$sram getBBox]
+    set sx0 [expr {[$box xMin] / double($dbu) - 3.0}]
+    set sx1 [expr {[$box xMax] / double($dbu) + 3.0}]
+    set sy0 [expr {[$box yMin] / double($dbu)}]
+    set sy1 [expr {[$box yMax] / double($dbu)}]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set ry0 [expr {[$rbox yMin] / double($dbu)}]
+        set ry1 [expr {[$rbox yMax] / double($dbu)}]
+        if {[$rbox xMax] / double($dbu) <= $sx0 || [$rbox xMin] / double($dbu) >= $sx1} {
+            continue
+        }
+        set below [expr {$ry1 <= $sy0 && $sy0 - $ry1 < 3.0 && [$row getOrient] eq "R0"}]
+        set above [expr {$ry0 >= $sy1 && $ry0 - $sy1 < 3.0 && [$row getOrient] eq "MX"}]
+        if {$below || $above} {
+            cut_rows_in $sx0 [expr {$ry0 + 0.5}] $sx1 [expr {$ry1 - 0.5}]
+            incr nwell_cuts
+        }
+    }
+}
+puts $report "rows cut where their NWell faces an SRAM edge: $nwell_cuts"
+
 source $::env(PRX_ROOT)/flow/scripts/top_blockages.tcl
 
 # TOP PINS

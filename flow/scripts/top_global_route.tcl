@@ -66,13 +66,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING REPAIR
-repair_design
+repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 # Shift runs at 40 ns, so setup repair holds the test controls at their functional value. Hold repair
 # sees them free, so that the shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20
-# Rebuffer chains are removed at placement only: remove_buffers on the global routes crashed in
-# grt::GlobalRouter::removeNet (R35).
+# Rebuffer chains are removed at placement and after the tree only: remove_buffers on the global routes
+# crashed in grt::GlobalRouter::removeNet (R35). So this repair adds no buffers, and makes none.
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup,swap"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_route -start_incremental

@@ -32,7 +32,9 @@ foreach region [$block getRegions] {
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design
+# Nets longer than TOP_MAX_WIRE get repeaters: the estimates here undercount the routed load, and sign-off
+# S8 of R35 found 652.9 fF on a 1,000 um net that an inv_1 drove.
+repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 detailed_placement -max_displacement {800 400}
 write_db $::env(TOP_RESULTS)/prx_top_legal.odb
 estimate_parasitics -placement
@@ -43,11 +45,13 @@ report_checks -path_delay max -scenes slow -digits 3 -fields {fanout cap} > $rep
 # repair after the scan enable and reset bypass trees, whose real budget is four times the period.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer"
+# The repair keeps a margin for the tree: the engine's registers see up to 0.4 ns of skew between them
+# (R35), and the adder and multiplier paths that lead after placement were lost again after the tree.
+repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
 source $::env(PRX_ROOT)/flow/scripts/top_chains.tcl
 if {[remove_rebuffer_chains] > 0} {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.0 -repair_tns 20 -sequence "unbuffer,sizeup,swap"
+    repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup,swap"
 }
 detailed_placement -max_displacement {800 400}
 optimize_mirroring
