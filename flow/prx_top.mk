@@ -74,8 +74,9 @@ export TOP_ANTENNA_MARGIN := 20
 export TOP_ROUTE_ITERATIONS := 20
 # Each round of antenna repair after routing adds diodes and routes again with the main pass's iterations:
 # on R35's routed database one round took the antenna nets from 236 to 54 (462 diodes, 0 router violations
-# after 10.4 minutes at 8 threads), where a routing pass bounded at 5 iterations had left 206 violations.
-export TOP_ROUTE_ANTENNA_ROUNDS := 3
+# after 10.4 minutes at 8 threads), where a routing pass bounded at 5 iterations had left 206 violations;
+# a second round took them to 13 (95 diodes, 10.9 minutes), all long gap trunks at load-buffer inputs.
+export TOP_ROUTE_ANTENNA_ROUNDS := 4
 export TOP_ANTENNA_ROUTE_ITERATIONS := 20
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_ECO_HOLD_MARGIN := 0.05

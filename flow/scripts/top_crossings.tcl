@@ -202,6 +202,7 @@ set buffers [dict create]
 set crossing_cells {}
 set trunks {}
 set split_trunks 0
+set repeated_trunks 0
 
 proc new_buffer {master side slot toward_y} {
     set block [ord::get_db_block]
@@ -356,20 +357,33 @@ foreach net $candidates {
         lappend load_ys [lindex $ys 0]
     }
     set load_ys [lsort -integer $load_ys]
-    set split_y [expr {[llength $load_ys] > 8 ? [lindex $load_ys [expr {[llength $load_ys] / 2 - 1}]] : -1e12}]
+    # The same holds for a trunk of more than four loads over more than 1500 um (test_mode: four partition
+    # pins and a load buffer, slew 2.51 ns at placement in R36). Where the southern half lies more than
+    # 1200 um from the head, its head drives a repeater in the gap of the slot nearest to it, so that neither
+    # trunk runs the column's whole height.
+    set split [expr {[llength $load_ys] > 8 || ([llength $load_ys] > 4 && $y_max - $y_min > 1500 * $dbu)}]
+    set split_y [expr {$split ? [lindex $load_ys [expr {[llength $load_ys] / 2 - 1}]] : -1e12}]
     set trunk [odb::dbNet_create $block "${name}_gap_trunk"]
     [$head findITerm A] connect $net
     [$head findITerm X] connect $trunk
     set south_trunk $trunk
-    if {[llength $load_ys] > 8} {
+    if {$split} {
         set south_ys [lrange $load_ys 0 [expr {[llength $load_ys] / 2 - 1}]]
-        set south_head [new_buffer $master $gap $head_slot \
-            [expr {[tcl::mathop::+ {*}$south_ys] / [llength $south_ys]}]]
+        set south_mean [expr {[tcl::mathop::+ {*}$south_ys] / [llength $south_ys]}]
+        set south_head [new_buffer $master $gap $head_slot $south_mean]
         set south_trunk [odb::dbNet_create $block "${name}_gap_trunk_south"]
         [$south_head findITerm A] connect $net
         [$south_head findITerm X] connect $south_trunk
         lappend trunks $south_trunk
         incr split_trunks
+        if {$head_y - [lindex $south_ys 0] > 1200 * $dbu} {
+            set repeater [new_buffer $long_master $gap [nearest_slot $south_mean] $south_mean]
+            [$repeater findITerm A] connect $south_trunk
+            set south_trunk [odb::dbNet_create $block "${name}_gap_trunk_south_far"]
+            [$repeater findITerm X] connect $south_trunk
+            lappend trunks $south_trunk
+            incr repeated_trunks
+        }
     }
     foreach item $side_pins {
         lassign $item object y
@@ -399,7 +413,7 @@ foreach trunk $trunks {
 source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
 name_port_nets
 
-puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index, trunks split for fanout $split_trunks"
+puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index, trunks split $split_trunks, of them with a repeater $repeated_trunks"
 foreach key [lsort [dict keys $buffers]] {
     puts $crossing_report [format "  %-12s %5d" $key [dict get $buffers $key]]
 }
