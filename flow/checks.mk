@@ -15,6 +15,7 @@ checks: check-latency check-four-state check-power check-flat check-topmetal2 ch
 # the build to a few minutes.
 $(CHECKS_HARNESS): $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v checks/prx_latency_harness.sv $(CHECKS_SRAM_MODELS)
 	rm -rf $(@D)
+	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module prx_latency_harness \
 	    -j $(THREADS) --threads 1 --output-split 4000 -MAKEFLAGS OPT_FAST=-O1 +define+FUNCTIONAL \
 	    --Mdir $(@D) -o Vharness $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) \
