@@ -236,6 +236,25 @@ proc new_buffer {master side slot toward_y} {
     return $inst
 }
 
+# Connects a trunk load: a pin outside the column directly, or a slot's loads through a load buffer.
+proc connect_trunk_load {load trunk name gap driver_y} {
+    lassign $load kind object y
+    if {$kind eq "side"} {
+        $object disconnect
+        $object connect $trunk
+        return
+    }
+    set slot $object
+    set tail [new_buffer $::load_master $gap $slot $driver_y]
+    set local [odb::dbNet_create [ord::get_db_block] "${name}_gap_$slot"]
+    [$tail findITerm A] connect $trunk
+    [$tail findITerm X] connect $local
+    foreach pin [dict get $::moved $slot] {
+        $pin disconnect
+        $pin connect $local
+    }
+}
+
 set candidates {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -358,46 +377,72 @@ foreach net $candidates {
     }
     set load_ys [lsort -integer $load_ys]
     # The same holds for a trunk of more than four loads over more than 1500 um (test_mode: four partition
-    # pins and a load buffer, slew 2.51 ns at placement in R36). Where the southern half lies more than
-    # 1200 um from the head, its head drives a repeater in the gap of the slot nearest to it, so that neither
-    # trunk runs the column's whole height.
+    # pins and a load buffer, slew 2.51 ns at placement in R36).
     set split [expr {[llength $load_ys] > 8 || ([llength $load_ys] > 4 && $y_max - $y_min > 1500 * $dbu)}]
     set split_y [expr {$split ? [lindex $load_ys [expr {[llength $load_ys] / 2 - 1}]] : -1e12}]
     set trunk [odb::dbNet_create $block "${name}_gap_trunk"]
     [$head findITerm A] connect $net
     [$head findITerm X] connect $trunk
-    set south_trunk $trunk
+    set north_head [list $trunk $head_y]
+    set south_head $north_head
     if {$split} {
         set south_ys [lrange $load_ys 0 [expr {[llength $load_ys] / 2 - 1}]]
         set south_mean [expr {[tcl::mathop::+ {*}$south_ys] / [llength $south_ys]}]
-        set south_head [new_buffer $master $gap $head_slot $south_mean]
+        set south_buffer [new_buffer $master $gap $head_slot $south_mean]
         set south_trunk [odb::dbNet_create $block "${name}_gap_trunk_south"]
-        [$south_head findITerm A] connect $net
-        [$south_head findITerm X] connect $south_trunk
+        [$south_buffer findITerm A] connect $net
+        [$south_buffer findITerm X] connect $south_trunk
         lappend trunks $south_trunk
         incr split_trunks
-        if {$head_y - [lindex $south_ys 0] > 1200 * $dbu} {
-            set repeater [new_buffer $long_master $gap [nearest_slot $south_mean] $south_mean]
-            [$repeater findITerm A] connect $south_trunk
-            set south_trunk [odb::dbNet_create $block "${name}_gap_trunk_south_far"]
-            [$repeater findITerm X] connect $south_trunk
-            lappend trunks $south_trunk
-            incr repeated_trunks
-        }
+        set south_head [list $south_trunk [lindex [$south_buffer getLocation] 1]]
     }
+
+    # Each load goes to its head's trunk; loads more than 1400 um from their head, north or south, hang on a
+    # repeater in the gap of the slot nearest to the middle between the head and them. A trunk is RC-limited
+    # on Metal2 to Metal4: R37's wave_pos[20] trunk reached 4.50 ns of slew at a load buffer 1,754 um below
+    # its buf_16 head at global route, and the resizer puts the best repeater distance at 1,471 um (RSZ-0065).
+    set loads {}
     foreach item $side_pins {
         lassign $item object y
-        $object disconnect
-        $object connect [expr {$y > $split_y ? $trunk : $south_trunk}]
+        lappend loads [list side $object $y]
     }
     dict for {slot objects} $moved {
-        set tail [new_buffer $load_master $gap $slot $driver_y]
-        set local [odb::dbNet_create $block "${name}_gap_$slot"]
-        [$tail findITerm A] connect [expr {[lindex [dict get $slot_y $slot] 0] > $split_y ? $trunk : $south_trunk}]
-        [$tail findITerm X] connect $local
-        foreach object $objects {
-            $object disconnect
-            $object connect $local
+        lappend loads [list slot $slot [lindex [dict get $slot_y $slot] 0]]
+    }
+    set assignment [dict create]
+    foreach load $loads {
+        lassign [expr {[lindex $load 2] > $split_y ? $north_head : $south_head}] target target_y
+        dict lappend assignment $target [list $load $target_y]
+    }
+    dict for {target entries} $assignment {
+        set far [dict create north {} south {}]
+        foreach entry $entries {
+            lassign $entry load target_y
+            set distance [expr {[lindex $load 2] - $target_y}]
+            if {$distance > 1400 * $dbu} {
+                dict lappend far north $load
+            } elseif {$distance < -1400 * $dbu} {
+                dict lappend far south $load
+            } else {
+                connect_trunk_load $load $target $name $gap $driver_y
+            }
+        }
+        dict for {direction group} $far {
+            if {[llength $group] == 0} {
+                continue
+            }
+            set ys [lmap load $group {lindex $load 2}]
+            set mean [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set middle [expr {($target_y + $mean) / 2}]
+            set repeater [new_buffer $long_master $gap [nearest_slot $middle] $middle]
+            [$repeater findITerm A] connect $target
+            set far_trunk [odb::dbNet_create $block "[$target getName]_far_$direction"]
+            [$repeater findITerm X] connect $far_trunk
+            lappend trunks $far_trunk
+            incr repeated_trunks
+            foreach load $group {
+                connect_trunk_load $load $far_trunk $name $gap $driver_y
+            }
         }
     }
     lappend trunks $trunk
@@ -413,7 +458,7 @@ foreach trunk $trunks {
 source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
 name_port_nets
 
-puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index, trunks split $split_trunks, of them with a repeater $repeated_trunks"
+puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index, trunks split $split_trunks, repeaters $repeated_trunks"
 foreach key [lsort [dict keys $buffers]] {
     puts $crossing_report [format "  %-12s %5d" $key [dict get $buffers $key]]
 }

@@ -75,6 +75,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup,swap"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+# Hold buffers can land at the head of a long net: R37's global-route stage left a hold buffer in
+# bank 4 driving 5.21 ns of slew into an SRAM pin's repeater. Design repair runs again behind them.
+repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repaired.rpt
