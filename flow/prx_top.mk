@@ -91,8 +91,10 @@ PRX_TOP_NETLIST ?= $(PRX_TOP_BUILD)/synth/prx_top.v
 
 top-floorplan: $(PRX_TOP_BUILD)/prx_top_pdn.odb
 
+# Every stage reads the partition's fast view and sign-off its typical one, so all views are built first (a
+# clean build reached the floorplan before the fast view existed).
 $(PRX_TOP_BUILD)/prx_top_floorplan.odb: $(PRX_TOP_NETLIST) flow/scripts/top_floorplan.tcl flow/scripts/top_load.tcl \
-    flow/scripts/top_blockages.tcl $(PRX_RX_VIEWS)/prx_rx.lef
+    flow/scripts/top_blockages.tcl $(PRX_RX_VIEWS)/prx_rx.lef $(PRX_RX_VIEWS)/prx_rx_fast.lib $(PRX_RX_VIEWS)/prx_rx_typ.lib
 	mkdir -p $(PRX_TOP_BUILD)/reports $(PRX_TOP_BUILD)/logs
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_NETLIST=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_floorplan.tcl; } \
