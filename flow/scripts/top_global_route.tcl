@@ -71,8 +71,10 @@ repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 # sees them free, so that the shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Rebuffer chains are removed at placement and after the tree only: remove_buffers on the global routes
-# crashed in grt::GlobalRouter::removeNet (R35). So this repair adds no buffers, and makes none.
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup,swap"
+# crashed in grt::GlobalRouter::removeNet (R35). So this repair adds no buffers, and makes none. It swaps no
+# pins either: a pin swap on a cell with an input on a kept trunk stopped R39 (ODB-0372, disconnect of a pin
+# of the dont_touch net pulse_dir_gap_trunk_south).
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 # Hold buffers can land at the head of a long net: R37's global-route stage left a hold buffer in
