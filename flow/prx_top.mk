@@ -147,6 +147,14 @@ $(PRX_TOP_BUILD)/route.odb: $(PRX_TOP_BUILD)/grt.odb flow/scripts/top_route.tcl
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
 	    $(PRX_TOP_OPENROAD) flow/scripts/top_route.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/route.log
 
+# Resumes the route stage after its main pass, from route_main.odb, with the antenna rounds.
+.PHONY: top-route-resume
+top-route-resume:
+	rm -f $(PRX_TOP_BUILD)/route.odb
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $(PRX_TOP_BUILD))/route_main.odb TOP_ROUTE_FROM_MAIN=1 \
+	    TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) $(PRX_TOP_OPENROAD) flow/scripts/top_route.tcl; } 2>&1 \
+	    | tee $(PRX_TOP_BUILD)/logs/route_resume.log
+
 # FINAL AND ECO
 # The ECO stage works on the filled, extracted database and writes the files that sign-off reads, even
 # when it changes nothing.

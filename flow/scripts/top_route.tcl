@@ -14,10 +14,15 @@ foreach net [[ord::get_db_block] getNets] {
 
 # DETAILED ROUTE
 # The iterations are bounded, so that a congested run ends with its violations listed rather than running on.
-detailed_route -output_drc $reports/route_drc_main.rpt -output_maze $reports/route_maze.log -verbose 1 \
-    -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)
-
-write_db $::env(TOP_RESULTS)/route_main.odb
+# With TOP_ROUTE_FROM_MAIN set, the stage reads the main pass's database (route_main.odb) instead and goes on
+# with the antenna rounds: a run stopped during those rounds is resumed so.
+if {[info exists ::env(TOP_ROUTE_FROM_MAIN)] && $::env(TOP_ROUTE_FROM_MAIN)} {
+    puts "main pass read from $::env(TOP_ODB)"
+} else {
+    detailed_route -output_drc $reports/route_drc_main.rpt -output_maze $reports/route_maze.log -verbose 1 \
+        -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)
+    write_db $::env(TOP_RESULTS)/route_main.odb
+}
 
 # Diodes added after detailed routing need their own routing pass. It repairs only around the diodes, so it
 # gets fewer iterations.
