@@ -203,7 +203,6 @@ set crossing_cells {}
 set trunks {}
 set split_trunks 0
 set repeated_trunks 0
-set unrepeated_trunks 0
 
 proc new_buffer {master side slot toward_y} {
     set block [ord::get_db_block]
@@ -232,51 +231,9 @@ proc new_buffer {master side slot toward_y} {
     if {!$placed} {
         error "no free site in a gap near slot $slot for $name"
     }
-    set ::placed_side $side
     lappend ::crossing_cells $inst
     dict incr ::buffers "$side,$slot"
     return $inst
-}
-
-# A repeater stands in the same gap as its trunk's head, in the slot nearest to a height or the next ones,
-# or nowhere: R38 let repeaters fall back to another gap than their head's, and trunks that then crossed the
-# engine band from the centre gap to a side strip reached 6.60 ns of slew at global route.
-proc new_repeater {side slot toward_y} {
-    set block [ord::get_db_block]
-    set name "gap_crossing_$::crossing_index"
-    set inst [odb::dbInst_create $block $::long_master $name]
-    foreach try_slot [list $slot [expr {$slot - 1}] [expr {$slot + 1}]] {
-        if {$try_slot < 0 || $try_slot >= [llength $::slot_edges]} {
-            continue
-        }
-        if {[place_in_gap $inst $side $try_slot [clamp_to_slot $toward_y $try_slot]]} {
-            incr ::crossing_index
-            lappend ::crossing_cells $inst
-            dict incr ::buffers "$side,$try_slot"
-            return $inst
-        }
-    }
-    odb::dbInst_destroy $inst
-    return ""
-}
-
-# Connects a trunk load: a pin outside the column directly, or a slot's loads through a load buffer.
-proc connect_trunk_load {load trunk name gap driver_y} {
-    lassign $load kind object y
-    if {$kind eq "side"} {
-        $object disconnect
-        $object connect $trunk
-        return
-    }
-    set slot $object
-    set tail [new_buffer $::load_master $gap $slot $driver_y]
-    set local [odb::dbNet_create [ord::get_db_block] "${name}_gap_$slot"]
-    [$tail findITerm A] connect $trunk
-    [$tail findITerm X] connect $local
-    foreach pin [dict get $::moved $slot] {
-        $pin disconnect
-        $pin connect $local
-    }
 }
 
 set candidates {}
@@ -363,7 +320,6 @@ foreach net $candidates {
     set toward [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
     set head [new_buffer $master $gap $head_slot $toward]
     set head_y [lindex [$head getLocation] 1]
-    set head_side $::placed_side
 
     # The trunk's loads: the pins outside the column, and one load buffer for each other slot with loads.
     set side_pins {}
@@ -402,79 +358,46 @@ foreach net $candidates {
     }
     set load_ys [lsort -integer $load_ys]
     # The same holds for a trunk of more than four loads over more than 1500 um (test_mode: four partition
-    # pins and a load buffer, slew 2.51 ns at placement in R36).
+    # pins and a load buffer, slew 2.51 ns at placement in R36). Where the southern half lies more than
+    # 1200 um from the head, its head drives a repeater in the gap of the slot nearest to it, so that neither
+    # trunk runs the column's whole height.
     set split [expr {[llength $load_ys] > 8 || ([llength $load_ys] > 4 && $y_max - $y_min > 1500 * $dbu)}]
     set split_y [expr {$split ? [lindex $load_ys [expr {[llength $load_ys] / 2 - 1}]] : -1e12}]
     set trunk [odb::dbNet_create $block "${name}_gap_trunk"]
     [$head findITerm A] connect $net
     [$head findITerm X] connect $trunk
-    set north_head [list $trunk $head_y $head_side]
-    set south_head $north_head
+    set south_trunk $trunk
     if {$split} {
         set south_ys [lrange $load_ys 0 [expr {[llength $load_ys] / 2 - 1}]]
         set south_mean [expr {[tcl::mathop::+ {*}$south_ys] / [llength $south_ys]}]
-        set south_buffer [new_buffer $master $gap $head_slot $south_mean]
+        set south_head [new_buffer $master $gap $head_slot $south_mean]
         set south_trunk [odb::dbNet_create $block "${name}_gap_trunk_south"]
-        [$south_buffer findITerm A] connect $net
-        [$south_buffer findITerm X] connect $south_trunk
+        [$south_head findITerm A] connect $net
+        [$south_head findITerm X] connect $south_trunk
         lappend trunks $south_trunk
         incr split_trunks
-        set south_head [list $south_trunk [lindex [$south_buffer getLocation] 1] $::placed_side]
+        if {$head_y - [lindex $south_ys 0] > 1200 * $dbu} {
+            set repeater [new_buffer $long_master $gap [nearest_slot $south_mean] $south_mean]
+            [$repeater findITerm A] connect $south_trunk
+            set south_trunk [odb::dbNet_create $block "${name}_gap_trunk_south_far"]
+            [$repeater findITerm X] connect $south_trunk
+            lappend trunks $south_trunk
+            incr repeated_trunks
+        }
     }
-
-    # Each load goes to its head's trunk; loads more than 1200 um from their head, north or south, hang on a
-    # repeater in the gap of the slot nearest to the middle between the head and them. A trunk is RC-limited
-    # on Metal2 to Metal4: R37's wave_pos[20] trunk reached 4.50 ns of slew at a load buffer 1,754 um below
-    # its buf_16 head at global route, and the resizer puts the best repeater distance at 1,471 um (RSZ-0065).
-    set loads {}
     foreach item $side_pins {
         lassign $item object y
-        lappend loads [list side $object $y]
+        $object disconnect
+        $object connect [expr {$y > $split_y ? $trunk : $south_trunk}]
     }
     dict for {slot objects} $moved {
-        lappend loads [list slot $slot [lindex [dict get $slot_y $slot] 0]]
-    }
-    set assignment [dict create]
-    foreach load $loads {
-        lassign [expr {[lindex $load 2] > $split_y ? $north_head : $south_head}] target target_y target_side
-        dict lappend assignment $target [list $load $target_y $target_side]
-    }
-    dict for {target entries} $assignment {
-        set far [dict create north {} south {}]
-        foreach entry $entries {
-            lassign $entry load target_y target_side
-            set distance [expr {[lindex $load 2] - $target_y}]
-            if {$distance > 1200 * $dbu} {
-                dict lappend far north $load
-            } elseif {$distance < -1200 * $dbu} {
-                dict lappend far south $load
-            } else {
-                connect_trunk_load $load $target $name $gap $driver_y
-            }
-        }
-        dict for {direction group} $far {
-            if {[llength $group] == 0} {
-                continue
-            }
-            set ys [lmap load $group {lindex $load 2}]
-            set mean [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            set middle [expr {($target_y + $mean) / 2}]
-            set repeater [new_repeater $target_side [nearest_slot $middle] $middle]
-            if {$repeater eq ""} {
-                foreach load $group {
-                    connect_trunk_load $load $target $name $gap $driver_y
-                }
-                incr unrepeated_trunks
-                continue
-            }
-            [$repeater findITerm A] connect $target
-            set far_trunk [odb::dbNet_create $block "[$target getName]_far_$direction"]
-            [$repeater findITerm X] connect $far_trunk
-            lappend trunks $far_trunk
-            incr repeated_trunks
-            foreach load $group {
-                connect_trunk_load $load $far_trunk $name $gap $driver_y
-            }
+        set tail [new_buffer $load_master $gap $slot $driver_y]
+        set local [odb::dbNet_create $block "${name}_gap_$slot"]
+        [$tail findITerm A] connect [expr {[lindex [dict get $slot_y $slot] 0] > $split_y ? $trunk : $south_trunk}]
+        [$tail findITerm X] connect $local
+        foreach object $objects {
+            $object disconnect
+            $object connect $local
         }
     }
     lappend trunks $trunk
@@ -490,7 +413,7 @@ foreach trunk $trunks {
 source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
 name_port_nets
 
-puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index, trunks split $split_trunks, repeaters $repeated_trunks, far loads without a repeater $unrepeated_trunks"
+puts $crossing_report "nets given gap crossings $treated, buffers $crossing_index, trunks split $split_trunks, of them with a repeater $repeated_trunks"
 foreach key [lsort [dict keys $buffers]] {
     puts $crossing_report [format "  %-12s %5d" $key [dict get $buffers $key]]
 }

@@ -887,9 +887,6 @@ if {[remove_rebuffer_chains] > 0} {
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin 0.0
-# Hold buffers can land at the head of a long net: R37's global-route stage left a hold buffer in
-# bank 4 driving 5.21 ns of slew into an SRAM pin's repeater. Design repair runs again behind them.
-repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 
 # LEGALIZATION
 detailed_placement

@@ -71,26 +71,10 @@ repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 # sees them free, so that the shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Rebuffer chains are removed at placement and after the tree only: remove_buffers on the global routes
-# crashed in grt::GlobalRouter::removeNet (R35). So the setup repair here only sizes cells: it adds and
-# removes no buffer, so that the gap crossings stay as they are. Resizing a cell with a pin on a kept trunk
-# disconnects that pin for a moment, which ODB refuses on a dont_touch net (ODB-0372, R39), so the trunks
-# are released for the timing repairs and kept again for the design repair that follows.
-set kept_trunks {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend kept_trunks $net
-    }
-}
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "sizeup"
+# crashed in grt::GlobalRouter::removeNet (R35). So this repair adds no buffers, and makes none.
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup,swap"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-foreach net $kept_trunks {
-    $net setDoNotTouch 1
-}
-# Hold buffers can land at the head of a long net: R37's global-route stage left a hold buffer in
-# bank 4 driving 5.21 ns of slew into an SRAM pin's repeater. Design repair runs again behind them.
-repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repaired.rpt
