@@ -12,14 +12,15 @@ notes cover what the chip around the block must provide and what the block
 presents at its boundary.
 
 The design is not signed off. The partition passes its own sign-off
-(SIGNOFF PASS, R32, sign-off S6). The top is routed to GDS (R35) with no
-router violation, and its sign-off (S8) passes structure, equivalence, the
-gate-level benches, routing, clocks, LVS and IR, but fails on setup inside
-the engine, a few slew and capacitance pins, antenna ratios and four DRC
-violations at SRAM corners; ``signoff/pending`` lists every miss. As long
-as that file lists a miss, the design is not signed off. Top-level figures
-below that name R16 or S1 come from the older, dirty layout and have not
-been re-measured on R35 unless a run of R35 (S8, X5, P6) is named.
+(SIGNOFF PASS, R32, sign-off S6). The top is routed to GDS (R37) with no
+router violation, and its sign-off (S12) passes structure, equivalence, the
+gate-level benches, routing, clocks, IR and hold, but misses setup inside
+the engine by 0.863 ns, has one hold-buffer net over the slew and
+capacitance limits and 5 antenna nets; the kit's DRC deck reports no violation; ``signoff/pending`` lists every
+miss. As long as that file lists a miss, the design is not signed off.
+Top-level figures below that name R16, R35 or S1 come from older layouts
+and have not been re-measured on R37 unless a run of R37 (S12, X6, P7) is
+named.
 
 Runs are named as in ``runs/runs.rst``.
 
@@ -446,8 +447,72 @@ the hand-off SDCs, at the slow and fast corners in both modes. For every
 port group and each of the four placements it prints the share and the
 budget on the setup side (at most the maximum delay) and on the hold side
 (at least the minimum delay), and it fails on a miss, a missing input or a
-session that does not finish. No run of it is recorded yet, so these notes
-give no share figures.
+session that does not finish. Run B1 (routed top of R37 with the R32
+partition, hand-off H1) gives, at the slow corner in func, the share in ns
+as maximum (minimum) delay against the check's budget; the check counts the
+budgets from its resolved hand-off SDCs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - x_a1
+     - x_b1
+     - x_a2
+     - x_b2
+   * - lane
+     - 4.300 ns
+     - 4.944 (-0.024) MISS
+     - 4.966 (-0.016) MISS
+     - 4.929 (-0.051) MISS
+     - 4.923 (-0.068) MISS
+   * - strobes
+     - 2.500 ns
+     - 1.665 (0.969)
+     - 1.856 (1.087)
+     - 1.403 (0.686)
+     - 1.409 (0.746)
+   * - cfg_in
+     - 3.500 ns
+     - 2.433 (0.651)
+     - 2.014 (0.752)
+     - 1.789 (0.457)
+     - 1.336 (0.549)
+   * - cfg_rdata
+     - 3.500 ns
+     - 2.983 (1.638)
+     - 2.971 (1.708)
+     - 2.826 (1.665)
+     - 2.853 (1.738)
+   * - rst_n
+     - 3.500 ns
+     - 3.216 (2.371)
+     - 2.804 (1.990)
+     - 3.251 (2.400)
+     - 2.778 (1.962)
+   * - wave
+     - 4.000 ns
+     - 6.426 (0.928) MISS
+     - 5.458 (0.911) MISS
+     - 6.073 (0.972) MISS
+     - 5.789 (1.182) MISS
+   * - scan_in
+     - 5.550 ns
+     - 5.128 (0.259)
+     - 5.727 (0.518) MISS
+     - 5.169 (0.236)
+     - 5.801 (0.445) MISS
+   * - scan_out
+     - 5.550 ns
+     - 4.865 (0.679)
+     - 5.298 (0.904)
+     - 4.861 (0.679)
+     - 5.432 (0.998)
+
+At the fast corner in func only the lane misses (4.346 to 4.353 ns against
+4.3 ns, minimum -0.009 to -0.018 ns); in shift the scan_in ports of b1 and b2
+and the lane's minimum delay miss. The tables are in ``build/budgets/``.
 
 Pin order
 ---------
@@ -461,9 +526,9 @@ gives the position, edge, pin, direction, layer, pin centre in um, and the
 clock, maximum and minimum delay in each mode, with a note for the clocks,
 the resets and the test controls.
 
-The committed file comes from the routed R35 database, with the result
-stream and the register port on the south edge as required, and
-``checks/check_pin_order.py`` passes on it. Lane pins are on Metal3. These pins and the lane pins are 1.0 um by 0.2 um. North and south
+The committed file comes from the routed R37 database (it is the same as
+R35's), with the result stream and the register port on the south edge as
+required, and ``checks/check_pin_order.py`` passes on it. Lane pins are on Metal3. These pins and the lane pins are 1.0 um by 0.2 um. North and south
 pins are on Metal2.
 
 ``make pin-order`` writes the file from the final top database
@@ -471,8 +536,8 @@ pins are on Metal2.
 into ``build/pins/``. ``make check-pin-order`` writes it again and fails if
 ``doc/pin_order.csv`` differs, if a pin lies off its edge or on the wrong
 edge, if the order turns back, if two pins overlap on one layer, or if a
-row does not parse. The committed file comes from R35's final database,
-the one that S8 judged.
+row does not parse. The committed file comes from R37's final database,
+the one that S12 judged.
 
 Views and rebuilding
 --------------------
@@ -523,16 +588,15 @@ since S1, because the resets are now held at 1 in shift.
 Note that the partition's abstract carries no antenna data, so the nets
 into a partition are protected on the top's side only (R4). The top's DRC
 and LVS treat ``prx_rx`` and the SRAMs as black boxes, and metal density
-was not checked (S1). No hand-off run is recorded in ``runs/runs.rst``.
-Until the top is rebuilt and signed off, the top's views would come from
-the dirty R16 layout.
+was not checked (S1, S12). The hand-off run H1 built every view from R37
+and the R32 partition; R37 is not signed off.
 
 Open items
 ----------
 
 Every row of ``signoff/pending`` is open, and the block is not signed off
 while any remains. Each row there carries its figure and run; in short
-(R35 and R32 unless named):
+(R37 and R32 unless named):
 
 .. list-table::
    :header-rows: 1
@@ -540,36 +604,34 @@ while any remains. Each row there carries its figure and run; in short
    * - item
      - figure
      - run
-   * - top setup and hold
-     - setup -1.602 ns at the slow corner (240 endpoints, the worst inside
-       the engine), -0.059 ns in shift; hold -0.016 ns fast at an SRAM
-       write address. Flat timing gives the same.
-     - S8, X5
+   * - top setup
+     - setup -0.863 ns at the slow corner in func (141 endpoints, the worst
+       the engine's operand select); shift mode and hold met. Flat timing
+       gives the same.
+     - S12, X6
    * - top antennas
-     - 236 nets over the ratio, worst 344.6 against 200; the post-route
-       antenna round is off.
-     - S8
+     - 5 gap trunks over the ratio, worst 355.59 against 200, after four
+       post-route antenna rounds.
+     - S12
    * - electrical
-     - 20 slew, 10 capacitance and 1 fanout pins at the slow corner.
-     - S8
-   * - DRC
-     - 4 NW.b1 violations where rows meet SRAM corners.
-     - S8
+     - 3 slew pins and 1 capacitance pin on one hold-buffer net in bank 4.
+     - S12
    * - idle power
-     - 15.3% of full load against 15% (top 17.1%).
-     - P6
+     - 15.3% of full load against 15% on R35 (top 17.1%); on R37 the check's gate-level replay gives X in the result data and no figure.
+     - P6, P7
    * - partition budgets
-     - the top's share misses the partition port budgets on R16; not
-       re-measured on R35.
-     - R16
+     - the top's share misses the partition port budgets on R16; on R37 (B1, make check-budgets on the hand-off of H1) it misses them by less in every placement: at the slow corner wave 6.426 ns against 4.0 ns (u_rx_a1), lane 4.966 ns against 4.3 ns (u_rx_b1), scan_in 5.801 ns against 5.55 ns (u_rx_b2), and the lane's minimum delay -0.068 ns against 0 (u_rx_b2); at the fast corner the lane 4.353 ns against 4.3 ns; strobes, configuration, read data, reset and scan_out are met.
+     - R16; B1
    * - sign-off record
      - no row for the top in ``runs/signoff.csv``.
-     - S8
+     - S12
 
 Beyond the pending list:
 
 - The top's ECO stage runs without a timing round (``TOP_ECO_ROUNDS`` = 0
   in ``flow/prx_top.mk``): the round stopped on RSZ-0074 in R35.
-- ``make signoff`` has not run end to end from one clean checkout. Its
-  stages ran one at a time in one checkout.
-- No hand-off views were built from R35.
+- ``make signoff`` has not run end to end from one clean checkout. A clean
+  clone brought the partition to SIGNOFF PASS and stopped at the top's
+  floorplan, which then did not wait for the partition's fast view (fixed
+  since).
+- The hand-off views were built from R37 and the R32 partition (``make handoff``, H1, 23 files and their checksums in ``build/handoff/``), from the databases that S12 and S6 judged; the four SDCs read back in OpenSTA against the handed-off netlists and SPEF without a warning. They come from a top that is not signed off.

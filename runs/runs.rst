@@ -352,6 +352,56 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - 0 router violations (main pass)
      - 3,298.36 um die
      - prx_top_gap_crossings.rst
+   * - E1 to E10
+     - prx_top experiments on R35's flow, one setting each: speed synthesis (E1), antenna rounds on R35's routed database (E3, E3b), antenna repair on global routes (E6), timing-driven placement (E4), trunk splits and repeaters (E5, E9, E10)
+     - placement or routing pass
+     - -0.158 ns (E1, placement, ideal clocks)
+     - not read
+     - not read
+     - not read
+     - 0 router violations after each antenna round (E3, E3b)
+     - as R31
+     - prx_top_closure.rst
+   * - R36
+     - prx_top, speed synthesis, chain removal after the tree, placement margin 0.3 ns, NWell row cut (``41d4efe``)
+     - tree (stopped for R37)
+     - -0.059 ns (placement, ideal clocks); +0.047 ns (tree)
+     - -0.059 ns (placement)
+     - +0.084 ns (tree)
+     - not run
+     - not run
+     - as R31
+     - prx_top_closure.rst
+   * - R37
+     - prx_top, R36 with the trunk fanout split (``8f777d4``); route resumed after its main pass (``d0c82a2``)
+     - GDS, sign-off (S12)
+     - -0.863 ns (sign-off); -0.631 ns (global route); -0.369 ns (final, flow extraction)
+     - -56.15 ns (141 endpoints)
+     - met (sign-off); +0.039 ns (flat, fast)
+     - 66 global route after 15 iterations
+     - 0 router violations (main pass, 8 iterations; four antenna rounds); deck: no violation
+     - as R31
+     - prx_top_closure.rst
+   * - R38
+     - prx_top, R37 with trunk repeaters at 1,400 um (``8358da2``)
+     - detailed route (stopped)
+     - -0.618 ns (global route)
+     - -8.772 ns (global route)
+     - +0.091 ns (global route)
+     - 107 global route
+     - not read
+     - as R31
+     - prx_top_closure.rst
+   * - R39
+     - prx_top, repeaters in their head's gap at 1,200 um (``cb52518`` to ``5c1b02b``)
+     - global route (stopped)
+     - -0.721 ns (global route)
+     - not read
+     - -0.652 ns (global route, after repair)
+     - 56 global route
+     - not run
+     - as R31
+     - prx_top_closure.rst
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -434,3 +484,18 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - X5
      - make check-flat on R35 (S8) and R32 (S6)
      - FAIL on setup -1.602 ns slow func, -0.059 ns slow shift, hold -0.016 ns fast; clk insertion 4.081 ns slow (1.783 fast), skew 0.563 ns (0.256), clock-pin slew 0.091 ns, strobes PASS
+   * - S12
+     - prx_top, every check, on R37
+     - SIGNOFF FAIL: 26 passed (LVS, equiv, routing, clocks, IR, hold among them); slack -0.863 ns, 5 antenna nets, 3 slew and 1 capacitance pins open; drc failed only on its stale pending row (no deck violation); record open
+   * - X6
+     - make check-flat on R37 (S12) and R32 (S6)
+     - FAIL on setup -0.863 ns slow func; shift, hold (+0.071 ns slow, +0.039 ns fast), clk insertion 4.023 ns slow (1.757 fast), skew 0.406 ns (0.183), clock-pin slew 0.088 ns and strobes PASS
+   * - H1
+     - make handoff from R37 (S12) and R32 (S6)
+     - PASS; 23 views with checksums matching the sign-off runs; the four stand-alone SDCs read back in OpenSTA without a warning
+   * - B1
+     - make check-budgets on the hand-off of H1
+     - FAIL; slow func: wave 6.426 ns against 4.0 ns, lane 4.966 ns against 4.3 ns, scan_in 5.801 ns against 5.55 ns; fast: lane 4.353 ns; strobes, configuration, reset met
+   * - P7
+     - idle power on routed databases: partition of R32, top of R37 (make check-power)
+     - FAIL; the check's gate-level replay of R37's netlists gave X in the result data from the first beat (16 of 16 beats wrong), so no figure; the cause was not found

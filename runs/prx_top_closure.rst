@@ -1,0 +1,331 @@
+Top closure: setup, electrical, antenna and NWell (E1 to E9, R36, R37)
+=======================================================================
+
+Starting point: sign-off S8 of R35 (``runs/prx_top_gap_crossings.rst``)
+failed the top on setup (-1.602 ns slow, 240 endpoints), hold (-0.016 ns
+fast), 20 slew, 10 capacitance and 1 fanout pins, 236 antenna nets and 4
+NW.b1 deck violations. Each class was read at its cause on R35's databases
+before the flow changed. The experiments E1 to E9 ran in folders of their
+own under ``build/`` from the same scripts with one setting changed, as
+named below; R36 and R37 are ``make top-gds`` in ``build/prx_top``.
+
+Setup
+-----
+
+S8's worst path (``u_engine/convert_wave[0]`` to
+``u_engine/u_normalizer/held_im[11]``, -1.602 ns) and the next four all
+run through one chain of 26 ``sg13g2_buf_1`` cells named ``rebuffer*``,
+all within 15 um of each other, each with a single load:
+
+.. code-block:: text
+
+   1  100.6842  1.8069  1.4707   8.5597 v u_engine/_11221_/Y (sg13g2_nand4_1)
+   2   14.3332  0.2949  0.3196   8.8793 ^ u_engine/_11224_/Y (sg13g2_nand2_2)
+   1    7.2832  0.0682  0.2212   9.1006 ^ u_engine/u_normalizer/rebuffer14785/X (sg13g2_buf_1)
+   ...                                    (24 more buf_1, 0.10 to 0.16 ns each)
+   3   20.2770  0.1394  0.1825  12.4117 ^ u_engine/u_normalizer/rebuffer14701/X (sg13g2_buf_1)
+                                        -1.6022   slack (VIOLATED)
+
+The chain is not in the placed database and is in the tree stage's
+database (``rebuffer14760`` exists in ``cts.odb``, not in ``placed.odb``):
+the setup repair after the clock tree strung it, and the chain removal of
+``flow/scripts/top_chains.tcl`` ran after placement only. Before any tree,
+the placed R35 still missed by 0.460 ns with ideal clocks, through a
+36-stage chain of ``nand2`` cells in the normalizer: its leading-sign
+count is a priority loop over 39 bits, which the flow's ABC area script
+(``ABC_AREA = 1``) maps as a ripple.
+
+Fixes:
+
+- Synthesis uses ABC's speed script (``ABC_AREA = 0`` in
+  ``flow/prx_top/config.mk``). E1 (speed script, otherwise R35's flow):
+  -0.158 ns at placement against -0.460 ns, synthesized area
+  5,260,860 um2 against 5,249,091 um2 (with the macros, 0.2% more).
+  Lowering ``ABC_CLOCK_PERIOD_IN_PS`` to 6000 gave a netlist identical to
+  E1's: the flow takes the period from the SDC.
+- The tree stage removes rebuffer chains after its setup repair and
+  repairs again without buffer moves; the global-route stage's setup
+  repair makes no buffer moves (``remove_buffers`` crashed there in R35).
+- The placement's setup repair keeps a margin of 0.3 ns over all
+  violating endpoints (``TOP_PLACE_SETUP_MARGIN``), for the skew between
+  the engine's registers (up to 0.4 ns in R35) that the tree adds.
+- A timing-driven global placement (E4, ``-timing_driven`` with the
+  regions) no longer diverged, but its placement needed more gap crossings
+  than the gaps hold (``no free site in a gap near slot 0 for
+  gap_crossing_3362``, against 2,555 buffers in the wirelength-driven
+  placement) and was dropped.
+
+R36 (these fixes, and those below up to the trunk split for fanout):
+placement -0.059 ns with ideal clocks (345 chained rebuffer cells removed),
+tree stage +0.047 ns setup and +0.084 ns hold on its estimates.
+
+Hold
+----
+
+S8's only hold miss is an SRAM write address at the fast corner
+(-0.016 ns), repaired to +0.05 ns on the estimates. The timing round on the
+routed database is still off (RSZ-0074 in R35), so the repair margin of the
+tree and global-route stages rises to 0.1 ns (``TOP_HOLD_MARGIN``); R36's
+tree stage then added 1,796 hold buffers (1,180 in R35), most on scan data
+inputs.
+
+Electrical
+----------
+
+The capacitance pins were drivers of long nets inside one slot that the
+placement estimates undercounted: ``u_write_xbar/_3664_`` (``inv_1``)
+in the east strip beside its trunk head, with two loads 1,000 um away in
+the channel (652.9 fF against 300 fF at sign-off), and engine nets of
+900 um. Design repair now puts repeaters on every net longer than 800 um
+(``repair_design -max_wire_length``, ``TOP_MAX_WIRE``) in the placement,
+tree and global-route stages.
+
+The fanout pin and the slew pins at gap-crossing inputs were trunks, which
+repair leaves alone: ``pulse_dir`` (one head, 11 loads) and ``scan_en``
+(one head at its north port driving four partition pins and five load
+buffers down the column's whole height). The crossing step now splits a
+trunk's loads between two heads at their median height when it has more
+than 8 loads, or more than 4 over more than 1,500 um, and gives the
+southern head a repeater in the gap of the slot nearest to its loads when
+they lie more than 1,200 um away. Splitting every long trunk with loads on
+both sides of its head instead (E5) split 245 trunks, filled the gaps and
+left 60 nets without a gap route, and was reverted.
+
+At R37's global route (after its repairs) 16 pins were still over the slew
+limit: gap trunks whose load buffers lay up to 1,754 um from their
+``buf_16`` head (``wave_pos[20]``: 4.50 ns), which are RC-limited on Metal2
+to Metal4 (the resizer puts the best repeater distance at 1,471 um,
+RSZ-0065), and a hold buffer in bank 4 at the head of a long net to an SRAM
+pin (5.21 ns), added by the hold repair after design repair had run. From
+R38 on, every trunk load more than 1,400 um from its head hangs on a
+repeater in the gap of the slot midway to it, and design repair runs again
+after hold repair in the tree and global-route stages. A first version
+that put the repeater in the slot of the far loads themselves (E10a) left
+the trunk to the repeater as long as before (3.33 ns at placement).
+
+.. code-block:: text
+
+   run   splits  repeaters  crossing buffers  nets without gap route  pins over a limit (placement)
+   R35        0          0             2,490                       2  not reported
+   E5       245          0             2,798                      60  4 slew (scan_en 4.16 ns)
+   R36        2          0             2,555                      25  3 slew (scan_en 3.57 ns)
+   R37        6          4             2,563                      29  0 (16 slew at global route)
+   E10a       6        184             2,743                      27  1 slew (3.33 ns)
+   R38        6        190             2,749                      26  0 (60 slew at global route)
+
+R38 (repeaters at 1,400 um in the slot midway) was worse at its global
+route than R37: 60 pins over the slew limit, overflow 107 against 66, and
+the worst pins (6.60 and 5.90 ns on ``wave_pos[35]``, 4.87 ns on
+``wave_pos[33]``, 3.89 ns on ``wave_q[34]``) all on trunks whose head had
+fallen back to the centre gap while its repeater stood in a side strip, so
+that the trunk crossed the engine band. R38 was stopped in detailed
+routing. From R39 on a repeater stands in its head's gap, in the slot
+midway or the next one, or is left out; loads more than 1,200 um from their
+head get one.
+
+Antenna
+-------
+
+S8's 236 antenna nets are long Metal4 runs, most of them gap trunks. On
+R35's routed database (``route_main.odb``) one round of
+``repair_antennas`` followed by a routing pass of 20 iterations (E3)
+inserted 462 diodes and took the antenna nets to 54 with 0 router
+violations (626 s at 8 threads); a second round (E3b) inserted 95 and took
+them to 13, again with 0 violations (656 s). The 13 left are gap trunks
+at load-buffer inputs with ratios of 203 to 793. Repair on the global
+routes with a single iteration (E6, on a global route of R35's placement)
+inserted 334 diodes for 301 nets and then did not finish its reroute
+within 12 minutes, and was stopped. The route stage now runs up to four
+rounds, each with the main pass's 20 iterations, and stops when no net
+is left.
+
+NWell at the SRAM edges
+-----------------------
+
+The four NW.b1 violations lie where a row's NWell faces an SRAM edge: rows
+stop 2 um short of a macro, and row 662 (R0, NWell at its top) ends
+2.18 um below the SRAMs of bank 1, with cells from x = 2,395.20 um, at the
+SRAM's corner (2,395.25 um); row 565 (MX, NWell at its bottom) starts
+2.15 um above the Q SRAM of bank 3, under the SRAM's control block at its
+middle. The floorplan now cuts every row whose NWell half faces an SRAM
+edge within 3 um, over the SRAM's width and 3 um beyond each corner, so
+that the next row faces it with its PWell half (14 row segments cut).
+
+R37
+---
+
+``make top-gds`` with speed synthesis, the chain removal after the tree,
+placement repair with a 0.3 ns margin, repeaters on nets over 800 um, the
+fanout split of trunks, the NWell row cut and the hold margin of 0.1 ns
+(commit ``8f777d4``), from synthesis:
+
+.. code-block:: text
+
+   placement      setup -0.059 ns (ideal clocks), 345 chained rebuffer cells removed,
+                  29 nets without a gap route, no pin over a limit
+   tree           setup +0.065 ns, hold +0.084 ns (placement parasitics), 35 chained
+                  rebuffer cells removed, 1,797 hold buffers
+   global route   overflow 66 after 15 iterations (Metal5 47, Metal3 16);
+                  setup -0.631 ns after repair (u_engine/add_a_exp[0] to
+                  u_engine/u_adder/sum_re[21]), hold +0.100 ns; 18 pins over a limit
+   detailed route 0 violations after 8 iterations (main pass); 215 antenna nets
+
+The worst path at global route is the engine's aligning adder: 30 cell
+stages (exponent difference, shift, 23-bit sum) take 8.68 ns, and the
+capture register's clock arrives 0.34 ns before the launch register's
+(4.225 against 3.881 ns), both inside the engine's gated tree. R37 was
+stopped in its first antenna round, since R38 and R39 replace its
+crossing step.
+
+R39
+---
+
+``make top-gds`` from R37's placement input (its synthesized netlist,
+floorplan and grid, which the later commits do not change; copied into a
+fresh ``build/prx_top``), with the repeaters of commit ``cb52518``:
+
+.. code-block:: text
+
+   placement      2,831 crossing buffers, 6 trunks split, 272 repeaters, 19 far load
+                  groups left without one (gap full); 65 nets without a gap route;
+                  setup -0.064 ns (ideal clocks); no pin over a limit
+   tree           setup +0.030 ns, hold +0.084 ns (placement parasitics), 35 chained
+                  rebuffer cells removed, 1,795 hold buffers
+
+Its global-route stage stopped in the setup repair on ODB-0372: the
+repair tried to disconnect ``u_write_xbar/_2453_/A``, an input on the kept
+trunk ``pulse_dir_gap_trunk_south``. Without pin swaps (commit ``9adf00e``)
+it stopped on the same pin, since resizing a cell also disconnects its
+pins for a moment. The global-route stage now releases the trunks for its
+timing repairs, which only size cells and add hold buffers, and keeps them
+again for the design repair after them (commit ``5c1b02b``); the run went
+on from the tree's database.
+
+.. code-block:: text
+
+   global route   overflow 56 after 15 iterations; before repair setup -7.453 ns,
+                  hold -1.230 ns (R37: -5.811 and -0.027 ns); after the sizing
+                  repair setup -0.721 ns (u_engine/u_normalizer/held_exp[5]); hold
+                  repair found 759 endpoints from -1.404 ns
+                  (u_engine/u_multiplier_1/partial_high[31]/SCD) and stopped at
+                  -0.652 ns with 11 buffers and 91 resized cells (RSZ-0064)
+
+The hold miss was there before any repair of this stage, on scan data
+inputs, while the tree stage had measured +0.084 ns on placement
+parasitics; its cause was not found in the time left. R39 was stopped at
+the end of its global-route stage. The trunk repeaters did not pay for
+themselves: 65 nets without a gap route against 29, and the scan paths
+above.
+
+R37, resumed
+------------
+
+R37's main routing pass (0 violations) was resumed with the antenna rounds
+(``make top-route-resume``, commit ``d0c82a2``, 14 threads), then the
+final, ECO and GDS stages of ``make top-gds``, and sign-off S12. The
+crossing, tree and global-route stages were then set back to R37's
+(commit ``2db2335``), so that ``make`` rebuilds the design that S12
+judged; the repeaters, the design repair behind hold repair and the
+released trunks are in the history (``cb52518``, ``5c1b02b``) with the
+results above.
+
+.. code-block:: text
+
+   antenna rounds  215 nets, 530 diodes -> 51 nets, 79 diodes -> 27, 33 -> 17, 27 -> 5;
+                   each routing pass ended with 0 violations (7 to 9 iterations);
+                   70.7 minutes at 14 threads for the four rounds
+   final (flow extraction)  setup -0.369 ns (TNS -10.953 ns), hold +0.042 ns;
+                   the ECO stage made no timing round (TOP_ECO_ROUNDS = 0)
+   pins over a limit (flow's check)  3 slew: the hold buffer in bank 4 and its
+                   two SRAM-pin repeaters (up to 5.17 ns); 1 capacitance; 40 fanout:
+                   gap-crossing buffers whose trunks took antenna diodes (up to 20
+                   loads against 8)
+
+The diodes of the antenna rounds sit on the trunks, and the fanout check
+counts each as a load: the trunks that met the fanout limit after the
+crossing step (at most 8 loads) now carry up to 20 pins. Diodes at the
+load buffers' own inputs, placed with the crossing, would avoid both the
+long antenna rounds and this count; that is not done.
+
+The routed top, rendered from its GDS (``make top-picture``), and the
+global-route congestion map (56 tiles with overflow, all near the centre
+gap):
+
+.. image:: pictures/prx_top_r37_layout.png
+   :width: 400
+
+.. image:: pictures/prx_top_r37_congestion.png
+   :width: 300
+
+The pin order written from R37's final database (``make pin-order``) is
+the same as R35's, byte for byte, and ``make check-pin-order`` passes.
+
+An accidental ``make top-picture pin-order`` with the stage databases held
+by ``-o`` but not the synthesized netlist started the top's synthesis
+again in ``build/prx_top`` and was stopped within a minute; it removed
+the flow's synthesis folder (``build/prx_top/orfs``) and left the
+synthesized netlist, whose checksum still matches R37's copies. The
+picture was then rendered by the rule's own command.
+
+Sign-off S12 and flat timing X6
+-------------------------------
+
+``signoff run signoff/prx_top.toml -j 14`` on R37:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, crossings, placement, equiv, bench,
+         parasitics, corners, grid, coverage, macros, gatesim, constrained,
+         exceptions, clocks, sdc, power, routing, ir, mutants, rtl
+   OPEN  slack: setup -0.86315 ns slow func, u_engine/uop_q_sel[1] to
+         u_engine/add_b_re[3]; 141 of 12805 endpoints miss, by 56.15 ns in
+         all; hold and shift mode met
+   OPEN  electrical: 3 slew pins and 1 capacitance pin, all on
+         g_bank[4].u_bank/hold17807's net (822.6 fF, 5.785 ns slow)
+   OPEN  antenna: 5 nets (wave_q[1], wave_q[18], wave_i[79], scan_in[22],
+         bank_request[4] trunks), worst ratio 355.59 against 200
+   PASS  lvs (partitions and SRAMs black boxes), levels, goals
+   FAIL  drc: no deck violation; the one failed item is the pending row of
+         R35's NW.b1 violations, which now matches nothing and is removed
+   OPEN  record: no row for prx_top in runs/signoff.csv
+   SIGNOFF FAIL prx_top (not signed off): 26 passed; failed: drc; open:
+         antenna, slack, electrical, record (45 minutes at -j 14)
+
+Equivalence passes on the speed-script netlist. The worst path leaves the
+operand-select register ``uop_q_sel[1]``, which sits behind a second clock
+gate and is clocked 0.42 ns after the operand register it feeds, and fans
+out through five ``buf_1`` and ``buf_2`` stages (2.2 ns) before the operand
+multiplexer: repair sized the buffers of a fanout tree built at placement
+and did not rebuild it after the tree and the global routes. Rebuilding the
+select's fanout with strong buffers, or a copy of the select register per
+half of the engine, is the next step; neither was tried.
+
+Flat timing through both levels (``make check-flat``, X6, with the R32
+partition) gives the same setup miss and passes everything else: hold
++0.071 ns slow and +0.039 ns fast, clk insertion 4.023 ns slow and
+1.757 ns fast, skew 0.406 and 0.183 ns over 18,330 sinks, clock-pin slew
+0.088 ns, strobe hold slack at least +0.421 ns.
+
+Idle power P7
+-------------
+
+``make check-power`` on R37 and the R32 partition replays the sustained
+workload on the routed netlists before it reads their power. On R37 the
+replay gave X in the result data from the first beat on (``REPLAY FAIL
+with 16 errors``, e.g. beat 0 ``0xxxxxxxxxxx`` against ``0fe75c7d9690``),
+so the check failed without a figure. Sign-off's own gate-level benches
+(gatesim) pass on the same netlist. A four-state effect of the speed
+script's netlist in the replay is suspected and not confirmed; the idle
+power row keeps P6's figure on R35.
+
+Hand-off H1 and budgets B1
+--------------------------
+
+``make handoff`` built the 23 views of both levels from R37 (S12) and the
+R32 partition (S6); every checksum matches the file that the sign-off run
+read, and the four stand-alone SDCs read back in OpenSTA without a
+warning. ``make check-budgets`` on them (B1) fails in every placement, by
+less than on R16: at the slow corner in func wave 6.426 ns against 4.0 ns,
+lane 4.966 ns against 4.3 ns, scan_in 5.801 ns against 5.55 ns, lane
+minimum -0.068 ns against 0; at the fast corner the lane 4.353 ns against
+4.3 ns. Strobes, configuration, read data, reset and scan_out are met.

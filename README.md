@@ -8,24 +8,19 @@ two-port SRAMs (sixteen macros), applies the twelve-term error correction and
 streams corrected S-parameters over a 48-bit valid/ready link. Configuration
 arrives over a request/acknowledge register port on its own 25 MHz clock.
 
-![routed top R35, rendered from its GDS](runs/pictures/prx_top_r35_layout.png)
+![routed top R37, rendered from its GDS](runs/pictures/prx_top_r37_layout.png)
 
-The picture is the routed top of run R35, rendered from its GDS with the
+The picture is the routed top of run R37, rendered from its GDS with the
 partitions and SRAMs merged in (`make top-picture`): the bank column in
 the middle, its centre gap and side gaps carrying the vertical trunks, the
-four partitions at the sides.
+engine band across its middle, the four partitions at the sides.
 
 The design is **not signed off**. The partition `prx_rx` is signed off
-(SIGNOFF PASS, run R32, sign-off S6). The top now routes: every net between
-two areas of the bank column gets a buffer in a gap at each end, so that its
-vertical routes can only lie in the gaps (`flow/scripts/top_crossings.tcl`,
-`runs/prx_top_gap_crossings.rst`). R35 routes globally with an overflow of 23 (the incremental route after
-repair reports congestion left, without a count) and in detail without a
-violation, and its sign-off (S8) passes structure,
-equivalence, the gate-level benches, routing, clocks, LVS and IR. It fails
-on setup (-1.602 ns inside the engine), a few slew and capacitance pins, 236
-antenna nets and 4 NWell-spacing DRC violations at SRAM corners. See "Open
-items".
+(SIGNOFF PASS, run R32, sign-off S6). The top routes: every net between two
+areas of the bank column gets a buffer in a gap at each end
+(`flow/scripts/top_crossings.tcl`, `runs/prx_top_gap_crossings.rst`). Its
+latest layout, R37 (`runs/prx_top_closure.rst`), routes in detail without a
+violation, and its sign-off S12 passes structure, equivalence, the gate-level benches, routing, clocks, LVS, IR, hold and the kit's DRC deck (no violation: the NWell fix at the SRAM edges holds). It fails on setup (-0.863 ns inside the engine, from -1.602 ns in R35), 5 antenna nets (from 236) and one hold-buffer net over the slew and capacitance limits. See "Open items".
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 No RTL has changed since. Any later RTL change needs a reason from a
@@ -50,12 +45,18 @@ and calls it.
 latency and strobe monitor, four-state reset simulation, idle power on the
 routed databases, flat timing with the strobe paths, TopMetal2 spacing,
 the placed top's floorplan and scan check, partition budgets, scan shift).
-It has not run end to end from one clean checkout. Its stages ran one by
-one in this checkout: the partition from synthesis to its views takes 17
-minutes and its sign-off 10 (R26, S5); the top from synthesis to GDS about
-an hour and a half (R35: placement 6 minutes, tree 10, global route with
-repair 13, detailed route 13 on 12 threads), and its sign-off 51 minutes
-(S8, most of it in the DRC deck).
+It has not run end to end from one clean checkout. A clean clone of
+`8358da2` ran it: the partition was built from its sources and passed
+sign-off (SIGNOFF PASS), and the top's floorplan then stopped because the
+partition's fast view had not been built yet; the top's floorplan now
+waits for every partition view (`cb52518`). Later clean runs were stopped
+when the top's flow changed again. The stages ran one by one in this
+checkout: the partition from synthesis to its views takes 17 minutes and
+its sign-off 10 (R26, S5); the top (R37) 1 minute of synthesis, 5 of
+placement, 6 of tree, 14 of global route with repair, the main routing
+pass of 8 iterations, and 71 minutes for four antenna rounds on 14 threads
+(each a routing pass of up to 20 iterations); its sign-off about 50
+minutes, most of it in the DRC deck.
 
 `make handoff` packs the views of both levels from their signed-off
 databases into `build/handoff/` (abstract LEF, GDS, Liberty and SPEF per
@@ -76,9 +77,10 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 ## Targets and results
 
 Each figure names its run (`runs/runs.rst`) and the commit the run was
-made from. The top's figures are of R35 (placed and routed with the flow of
-`b878c71`, its final database rewritten with the port-net names of
-`5ef6efb`; sign-off S8) unless another run is named.
+made from. The top's figures are of R37 (synthesized, placed and globally
+routed with the flow of `8f777d4`, its antenna rounds resumed with
+`d0c82a2`; sign-off S12), which the flow of `2db2335` rebuilds, unless
+another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -86,28 +88,28 @@ made from. The top's figures are of R35 (placed and routed with the flow of
 | correction | at most 96 cycles per position | 69.03 | S6, `2d7bb69` |
 | accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f` |
 | engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f` |
-| strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.391 ns fast, setup met | X4 at `f04ac4f`; X5 |
-| idle standard-cell power | at most 15% of full load | 15.3% on routed databases (partitions 14.5 to 15.4%, top 17.1%) | P6 on R32 and R35 |
+| strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.421 ns fast, setup met | X4 at `f04ac4f`; X6 |
+| idle standard-cell power | at most 15% of full load | 15.3% on routed databases (partitions 14.5 to 15.4%, top 17.1%); no figure on R37 (the replay gives X) | P6 on R32 and R35; P7 |
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 31,632 | R16 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, antenna, drc open; crossings fixed after (S9) | R35, S8 at `5ef6efb` |
-| top setup at 8.70 ns, slow corner | no negative slack | -1.602 ns (240 endpoints, worst inside the engine) | R35, S8 |
-| hold, fast corner | no negative slack | -0.016 ns (one SRAM write address) | R35, S8 |
-| clock insertion through both levels | at most 5.1 ns | 4.081 ns slow, 1.783 ns fast (flat, 18,330 sinks) | X5 on R35 and R32 |
-| clock skew through both levels | at most 0.8 ns | 0.563 ns slow, 0.256 ns fast (flat) | X5 on R35 and R32 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, antenna, electrical and record open; drc failed only on its stale pending row, removed since | R37, S12 |
+| top setup at 8.70 ns, slow corner | no negative slack | -0.863 ns (141 of 12,805 endpoints, worst the engine's operand select); shift mode met | R37, S12 (R35: -1.602 ns) |
+| hold, fast corner | no negative slack | met | R37, S12 |
+| clock insertion through both levels | at most 5.1 ns | 4.023 ns slow, 1.757 ns fast (flat, 18,330 sinks) | X6 on R37 and R32 |
+| clock skew through both levels | at most 0.8 ns | 0.406 ns slow, 0.183 ns fast (flat) | X6 on R37 and R32 |
 | partition clock skew | at most 0.25 ns (our target) | 0.144 ns slow, 0.115 ns fast (tree stage) | R32 |
 | partition utilization | 60% start | 60.7% floorplan | R2 |
 | top utilization | 52% start | 52.5% placed | R29 |
 | top die area goal | at most 10,930,000 um2 | 10,879,178 um2 (3,298.36 um square) | R31 |
 | channels between partitions | at most 40 um | 40.00 um | R31 |
-| top pin sides | result and register ports south | south; pin order written from R35 and checked | R35 |
-| top global route | no overflow | 23 after 15 iterations; congestion left after the repairs' incremental route (not counted) | R35 at `5ef6efb` |
-| top detailed route | no violation | 0 (main pass, 8 iterations) | R35 |
-| top DRC (kit deck) | no violation | 4 NW.b1 at SRAM corners | R35, S8 |
-| top LVS | clean | clean (partitions and SRAMs black boxes) | R35, S8 |
-| top antenna | no violation | 236 nets, worst ratio 344.6 | R35, S8 |
-| top electrical, slow corner | no violation | 20 slew, 10 capacitance, 1 fanout pins | R35, S8 |
+| top pin sides | result and register ports south | south; pin order written from R37 (same as R35) and checked | R37 |
+| top global route | no overflow | 66 after 15 iterations (56 tiles near the centre gap) | R37 |
+| top detailed route | no violation | 0 (main pass, 8 iterations, and each of four antenna rounds) | R37 |
+| top DRC (kit deck) | no violation | no violation | R37, S12 |
+| top LVS | clean | clean (partitions and SRAMs black boxes) | R37, S12 |
+| top antenna | no violation | 5 nets, worst ratio 355.59 (R35: 236) | R37, S12 |
+| top electrical, slow corner | no violation | 3 slew and 1 capacitance pins, all on one hold-buffer net in bank 4; fanout met | R37, S12 |
 | static IR drop | 1% partition, 2% top | 0.059% partition; 0.100% top | R9, S1 |
 | TopMetal2 lines over 5 um | 5 um spacing over 50 um runs | no violation, 86 wide lines | X2 |
 | coverage | 90% lines and branches | 98.98% / 97.97% | C1 |
@@ -135,30 +137,29 @@ made from. The top's figures are of R35 (placed and routed with the flow of
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup misses by 1.602 ns (S8), inside the engine: since the gap
-  crossings need the regions through placement, the top's placement is no
-  longer timing driven, and the engine's operand-select paths lengthened
-  (they met at placement in R31). A timing-driven placement of the engine
-  band inside its region is the next step; the ECO timing round on the
-  routed database stopped on RSZ-0074 and is off.
-- 236 antenna nets remain: the post-route antenna round routes from
-  scratch and, bounded at 5 iterations, left router violations, and
-  repair on the global routes did not end, so both are off.
-- 20 slew and 10 capacitance pins on write-crossbar nets and one
-  gap-crossing buffer with 11 loads; 4 NW.b1 DRC violations where rows meet
-  SRAM corners.
-- Flat timing through both levels (X5, R35 with the R32 partition) meets
-  the clock limits (insertion 4.081 ns, skew 0.563 ns at the slow corner)
-  and the strobes, and misses setup and hold by the same paths as S8
+- Top setup misses by 0.863 ns (S12 on R37; R35 missed by 1.602 ns),
+  inside the engine: the operand-select register, behind a second clock
+  gate and clocked 0.42 ns after the operand register, drives a fanout
+  tree of weak buffers (2.2 ns). The ECO timing round on the routed
+  database is off (RSZ-0074 in R35).
+- 5 antenna nets remain after four post-route antenna rounds (215 after
+  the main pass), all long gap trunks at load-buffer inputs.
+- One hold buffer in bank 4 drives a long net: 3 slew pins and 1
+  capacitance pin at every corner.
+- Flat timing through both levels (X6, R37 with the R32 partition) meets
+  the clock limits (insertion 4.023 ns, skew 0.406 ns at the slow corner),
+  hold and the strobes, and misses setup by the same path as S12
   (`flat_timing`).
-- Idle power is 15.3% of full load on the routed databases (P6, R35 and
-  R32), held up by the top's clock tree ahead of the gates (5.29 mW) and
-  the partitions' trees ahead of their gates and delay lines.
-- The top's share misses the partition port budgets on R16; not measured
-  on R35 (`partition_budgets`).
+- Idle power is 15.3% of full load on the routed R35 and R32 databases
+  (P6), held up by the top's clock tree ahead of the gates (5.29 mW). On
+  R37 the power check (`make check-power`, P7) fails before any figure:
+  its gate-level replay of the netlists gives X in the result data from
+  the first beat. The cause was not found.
+- The top's share misses the partition port budgets on R16; on R37 (B1, make check-budgets on the hand-off of H1) it misses them by less in every placement: at the slow corner wave 6.426 ns against 4.0 ns (u_rx_a1), lane 4.966 ns against 4.3 ns (u_rx_b1), scan_in 5.801 ns against 5.55 ns (u_rx_b2), and the lane's minimum delay -0.068 ns against 0 (u_rx_b2); at the fast corner the lane 4.353 ns against 4.3 ns; strobes, configuration, read data, reset and scan_out are met (`partition_budgets`).
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
   not the top's copy. `doc/interface.rst` forbids it, and 23 conflict cases
   are not covered by the bench.
-- `make signoff` has not run end to end from one clean checkout, and no
-  release was made.
+- `make signoff` has not run end to end from one clean checkout (a clean
+  clone brought the partition to SIGNOFF PASS and stopped at the top's
+  floorplan, fixed since), and no release was made.
