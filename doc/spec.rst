@@ -530,12 +530,16 @@ another run is named.
   the driver's buffer in its own area, a load buffer in each other area
   with loads, and between them a trunk whose pins all stand in gaps, so
   that its vertical segments can lie nowhere else. Buses to a partition
-  use the side gap of that partition, the others the centre gap. R35 has
-  978 such nets with 2,516 buffers; after placement two trunks are left
-  without a route inside their bounding box (a buffer shifted a few um out
-  of its gap); global routing ends with an overflow of 23 (R35), and
-  detailed routing without a violation. Global routing keeps 70% of
-  Metal2 and 90% of Metal4 for the whole die (R34).
+  use the side gap of that partition, the others the centre gap. A trunk
+  with more than 8 loads, or more than 4 over more than 1,500 um, gets a
+  second head for its southern half. R37 has 963 such nets with 2,563
+  buffers (6 trunks split); after placement 29 nets are left without a
+  route inside their bounding box; global routing ends with an overflow of
+  66 (R37), and detailed routing without a violation. Global routing keeps
+  70% of Metal2 and 90% of Metal4 for the whole die (R34).
+- Rows whose NWell half would face an SRAM edge within 3 um are cut over
+  the SRAM's width and 3 um beyond it, so that the deck's NWell spacing
+  holds at the SRAM edges (R37, S12).
 - Lane pins sit level with their partition's lane pins. The result stream
   leaves on the west half of the south edge and the register port (with
   ``reg_clk`` and ``reg_rst_n``) enters on its east half, both clear of the
