@@ -104,12 +104,35 @@ awk '{ body = body $0 "\n" }
     || fail "cannot write the delayed cell models"
 (( $(cat "$out/delayed_outputs.txt") > 0 )) || fail "no flop output was delayed in the cell models"
 
+# SRAM MODEL
+# The banks read port A on the first pulse of an average and discard the
+# word, but the synthesized sum can still pass an unknown word through where
+# it cancels, which the RTL's two-state run never sees. The macros therefore
+# start with random known words, as silicon does. Random rather than zero,
+# so that a netlist which does add a stale word still gives wrong beats.
+awk 'BEGIN { srand(1); for (word = 0; word < 512; word++) printf "%04x%04x\n", int(rand() * 65536), int(rand() * 65536) }' \
+    > "$out/sram_preset.hex" || fail "cannot write the SRAM words"
+
+# The model's unused access times are dropped as well. OpenSTA's VCD reader
+# skips real values, and a real whose identifier begins with # is then taken
+# for a timestamp and stops read_vcd.
+awk -v words="$out/sram_preset.hex" '
+    /^real time_[ab];$/ || /^ *time_[ab]=\$realtime;$/ { dropped++; next }
+    { print }
+    /^reg \[P_DATA_WIDTH-1:0\] +mem_arr \[0:P_ADDR_COUNT-1\];/ {
+        printf "initial $readmemh(\"%s\", mem_arr);\n", words
+        preset++
+    }
+    END { if (preset != 1 || dropped != 4) exit 1 }' \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$out/sram_core_preset.v" \
+    || fail "cannot write the preset SRAM model"
+
 # ACTIVITY
 # The netlists replay the recorded pins, once per window, and must give the
 # RTL's beats and read data.
 iverilog -g2012 -DFUNCTIONAL -s prx_power_replay -o "$out/replay.vvp" checks/prx_power_replay.sv \
     "$out/prx_top.v" "$out/prx_rx.v" "$out/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" \
-    "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$out/sram_core_preset.v" \
     > "$out/replay_build.log" 2>&1 || fail "Icarus could not build the netlists, see $out/replay_build.log"
 
 replay() {
