@@ -79,10 +79,15 @@ export TOP_ROUTE_ITERATIONS := 20
 export TOP_ROUTE_ANTENNA_ROUNDS := 4
 export TOP_ANTENNA_ROUTE_ITERATIONS := 20
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The ECO stage times the routed database with sign-off's corner parasitics and repairs slew, capacitance,
+# setup and hold in one round, then adds antenna rounds.
+export TOP_ECO_TIMING_ROUNDS := 1
+export TOP_ECO_SETUP_MARGIN := 0.05
 export TOP_ECO_HOLD_MARGIN := 0.05
-# The timing round on the routed database stopped in R35 on RSZ-0074 (no tree from the global routes of a
-# net that detailed routing had changed), so it is off until it is rewritten.
-export TOP_ECO_ROUNDS := 0
+export TOP_ECO_ANTENNA_ROUNDS := 4
+# A register behind the engine's micro-op clock gate, and how many of its delay buffers the ECO removes.
+export TOP_ECO_EARLY_CLOCK :=
+export TOP_ECO_EARLY_BUFFERS := 2
 PRX_TOP_ROUTE_THREADS ?= 12
 
 PRX_TOP_OPENROAD = openroad -no_init -exit -threads 4

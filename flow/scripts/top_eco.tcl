@@ -3,42 +3,243 @@ source $::env(PRX_ROOT)/flow/scripts/top_load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-read_spef $::env(TOP_RESULTS)/final_routed.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# TIMING ROUND
-# A round runs only when extracted slack falls below the margins, because
-# even an empty detailed_route redoes the router's first passes. Hold keeps
-# a margin, since sign-off's fast corner reads minimum RC.
 set block [ord::get_db_block]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-unset_case_analysis [get_ports {scan_en test_mode}]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$::env(TOP_ECO_ROUNDS) > 0 && ($setup_slack < 0.0 || $hold_slack < $::env(TOP_ECO_HOLD_MARGIN))} {
+set reports $::env(TOP_REPORTS)
+
+# Settings that the make rules export; the values here are the same as theirs.
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set eco_rounds [setting TOP_ECO_TIMING_ROUNDS 1]
+set setup_margin [setting TOP_ECO_SETUP_MARGIN 0.05]
+set hold_margin [setting TOP_ECO_HOLD_MARGIN 0.05]
+set antenna_rounds [setting TOP_ECO_ANTENNA_ROUNDS 4]
+set early_clock [setting TOP_ECO_EARLY_CLOCK {}]
+set early_buffers [setting TOP_ECO_EARLY_BUFFERS 2]
+
+# CORNER PARASITICS
+# Sign-off times the slow corner with the extracted wire capacitance scaled by 1.12 and the fast corner by
+# 0.88 (the C_UNIT of its SPEF files), from one extraction with the kit's rules. The flow's single SPEF read
+# for both corners gave -0.369 ns where sign-off read -0.863 ns on the same layout (R37, sign-off S12), so
+# the round reads one scaled copy per corner. Nets that the round changes are estimated from placement.
+proc read_corner_parasitics {spef} {
+    set in [open $spef r]
+    set text [read $in]
+    close $in
+    if {![regexp {\*C_UNIT 1 PF} $text]} {
+        error "$spef: no '*C_UNIT 1 PF' line"
+    }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set copy [file rootname $spef]_$corner.spef
+        set out [open $copy w]
+        puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner $copy
+    }
+}
+
+# Estimates for the nets that a round changes get the same corner scaling.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl r]
+set rc_lines 0
+foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
+        foreach {corner scale} {slow 1.12 fast 0.88} {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        incr rc_lines
+    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind resistance capacitance]} {
+        foreach {corner scale} {slow 1.12 fast 0.88} {
+            set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        incr rc_lines
+    }
+}
+close $rc_file
+if {$rc_lines != 7} {
+    error "setRC.tcl: $rc_lines of 7 layer and wire settings read"
+}
+
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_corner_parasitics $spef
+}
+
+proc func_slack {side} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    return $slack
+}
+
+proc any_slack {side} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+proc drv_count {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# The delay buffers that the tree put between a register and the clock gate or buffer tree above it.
+proc clock_delay_buffers {register} {
+    set block [ord::get_db_block]
+    # The database keeps the brackets of bus bits escaped.
+    set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+    if {$inst eq "NULL"} {
+        error "no register $register"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set names {}
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            break
+        }
+        if {[string match *clock_delay_* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $names
+}
+
+# NET SNAPSHOT
+# A net is rerouted when its pins, or a cell on it, changed: the round may add, remove, resize or move cells,
+# swap pins and clone gates, and the router keeps old wires on a net whose pins changed.
+proc net_snapshot {} {
+    set snapshot [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list [$bterm getName]]
+        }
+        dict set snapshot [$net getName] [lsort $pins]
+    }
+    return $snapshot
+}
+
+proc reroute_changed {before} {
+    set after [net_snapshot]
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || ![dict exists $after $name]} {
+            continue
+        }
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    return $changed
+}
+
+set spef $::env(TOP_RESULTS)/final_routed.spef
+read_corner_parasitics $spef
+set setup_slack [func_slack max]
+set hold_slack [any_slack min]
+lassign [drv_count] slew_pins cap_pins
+puts [format "before the round: setup WNS %.3f ns (func), hold WNS %.3f ns, %d slew and %d capacitance pins (corner parasitics)" \
+    $setup_slack $hold_slack $slew_pins $cap_pins]
+
+# TIMING ROUNDS
+# A round runs only when the corner parasitics show a miss, since even a small change costs a detailed route
+# with the router's first passes. Rounds stop once setup gains less than 10 ps.
+set round 0
+set last_setup -1e9
+while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew_pins > 0 || $cap_pins > 0)
+        && ($setup_slack >= 0.0 || $setup_slack > $last_setup + 0.01)} {
+    incr round
+    set last_setup $setup_slack
     remove_fillers
-    set masters {}
-    set fixed {}
+    set before [net_snapshot]
+    set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend fixed $inst
-        }
     }
+    # Repair needs global routes of every net (on the routed database alone it stopped in the global router,
+    # GRT-0703 and a crash in getPinGridPositions, R37), so the round routes globally as the global-route
+    # stage does, then reads the corner parasitics over the estimates; changed nets are estimated from their
+    # new global routes.
+    foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # Cells added by an earlier round have no pin access yet.
+    if {$round > 1} {
+        pin_access
+    }
+    global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
+        -congestion_report_file $reports/eco_congestion.rpt
+    estimate_parasitics -global_routing
+    read_corner_parasitics $spef
     global_route -start_incremental
 
-    # Moves that rewire existing cells are left out, so that every changed
-    # net touches a new or resized cell.
+    # EARLY CLOCK
+    # The micro-op registers sit behind a second clock gate, and the tree balanced them with four delay
+    # buffers to 0.37 ns after the operand registers they feed, on the worst paths (R37). Their inputs
+    # had 4.04 ns of setup slack, so the delay buffers nearest the gate are removed, and hold repair
+    # below takes the paths from them that become short. With all four removed, hold missed by 0.073 ns
+    # after routing.
+    foreach register [expr {$round == 1 ? $early_clock : {}}] {
+        set names [lrange [clock_delay_buffers $register] end-[expr {$early_buffers - 1}] end]
+        puts "early clock for $register: delay buffers [join $names] removed"
+        if {[llength $names]} {
+            remove_buffers {*}$names
+        }
+    }
+
+    # Nets with antenna diodes are kept: the flow's fanout count includes diodes, which sign-off leaves out,
+    # and design repair would otherwise split 40 routed trunks (first trial on R37).
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(TOP_DIODE)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend kept $net
+            }
+        }
+    }
+
+    # Slew and capacitance first, then setup in functional mode with the test controls held as sign-off's
+    # func mode holds them, then hold in every mode.
+    repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $hold_margin
+    foreach net $kept {
+        $net setDoNotTouch 0
+    }
 
     # Only new and resized cells may move.
     set locked {}
-    foreach inst $fixed {
-        if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -47,29 +248,43 @@ if {$::env(TOP_ECO_ROUNDS) > 0 && ($setup_slack < 0.0 || $hold_slack < $::env(TO
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    check_placement
+    write_db $::env(TOP_RESULTS)/eco_placed.odb
 
-    # The router keeps old wires on nets whose pins changed, so those are removed.
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(TOP_REPORTS)/7_eco_drc.rpt -verbose 1
-    check_antennas -report_file $::env(TOP_REPORTS)/7_eco_antennas.rpt
+    global_route -end_incremental -allow_congestion
+    puts "round $round: [reroute_changed $before] nets to reroute"
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)
     filler_placement $::env(TOP_FILL_CELLS)
     check_placement
     global_connect
-} else {
-    puts [format "no timing round: setup WNS %.3f ns, hold WNS %.3f ns" $setup_slack $hold_slack]
+
+    write_db $::env(TOP_RESULTS)/eco_routed.odb
+    set spef $::env(TOP_RESULTS)/eco_routed.spef
+    extract_and_read $spef
+    set setup_slack [func_slack max]
+    set hold_slack [any_slack min]
+    lassign [drv_count] slew_pins cap_pins
+    puts [format "after round %d: setup WNS %.3f ns (func), hold WNS %.3f ns, %d slew and %d capacitance pins" \
+        $round $setup_slack $hold_slack $slew_pins $cap_pins]
 }
+if {$round == 0} {
+    puts "no timing round"
+}
+
+# ANTENNA ROUNDS
+# The route stage's rounds leave a few long trunks over the ratio; each further round adds diodes and routes
+# around them.
+set iteration 0
+while {[check_antennas] > 0 && $iteration < $antenna_rounds} {
+    remove_fillers
+    repair_antennas $::env(TOP_DIODE) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
+    detailed_route -output_drc $reports/eco_antenna_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ANTENNA_ROUTE_ITERATIONS)
+    filler_placement $::env(TOP_FILL_CELLS)
+    check_placement
+    global_connect
+    incr iteration
+}
+check_antennas -report_file $reports/eco_antennas.rpt
 
 # PORT NET NAMES
 source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
@@ -86,6 +301,14 @@ write_verilog -remove_cells $::env(TOP_FILL_CELLS) $final/prx_top.v
 # For the timing views and the hand-off. Sign-off extracts its own corners.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/prx_top.spef
-read_spef $final/prx_top.spef
+read_corner_parasitics $final/prx_top.spef
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_tns -digits 3 > $reports/eco_tns.txt
+report_worst_slack -max -digits 3 >> $reports/eco_tns.txt
+report_worst_slack -min -digits 3 >> $reports/eco_tns.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 \
+    -format full_clock_expanded > $reports/eco_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv.txt
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
