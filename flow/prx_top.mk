@@ -83,10 +83,12 @@ export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # setup and hold in one round, then adds antenna rounds.
 export TOP_ECO_TIMING_ROUNDS := 1
 export TOP_ECO_SETUP_MARGIN := 0.05
-export TOP_ECO_HOLD_MARGIN := 0.05
+# Hold slack that the round's repair aims at on its estimates: 0.05 ns left -0.073 ns after routing (E14),
+# 0.1 ns left +0.060 ns (E15).
+export TOP_ECO_HOLD_SLACK := 0.1
 export TOP_ECO_ANTENNA_ROUNDS := 4
 # A register behind the engine's micro-op clock gate, and how many of its delay buffers the ECO removes.
-export TOP_ECO_EARLY_CLOCK :=
+export TOP_ECO_EARLY_CLOCK := u_engine/uop_p_sel[0]$$_DFF_P_
 export TOP_ECO_EARLY_BUFFERS := 2
 PRX_TOP_ROUTE_THREADS ?= 12
 

@@ -329,3 +329,107 @@ less than on R16: at the slow corner in func wave 6.426 ns against 4.0 ns,
 lane 4.966 ns against 4.3 ns, scan_in 5.801 ns against 5.55 ns, lane
 minimum -0.068 ns against 0; at the fast corner the lane 4.353 ns against
 4.3 ns. Strobes, configuration, read data, reset and scan_out are met.
+
+ECO on the routed top (E11 to E15)
+----------------------------------
+
+S12's setup miss was 0.5 ns larger than the flow's own final report
+(-0.863 against -0.369 ns on the same layout). Both extract with the kit's
+rules, and the SPEF files differ only in their header: sign-off writes
+``*C_UNIT 1.12 PF`` for the slow corner and ``0.88 PF`` for the fast one,
+so it times the slow corner with 12% more wire capacitance and the fast
+corner with 12% less. The via resistances were not the cause (setting the
+LEF's values before extraction changed no figure). The ECO stage now reads
+one scaled copy of its SPEF per corner and reads exactly sign-off's
+-0.863 ns, hold +0.039 ns and the 3 slew and 1 capacitance pins of S12.
+
+The timing round on the routed database had been off since RSZ-0074 in
+R35. The first trials on R37's final database showed why: with only the
+detailed routes loaded, repair stopped in the global router
+(``GRT-0703`` with ``global_route -start_incremental`` before repair, a
+crash in ``GlobalRouter::getPinGridPositions`` from the unbuffer move and
+one in ``GlobalRouter::addDirtyNet`` from a resize). The round therefore
+routes globally first, as the global-route stage does, reads the corner
+parasitics over the estimates, repairs with the global router's
+incremental mode open, legalises only new and resized cells, removes the
+wires of every net whose pins, cells or their places changed, and routes
+those nets again. Nets that carry antenna diodes are kept from design
+repair, since the flow counts a diode as a load and sign-off does not
+(40 trunks would have been split). A second round on the database of the
+first stopped on RSZ-0074 in design repair (E13: a net made by the first
+round, ``u_engine/u_adder/net14395``, whose global route reached 2 of its 3
+pin positions), also with pin access run again first, so the stage runs
+one round.
+
+.. code-block:: text
+
+   run  change (from R37's final database)           repair estimate  after routing        hold      antenna
+   E11  one round, unscaled estimates for new nets   -0.353 ns        -0.567 ns (107 ep.)  +0.062 ns  7 -> 0 nets in one round (12 diodes)
+   E12  estimates scaled per corner as well          -0.451 ns        -0.571 ns            +0.062 ns  6 nets before its antenna round
+   E14  E12 and all four delay buffers of the        -0.451 ns        -0.402 ns            -0.073 ns  6 nets before its antenna round
+        micro-op registers' clock removed
+   E15  E12, the two delay buffers nearest the       -0.451 ns        -0.400 ns            +0.060 ns  not run to its end
+        gate removed, hold repaired to 0.1 ns
+
+E11 resized 162 cells, added 253 buffers and 4 hold buffers, swapped pins
+on 191 cells and rerouted 1,077 nets; the routing pass ended with 0
+violations after 8 iterations, and the round with one antenna round took
+28 minutes at 8 threads. Slew and capacitance pins went to 0. The paths
+left after E12 are long chains inside the engine (30 stages from
+``slot_second`` to ``u_multiplier_0/partial_high[32]``, 33 from
+``convert_wave[0]`` to ``u_normalizer/held_exp[12]``), where repair
+reported RSZ-0062 (unable to repair all setup violations).
+
+The micro-op registers (``uop_p_sel``, ``uop_q_sel`` and 16 more, 26 in
+all) sit behind a second clock gate, ``u_engine/_8767_``, which the tree
+balanced with four ``buf_4`` delay buffers; they are clocked 0.37 ns after
+the operand registers they feed. Their inputs had 4.04 ns of setup slack
+and the paths from them 0.107 ns of hold slack. Removing all four buffers
+(E14) took their paths out of the worst ones, but left hold misses after
+routing (-0.053 ns from ``uop_dest[3]`` to ``mul_dest[3]``, a direct
+wire) that the repair had met on its estimates. Removing the two buffers
+nearest the gate and repairing hold to 0.1 ns on the estimates (E15) kept
+the setup gain and met hold (+0.060 ns); E15 added 60 hold buffers and
+rerouted 1,373 nets, and was stopped in its antenna round, since E11 had
+shown that round. The ECO stage runs E15's settings
+(``TOP_ECO_EARLY_CLOCK``, ``TOP_ECO_EARLY_BUFFERS``,
+``TOP_ECO_HOLD_SLACK``). The 23 endpoints left on E15's estimates are the
+multiplier's and normalizer's long chains; they need a change of the
+logic, not of the layout.
+
+Idle power P8
+-------------
+
+P7's X came from the check, not from the layout. On the first pulse of an
+average, a bank reads port A and discards the word (``sum = w3_first ?
+wave : read + wave``). The kit's SRAM model starts with every word
+unknown, and R37's speed-mapped Q sum passes that X through on bit 24
+where the logic cancels it (``g_bank[1].u_bank``: ``_0740_`` and
+``_0742_`` give r24 and its inverse, both X, and ``_0743_``, an
+``a21oi_1``, computes NOT(r24 AND NOT r24), which the simulator leaves X).
+The X was written back and reached every data bit through the
+normalizer; the RTL's two-state run cannot see it. A netlist of the same
+bank from an older synthesis writes clean words. The check's copy of the
+SRAM model now starts from 512 random known words (fixed seed), so that a
+netlist which really adds a stale word still fails (a copy with bank 1's
+``w3_first`` tied to 0 gave ``REPLAY FAIL with 12 errors``; zero-filled
+macros would have let it pass). Once the replay passed, OpenSTA's VCD
+reader stopped on the model's two unused real variables (an identifier
+beginning with ``#`` taken for a timestamp); the check's copy drops them.
+
+``checks/check_power.sh`` on R37 and the R32 partition (P8, 6 min 42 s):
+
+.. code-block:: text
+
+   level      instance   full mW   idle mW   ratio
+   prx_rx     u_rx_a1     38.238     5.577   14.6%
+   prx_rx     u_rx_b1     37.815     5.629   14.9%
+   prx_rx     u_rx_a2     37.034     5.714   15.4%
+   prx_rx     u_rx_b2     37.971     5.518   14.5%
+   prx_top    dut         48.246     5.833   12.1%
+   design                199.304    28.271   14.2%
+   POWER FAIL: prx_rx u_rx_a2: idle is 15.4% of full load
+
+The design's ratio, which the requirement limits, is 14.2%. The check also
+holds each partition and the top to 15% on their own, and ``u_rx_a2``
+misses that by 0.4 points. The top's share fell from 17.1% (R35) to 12.1%.

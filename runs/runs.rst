@@ -499,3 +499,21 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - P7
      - idle power on routed databases: partition of R32, top of R37 (make check-power)
      - FAIL; the check's gate-level replay of R37's netlists gave X in the result data from the first beat (16 of 16 beats wrong), so no figure; the cause was not found
+   * - E11
+     - ECO timing round on R37's final database with sign-off's corner parasitics, then one antenna round
+     - setup -0.863 to -0.567 ns after routing, hold +0.062 ns, 0 slew and capacitance pins, antenna 7 to 0 nets; 28 minutes at 8 threads
+   * - E12
+     - E11 with corner-scaled estimates for the nets the round changes
+     - setup -0.571 ns after routing (estimate -0.451 ns), hold +0.062 ns
+   * - E13
+     - a second ECO round on E11's database
+     - stopped on RSZ-0074 (a global route to 2 of 3 pin positions of a net made by the first round)
+   * - E14
+     - E12 with the four tree delay buffers of the micro-op registers removed
+     - setup -0.402 ns, hold -0.073 ns fast (paths from the micro-op registers)
+   * - E15
+     - E12 with the two tree delay buffers nearest the micro-op gate removed and hold repaired to 0.1 ns
+     - setup -0.400 ns, hold +0.060 ns, 0 slew and capacitance pins after routing (stopped in its antenna round)
+   * - P8
+     - idle power on routed databases with the fixed replay: partition of R32, top of R37 (checks/check_power.sh)
+     - FAIL on u_rx_a2 15.4% against 15% per partition; design 14.2%, top 12.1%, partitions 14.5 to 15.4%; replays pass

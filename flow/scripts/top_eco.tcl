@@ -12,9 +12,9 @@ proc setting {name default} {
 }
 set eco_rounds [setting TOP_ECO_TIMING_ROUNDS 1]
 set setup_margin [setting TOP_ECO_SETUP_MARGIN 0.05]
-set hold_margin [setting TOP_ECO_HOLD_MARGIN 0.05]
+set hold_margin [setting TOP_ECO_HOLD_SLACK 0.1]
 set antenna_rounds [setting TOP_ECO_ANTENNA_ROUNDS 4]
-set early_clock [setting TOP_ECO_EARLY_CLOCK {}]
+set early_clock [setting TOP_ECO_EARLY_CLOCK {u_engine/uop_p_sel[0]$_DFF_P_}]
 set early_buffers [setting TOP_ECO_EARLY_BUFFERS 2]
 
 # CORNER PARASITICS
@@ -196,9 +196,9 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     # EARLY CLOCK
     # The micro-op registers sit behind a second clock gate, and the tree balanced them with four delay
     # buffers to 0.37 ns after the operand registers they feed, on the worst paths (R37). Their inputs
-    # had 4.04 ns of setup slack, so the delay buffers nearest the gate are removed, and hold repair
-    # below takes the paths from them that become short. With all four removed, hold missed by 0.073 ns
-    # after routing.
+    # had 4.04 ns of setup slack, so the two delay buffers nearest the gate are removed, and hold repair
+    # below takes the paths from them that become short. With all four removed and a hold margin of
+    # 0.05 ns, hold missed by 0.073 ns after routing (E14).
     foreach register [expr {$round == 1 ? $early_clock : {}}] {
         set names [lrange [clock_delay_buffers $register] end-[expr {$early_buffers - 1}] end]
         puts "early clock for $register: delay buffers [join $names] removed"
