@@ -163,8 +163,8 @@ top-route-resume:
 	    | tee $(PRX_TOP_BUILD)/logs/route_resume.log
 
 # FINAL AND ECO
-# The ECO stage works on the filled, extracted database and writes the files that sign-off reads, even
-# when it changes nothing.
+# The ECO stage works on the filled, extracted database, and its antenna rounds in a session of their own
+# write the files that sign-off reads, even when neither changes anything.
 top-final: $(PRX_TOP_BUILD)/final/prx_top.odb
 
 $(PRX_TOP_BUILD)/final_routed.odb: $(PRX_TOP_BUILD)/route.odb flow/scripts/top_final.tcl
@@ -172,10 +172,16 @@ $(PRX_TOP_BUILD)/final_routed.odb: $(PRX_TOP_BUILD)/route.odb flow/scripts/top_f
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_final.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/final.log
 
-$(PRX_TOP_BUILD)/final/prx_top.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl flow/scripts/top_port_nets.tcl
+$(PRX_TOP_BUILD)/eco_routed.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl flow/scripts/top_parasitics.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
 	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco.log
+
+$(PRX_TOP_BUILD)/final/prx_top.odb: $(PRX_TOP_BUILD)/eco_routed.odb flow/scripts/top_eco_antenna.tcl \
+    flow/scripts/top_port_nets.tcl flow/scripts/top_parasitics.tcl
+	rm -f $@
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
+	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco_antenna.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco_antenna.log
 
 # GDS
 # The partition's and the SRAMs' layouts are merged in. The .lyt is written beside the DEF, because KLayout

@@ -13,30 +13,10 @@ proc setting {name default} {
 set eco_rounds [setting TOP_ECO_TIMING_ROUNDS 1]
 set setup_margin [setting TOP_ECO_SETUP_MARGIN 0.05]
 set hold_margin [setting TOP_ECO_HOLD_SLACK 0.1]
-set antenna_rounds [setting TOP_ECO_ANTENNA_ROUNDS 4]
 set early_clock [setting TOP_ECO_EARLY_CLOCK {u_engine/uop_p_sel[0]$_DFF_P_}]
 set early_buffers [setting TOP_ECO_EARLY_BUFFERS 2]
 
-# CORNER PARASITICS
-# Sign-off times the slow corner with the extracted wire capacitance scaled by 1.12 and the fast corner by
-# 0.88 (the C_UNIT of its SPEF files), from one extraction with the kit's rules. The flow's single SPEF read
-# for both corners gave -0.369 ns where sign-off read -0.863 ns on the same layout (R37, sign-off S12), so
-# the round reads one scaled copy per corner. Nets that the round changes are estimated from placement.
-proc read_corner_parasitics {spef} {
-    set in [open $spef r]
-    set text [read $in]
-    close $in
-    if {![regexp {\*C_UNIT 1 PF} $text]} {
-        error "$spef: no '*C_UNIT 1 PF' line"
-    }
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set copy [file rootname $spef]_$corner.spef
-        set out [open $copy w]
-        puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-        close $out
-        read_spef -corner $corner $copy
-    }
-}
+source $::env(PRX_ROOT)/flow/scripts/top_parasitics.tcl
 
 # Estimates for the nets that a round changes get the same corner scaling.
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl r]
@@ -258,7 +238,6 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     check_placement
     global_connect
 
-    write_db $::env(TOP_RESULTS)/eco_routed.odb
     set spef $::env(TOP_RESULTS)/eco_routed.spef
     extract_and_read $spef
     set setup_slack [func_slack max]
@@ -271,44 +250,6 @@ if {$round == 0} {
     puts "no timing round"
 }
 
-# ANTENNA ROUNDS
-# The route stage's rounds leave a few long trunks over the ratio; each further round adds diodes and routes
-# around them.
-set iteration 0
-while {[check_antennas] > 0 && $iteration < $antenna_rounds} {
-    remove_fillers
-    repair_antennas $::env(TOP_DIODE) -ratio_margin $::env(TOP_ANTENNA_MARGIN)
-    detailed_route -output_drc $reports/eco_antenna_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ANTENNA_ROUTE_ITERATIONS)
-    filler_placement $::env(TOP_FILL_CELLS)
-    check_placement
-    global_connect
-    incr iteration
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# PORT NET NAMES
-source $::env(PRX_ROOT)/flow/scripts/top_port_nets.tcl
-name_port_nets
-
-# OUTPUTS
-set final $::env(TOP_RESULTS)/final
-file mkdir $final
-write_db $final/prx_top.odb
-write_def $final/prx_top.def
-write_verilog -remove_cells $::env(TOP_FILL_CELLS) $final/prx_top.v
-
-# EXTRACTION
-# For the timing views and the hand-off. Sign-off extracts its own corners.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final/prx_top.spef
-read_corner_parasitics $final/prx_top.spef
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_tns -digits 3 > $reports/eco_tns.txt
-report_worst_slack -max -digits 3 >> $reports/eco_tns.txt
-report_worst_slack -min -digits 3 >> $reports/eco_tns.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 \
-    -format full_clock_expanded > $reports/eco_setup.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv.txt
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# The antenna rounds and the outputs run in a session of their own (top_eco_antenna.tcl): in this one, after
+# the round's global routes, the first antenna round's routing pass stopped on DRT-0352 (congested guides).
+write_db $::env(TOP_RESULTS)/eco_routed.odb
