@@ -238,6 +238,9 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     check_placement
     global_connect
 
+    # Written before extraction, which drops the router's patches (its wires then stopped the next routing
+    # pass on DRT-1010, non-orthogonal wires at the SRAM pins).
+    write_db $::env(TOP_RESULTS)/eco_round.odb
     set spef $::env(TOP_RESULTS)/eco_routed.spef
     extract_and_read $spef
     set setup_slack [func_slack max]
@@ -252,4 +255,8 @@ if {$round == 0} {
 
 # The antenna rounds and the outputs run in a session of their own (top_eco_antenna.tcl): in this one, after
 # the round's global routes, the first antenna round's routing pass stopped on DRT-0352 (congested guides).
-write_db $::env(TOP_RESULTS)/eco_routed.odb
+if {$round == 0} {
+    write_db $::env(TOP_RESULTS)/eco_routed.odb
+} else {
+    file rename -force $::env(TOP_RESULTS)/eco_round.odb $::env(TOP_RESULTS)/eco_routed.odb
+}
