@@ -617,8 +617,8 @@ while any remains. Each row there carries its figure and run; in short
      - 3 slew pins and 1 capacitance pin on one hold-buffer net in bank 4.
      - S12
    * - idle power
-     - 15.3% of full load against 15% on R35 (top 17.1%); on R37 the check's gate-level replay gives X in the result data and no figure.
-     - P6, P7
+     - 14.2% of full load for the design (limit 15%); the check's own limit of 15% for each partition alone is missed by ``u_rx_a2`` (15.4%); top 12.1%.
+     - P8
    * - partition budgets
      - the top's share misses the partition port budgets on R16; on R37 (B1, make check-budgets on the hand-off of H1) it misses them by less in every placement: at the slow corner wave 6.426 ns against 4.0 ns (u_rx_a1), lane 4.966 ns against 4.3 ns (u_rx_b1), scan_in 5.801 ns against 5.55 ns (u_rx_b2), and the lane's minimum delay -0.068 ns against 0 (u_rx_b2); at the fast corner the lane 4.353 ns against 4.3 ns; strobes, configuration, read data, reset and scan_out are met.
      - R16; B1
@@ -628,10 +628,10 @@ while any remains. Each row there carries its figure and run; in short
 
 Beyond the pending list:
 
-- The top's ECO stage runs without a timing round (``TOP_ECO_ROUNDS`` = 0
-  in ``flow/prx_top.mk``): the round stopped on RSZ-0074 in R35.
-- ``make signoff`` has not run end to end from one clean checkout. A clean
-  clone brought the partition to SIGNOFF PASS and stopped at the top's
-  floorplan, which then did not wait for the partition's fast view (fixed
-  since).
+- The top's ECO stage runs one timing round with sign-off's corner
+  parasitics and then antenna rounds in a session of its own; a second
+  timing round stops on RSZ-0074 (E13).
+- ``make signoff`` has not run end to end in one go from one clean
+  checkout: the whole run W2 stopped twice in the ECO stage and was
+  resumed from it after each fix.
 - The hand-off views were built from R37 and the R32 partition (``make handoff``, H1, 23 files and their checksums in ``build/handoff/``), from the databases that S12 and S6 judged; the four SDCs read back in OpenSTA against the handed-off netlists and SPEF without a warning. They come from a top that is not signed off.

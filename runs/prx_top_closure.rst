@@ -433,3 +433,33 @@ beginning with ``#`` taken for a timestamp); the check's copy drops them.
 The design's ratio, which the requirement limits, is 14.2%. The check also
 holds each partition and the top to 15% on their own, and ``u_rx_a2``
 misses that by 0.4 points. The top's share fell from 17.1% (R35) to 12.1%.
+
+Whole run W2
+------------
+
+``make signoff`` in a clean clone of ``7362a8b`` with an empty build link,
+started at 19:59:52. The partition was built from its sources (synthesis
+to views 17 minutes) and passed sign-off, with the same figures as S6
+(setup +0.924 ns, hold +0.046 ns). The top's synthesized netlist and its
+placement (``placed.def``) are identical to R37's, and so are its
+global-route figures and the main routing pass (215 antenna nets). Its
+antenna rounds ran on 12 threads where R37's ran on 14, and took another
+course (215, 80, 25, 17, then 6 nets; each routing pass ended with 0
+violations); the route stage took 175 minutes, while the ECO trials
+E11 to E15 ran beside it.
+
+The ECO stage's script and settings (``1e2406f``, ``8f0454c``) and the
+power check's fix (``ae6b2b4``) were pulled into the clone while the
+route stage ran; no earlier stage's input changed. The ECO's timing round
+gave setup -0.404 ns, hold +0.058 ns and no slew or capacitance pin, and
+its antenna round then stopped on DRT-0352 (congested guides after the
+round's global routes). ``make`` went on with the other targets: the
+latency and strobe monitor (accumulate at most 4 cycles, engine read at
+most 3) and the four-state reset simulation passed, and the partition's
+scan chains shifted. The antenna rounds moved to a session of their own
+(``8cfca35``); that session then stopped on DRT-1010 (non-orthogonal
+wires at SRAM pins), because the round had written its database after
+extraction, which drops the router's patches (``43177cb``). Both fixes
+were pulled into the clone and the run resumed with ``make top-signoff
+checks check-scan`` (with the routed top and the partition's GDS held by
+``-o``), which ran the ECO stage again from the route stage's database.

@@ -517,3 +517,6 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - P8
      - idle power on routed databases with the fixed replay: partition of R32, top of R37 (checks/check_power.sh)
      - FAIL on u_rx_a2 15.4% against 15% per partition; design 14.2%, top 12.1%, partitions 14.5 to 15.4%; replays pass
+   * - W2
+     - make signoff in a clean clone of 7362a8b, resumed from the ECO stage with make top-signoff checks check-scan after 8cfca35 and 43177cb
+     - partition SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns, as S6); top identical to R37 through its main routing pass; ECO timing round setup -0.404 ns, hold +0.058 ns, 0 slew and capacitance pins; latency (4 and 3 cycles) and four-state PASS; see prx_top_closure.rst

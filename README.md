@@ -16,11 +16,18 @@ the middle, its centre gap and side gaps carrying the vertical trunks, the
 engine band across its middle, the four partitions at the sides.
 
 The design is **not signed off**. The partition `prx_rx` is signed off
-(SIGNOFF PASS, run R32, sign-off S6). The top routes: every net between two
-areas of the bank column gets a buffer in a gap at each end
-(`flow/scripts/top_crossings.tcl`, `runs/prx_top_gap_crossings.rst`). Its
-latest layout, R37 (`runs/prx_top_closure.rst`), routes in detail without a
-violation, and its sign-off S12 passes structure, equivalence, the gate-level benches, routing, clocks, LVS, IR, hold and the kit's DRC deck (no violation: the NWell fix at the SRAM edges holds). It fails on setup (-0.863 ns inside the engine, from -1.602 ns in R35), 5 antenna nets (from 236) and one hold-buffer net over the slew and capacitance limits. See "Open items".
+(SIGNOFF PASS, run R32, sign-off S6, and again from a clean clone in the
+whole run W2). The top routes: every net between two areas of the bank
+column gets a buffer in a gap at each end (`flow/scripts/top_crossings.tcl`,
+`runs/prx_top_gap_crossings.rst`). Its last signed-off attempt, R37
+(`runs/prx_top_closure.rst`), passes structure, equivalence, the
+gate-level benches, routing, clocks, LVS, IR, hold and the kit's DRC deck
+in sign-off S12, and fails on setup (-0.863 ns inside the engine), 5
+antenna nets and one hold-buffer net over the slew and capacitance limits.
+The ECO stage now times the routed top with sign-off's corner parasitics
+and repairs it: on R37's database it reached setup -0.400 ns with hold
++0.060 ns and no slew or capacitance pin (E15), and one antenna round took
+the antenna nets to 0 (E11). See "Open items".
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 No RTL has changed since. Any later RTL change needs a reason from a
@@ -45,18 +52,17 @@ and calls it.
 latency and strobe monitor, four-state reset simulation, idle power on the
 routed databases, flat timing with the strobe paths, TopMetal2 spacing,
 the placed top's floorplan and scan check, partition budgets, scan shift).
-It has not run end to end from one clean checkout. A clean clone of
-`8358da2` ran it: the partition was built from its sources and passed
-sign-off (SIGNOFF PASS), and the top's floorplan then stopped because the
-partition's fast view had not been built yet; the top's floorplan now
-waits for every partition view (`cb52518`). Later clean runs were stopped
-when the top's flow changed again. The stages ran one by one in this
-checkout: the partition from synthesis to its views takes 17 minutes and
-its sign-off 10 (R26, S5); the top (R37) 1 minute of synthesis, 5 of
-placement, 6 of tree, 14 of global route with repair, the main routing
-pass of 8 iterations, and 71 minutes for four antenna rounds on 14 threads
-(each a routing pass of up to 20 iterations); its sign-off about 50
-minutes, most of it in the DRC deck.
+The whole run W2 started it in a clean clone of `7362a8b`: the partition
+passed sign-off from its sources, the top was built through routing
+exactly as R37 up to its antenna rounds, the latency monitor and the
+four-state simulation passed, and the ECO stage stopped twice and was
+fixed (`8cfca35`, `43177cb`); the run was resumed from the ECO stage with
+`make top-signoff checks check-scan` (`runs/prx_top_closure.rst`). The
+partition from synthesis to its views takes 17 minutes and its sign-off
+12; the top 1 minute of synthesis, 5 of placement, 6 of tree, 12 of
+global route with repair, 175 for the main routing pass and four antenna
+rounds on 12 threads (with other runs beside it), and about 15 for the
+ECO's timing round.
 
 `make handoff` packs the views of both levels from their signed-off
 databases into `build/handoff/` (abstract LEF, GDS, Liberty and SPEF per
@@ -89,12 +95,12 @@ another run is named.
 | accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f` |
 | engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f` |
 | strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.421 ns fast, setup met | X4 at `f04ac4f`; X6 |
-| idle standard-cell power | at most 15% of full load | 15.3% on routed databases (partitions 14.5 to 15.4%, top 17.1%); no figure on R37 (the replay gives X) | P6 on R32 and R35; P7 |
+| idle standard-cell power | at most 15% of full load | 14.2% for the design on routed databases; top 12.1%, partitions 14.5 to 15.4% (the check's own per-partition 15% is missed by u_rx_a2) | P8 on R32 and R37 |
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 31,632 | R16 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69` |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, antenna, electrical and record open; drc failed only on its stale pending row, removed since | R37, S12 |
-| top setup at 8.70 ns, slow corner | no negative slack | -0.863 ns (141 of 12,805 endpoints, worst the engine's operand select); shift mode met | R37, S12 (R35: -1.602 ns) |
+| top setup at 8.70 ns, slow corner | no negative slack | -0.863 ns (141 of 12,805 endpoints, worst the engine's operand select); shift mode met. The ECO stage on R37's database: -0.400 ns with sign-off's corner parasitics | R37, S12 (R35: -1.602 ns); E15 |
 | hold, fast corner | no negative slack | met | R37, S12 |
 | clock insertion through both levels | at most 5.1 ns | 4.023 ns slow, 1.757 ns fast (flat, 18,330 sinks) | X6 on R37 and R32 |
 | clock skew through both levels | at most 0.8 ns | 0.406 ns slow, 0.183 ns fast (flat) | X6 on R37 and R32 |
@@ -108,8 +114,8 @@ another run is named.
 | top detailed route | no violation | 0 (main pass, 8 iterations, and each of four antenna rounds) | R37 |
 | top DRC (kit deck) | no violation | no violation | R37, S12 |
 | top LVS | clean | clean (partitions and SRAMs black boxes) | R37, S12 |
-| top antenna | no violation | 5 nets, worst ratio 355.59 (R35: 236) | R37, S12 |
-| top electrical, slow corner | no violation | 3 slew and 1 capacitance pins, all on one hold-buffer net in bank 4; fanout met | R37, S12 |
+| top antenna | no violation | 5 nets, worst ratio 355.59 (R35: 236); the ECO's antenna round took R37's database from 7 nets to 0 (flow's check) | R37, S12; E11 |
+| top electrical, slow corner | no violation | 3 slew and 1 capacitance pins, all on one hold-buffer net in bank 4; fanout met. The ECO stage: 0 slew and capacitance pins with sign-off's corner parasitics | R37, S12; E11, E15 |
 | static IR drop | 1% partition, 2% top | 0.059% partition; 0.100% top | R9, S1 |
 | TopMetal2 lines over 5 um | 5 um spacing over 50 um runs | no violation, 86 wide lines | X2 |
 | coverage | 90% lines and branches | 98.98% / 97.97% | C1 |
@@ -137,29 +143,29 @@ another run is named.
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup misses by 0.863 ns (S12 on R37; R35 missed by 1.602 ns),
-  inside the engine: the operand-select register, behind a second clock
-  gate and clocked 0.42 ns after the operand register, drives a fanout
-  tree of weak buffers (2.2 ns). The ECO timing round on the routed
-  database is off (RSZ-0074 in R35).
-- 5 antenna nets remain after four post-route antenna rounds (215 after
-  the main pass), all long gap trunks at load-buffer inputs.
-- One hold buffer in bank 4 drives a long net: 3 slew pins and 1
-  capacitance pin at every corner.
+- Top setup misses by 0.863 ns in sign-off S12 (R37). The flow had read
+  0.5 ns less, because sign-off scales wire capacitance by 1.12 at the slow
+  corner. The ECO stage now reads the same corner parasitics and repairs
+  the routed database: -0.400 ns on R37's (E15), after an early clock for
+  the engine's micro-op registers; what is left are long chains in the
+  engine's multiplier and normalizer (about 30 cell stages), which need a
+  change of the logic. A second ECO round stops on RSZ-0074 (E13).
+- The antenna and electrical misses of S12 are repaired by the ECO stage
+  on R37's database (E11, E15); no sign-off has judged such a database yet.
 - Flat timing through both levels (X6, R37 with the R32 partition) meets
   the clock limits (insertion 4.023 ns, skew 0.406 ns at the slow corner),
   hold and the strobes, and misses setup by the same path as S12
   (`flat_timing`).
-- Idle power is 15.3% of full load on the routed R35 and R32 databases
-  (P6), held up by the top's clock tree ahead of the gates (5.29 mW). On
-  R37 the power check (`make check-power`, P7) fails before any figure:
-  its gate-level replay of the netlists gives X in the result data from
-  the first beat. The cause was not found.
+- Idle power is 14.2% of full load for the whole design (P8, R37 with the
+  R32 partition), within the requirement's 15%; the check also holds each
+  partition and the top to 15% alone, and `u_rx_a2` reads 15.4%. P7's X
+  came from the check's SRAM model, which started with unknown words; the
+  check now presets them.
 - The top's share misses the partition port budgets on R16; on R37 (B1, make check-budgets on the hand-off of H1) it misses them by less in every placement: at the slow corner wave 6.426 ns against 4.0 ns (u_rx_a1), lane 4.966 ns against 4.3 ns (u_rx_b1), scan_in 5.801 ns against 5.55 ns (u_rx_b2), and the lane's minimum delay -0.068 ns against 0 (u_rx_b2); at the fast corner the lane 4.353 ns against 4.3 ns; strobes, configuration, read data, reset and scan_out are met (`partition_budgets`).
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
   not the top's copy. `doc/interface.rst` forbids it, and 23 conflict cases
   are not covered by the bench.
-- `make signoff` has not run end to end from one clean checkout (a clean
-  clone brought the partition to SIGNOFF PASS and stopped at the top's
-  floorplan, fixed since), and no release was made.
+- `make signoff` has not run end to end in one go from one clean checkout:
+  the whole run W2 stopped twice in the new ECO stage and was resumed from
+  it, and no release was made.
