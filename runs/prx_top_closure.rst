@@ -463,3 +463,40 @@ extraction, which drops the router's patches (``43177cb``). Both fixes
 were pulled into the clone and the run resumed with ``make top-signoff
 checks check-scan`` (with the routed top and the partition's GDS held by
 ``-o``), which ran the ECO stage again from the route stage's database.
+
+The resumed ECO stage repeated the first one's timing round exactly
+(setup -0.404 ns, hold +0.058 ns, 1,193 nets rerouted, 15 minutes at 12
+threads). Its antenna session took the 6 antenna nets to 0 in two rounds
+(6 diodes, then 1), each routing pass ending with 0 violations, and the
+flow's final extraction read setup -0.398 ns and hold +0.058 ns in func.
+
+.. image:: pictures/prx_top_w2_layout.png
+   :width: 400
+
+Sign-off S13 (``signoff run signoff/prx_top.toml -j 8`` by ``make
+top-signoff`` in the clone):
+
+.. code-block:: text
+
+   PASS  design, size, structure, equiv, bench, crossings, parasitics,
+         placement, corners, coverage, constrained, clocks, exceptions, sdc,
+         gatesim, grid, power, routing, macros, ir, rtl, lvs, mutants
+   OPEN  slack: setup -0.39801 ns slow func, u_engine/convert_wave[0] to
+         u_engine/u_normalizer/held_re[10]; 78 of 12805 endpoints miss, by
+         16 ns in all; hold +0.058 ns fast, +0.148 ns slow
+   FAIL  electrical, antenna: each only on its pending row, which now
+         matches nothing (no slew, capacitance, fanout or antenna miss);
+         both rows are removed
+   PASS  drc (no deck violation, 46 minutes), levels, goals
+   OPEN  record: no row for prx_top in runs/signoff.csv
+   N/A   lock: the clone has no ../shared/lock beside it
+   SIGNOFF FAIL prx_top (not signed off): 26 passed; failed: antenna,
+         electrical; open: slack, record
+
+Against S12 on R37, the ECO stage cleared the antenna nets (5 to 0), the
+slew and capacitance pins (4 to 0) and the operand-select paths, and
+setup rose from -0.863 to -0.398 ns (141 to 78 endpoints). What is left
+lies in the engine's arithmetic: 54 endpoints from ``convert_wave`` into
+the normalizer's held registers, 14 in the aligning adder, 6 in the
+multipliers and 9 from the normalizer into the multiplier's operands, all
+chains of about 30 cell stages.

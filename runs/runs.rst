@@ -520,3 +520,6 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - W2
      - make signoff in a clean clone of 7362a8b, resumed from the ECO stage with make top-signoff checks check-scan after 8cfca35 and 43177cb
      - partition SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns, as S6); top identical to R37 through its main routing pass; ECO timing round setup -0.404 ns, hold +0.058 ns, 0 slew and capacitance pins; latency (4 and 3 cycles) and four-state PASS; see prx_top_closure.rst
+   * - S13
+     - prx_top, every check, on W2's top (make top-signoff in the clean clone)
+     - SIGNOFF FAIL: 26 passed (LVS, DRC deck, equiv, routing, IR, hold, clocks among them); setup -0.398 ns (78 endpoints) open; antenna and electrical failed only on their pending rows (no violation left); record open
