@@ -12,15 +12,14 @@ notes cover what the chip around the block must provide and what the block
 presents at its boundary.
 
 The design is not signed off. The partition passes its own sign-off
-(SIGNOFF PASS, R32, sign-off S6). The top is routed to GDS (R37) with no
-router violation, and its sign-off (S12) passes structure, equivalence, the
-gate-level benches, routing, clocks, IR and hold, but misses setup inside
-the engine by 0.863 ns, has one hold-buffer net over the slew and
-capacitance limits and 5 antenna nets; the kit's DRC deck reports no violation; ``signoff/pending`` lists every
-miss. As long as that file lists a miss, the design is not signed off.
-Top-level figures below that name R16, R35 or S1 come from older layouts
-and have not been re-measured on R37 unless a run of R37 (S12, X6, P7) is
-named.
+(SIGNOFF PASS, R32, sign-off S6, and again in the whole run W2). The top
+of W2 is routed to GDS with no router violation, and its sign-off (S13)
+passes structure, equivalence, the gate-level benches, routing, clocks,
+LVS, IR, hold, antenna, the electrical limits and the kit's DRC deck, but
+misses setup inside the engine by 0.398 ns; ``signoff/pending`` lists
+every miss. As long as that file lists a miss, the design is not signed
+off. Top-level figures below that name R16, R35, R37 or S1 come from older
+layouts and have not been re-measured on W2 unless a run of W2 is named.
 
 Runs are named as in ``runs/runs.rst``.
 
@@ -588,8 +587,8 @@ since S1, because the resets are now held at 1 in shift.
 Note that the partition's abstract carries no antenna data, so the nets
 into a partition are protected on the top's side only (R4). The top's DRC
 and LVS treat ``prx_rx`` and the SRAMs as black boxes, and metal density
-was not checked (S1, S12). The hand-off run H1 built every view from R37
-and the R32 partition; R37 is not signed off.
+was not checked (S1, S12, S13). The hand-off run H1 built every view from
+R37 and the R32 partition; R37 is not signed off.
 
 Open items
 ----------
@@ -605,17 +604,10 @@ while any remains. Each row there carries its figure and run; in short
      - figure
      - run
    * - top setup
-     - setup -0.863 ns at the slow corner in func (141 endpoints, the worst
-       the engine's operand select); shift mode and hold met. Flat timing
-       gives the same.
-     - S12, X6
-   * - top antennas
-     - 5 gap trunks over the ratio, worst 355.59 against 200, after four
-       post-route antenna rounds.
-     - S12
-   * - electrical
-     - 3 slew pins and 1 capacitance pin on one hold-buffer net in bank 4.
-     - S12
+     - setup -0.398 ns at the slow corner in func (78 endpoints, all in
+       the engine's normalizer, aligning adder and multipliers); shift
+       mode and hold met.
+     - S13 (W2)
    * - idle power
      - 14.2% of full load for the design (limit 15%); the check's own limit of 15% for each partition alone is missed by ``u_rx_a2`` (15.4%); top 12.1%.
      - P8

@@ -8,26 +8,25 @@ two-port SRAMs (sixteen macros), applies the twelve-term error correction and
 streams corrected S-parameters over a 48-bit valid/ready link. Configuration
 arrives over a request/acknowledge register port on its own 25 MHz clock.
 
-![routed top R37, rendered from its GDS](runs/pictures/prx_top_r37_layout.png)
+![routed top of the whole run W2, rendered from its GDS](runs/pictures/prx_top_w2_layout.png)
 
-The picture is the routed top of run R37, rendered from its GDS with the
-partitions and SRAMs merged in (`make top-picture`): the bank column in
-the middle, its centre gap and side gaps carrying the vertical trunks, the
-engine band across its middle, the four partitions at the sides.
+The picture is the routed top of the whole run W2, rendered from its GDS
+with the partitions and SRAMs merged in (`make top-picture`): the bank
+column in the middle, its centre gap and side gaps carrying the vertical
+trunks, the engine band across its middle, the four partitions at the
+sides.
 
 The design is **not signed off**. The partition `prx_rx` is signed off
 (SIGNOFF PASS, run R32, sign-off S6, and again from a clean clone in the
 whole run W2). The top routes: every net between two areas of the bank
 column gets a buffer in a gap at each end (`flow/scripts/top_crossings.tcl`,
-`runs/prx_top_gap_crossings.rst`). Its last signed-off attempt, R37
-(`runs/prx_top_closure.rst`), passes structure, equivalence, the
-gate-level benches, routing, clocks, LVS, IR, hold and the kit's DRC deck
-in sign-off S12, and fails on setup (-0.863 ns inside the engine), 5
-antenna nets and one hold-buffer net over the slew and capacitance limits.
-The ECO stage now times the routed top with sign-off's corner parasitics
-and repairs it: on R37's database it reached setup -0.400 ns with hold
-+0.060 ns and no slew or capacitance pin (E15), and one antenna round took
-the antenna nets to 0 (E11). See "Open items".
+`runs/prx_top_gap_crossings.rst`), and an ECO stage repairs the routed
+database with sign-off's corner parasitics (`runs/prx_top_closure.rst`).
+The top of W2 passes structure, equivalence, the gate-level benches,
+routing, clocks, LVS, IR, hold, antenna, the electrical limits and the
+kit's DRC deck in sign-off S13, and misses setup by 0.398 ns at the slow
+corner, in long arithmetic chains of the correction engine. See "Open
+items".
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 No RTL has changed since. Any later RTL change needs a reason from a
@@ -83,10 +82,9 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 ## Targets and results
 
 Each figure names its run (`runs/runs.rst`) and the commit the run was
-made from. The top's figures are of R37 (synthesized, placed and globally
-routed with the flow of `8f777d4`, its antenna rounds resumed with
-`d0c82a2`; sign-off S12), which the flow of `2db2335` rebuilds, unless
-another run is named.
+made from. The top's figures are of the whole run W2 (a clean clone of `7362a8b`,
+its ECO stage from `43177cb`; sign-off S13), which the flow of `43177cb`
+rebuilds, unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -99,9 +97,9 @@ another run is named.
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 31,632 | R16 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, antenna, electrical and record open; drc failed only on its stale pending row, removed since | R37, S12 |
-| top setup at 8.70 ns, slow corner | no negative slack | -0.863 ns (141 of 12,805 endpoints, worst the engine's operand select); shift mode met. The ECO stage on R37's database: -0.400 ns with sign-off's corner parasitics | R37, S12 (R35: -1.602 ns); E15 |
-| hold, fast corner | no negative slack | met | R37, S12 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and record open; antenna and electrical failed only on their stale pending rows, removed since | W2, S13 (R37, S12: slack, antenna, electrical open) |
+| top setup at 8.70 ns, slow corner | no negative slack | -0.398 ns (78 of 12,805 endpoints, all in the engine's arithmetic chains); shift mode met | W2, S13 (R37: -0.863 ns; R35: -1.602 ns) |
+| hold, fast corner | no negative slack | +0.058 ns | W2, S13 |
 | clock insertion through both levels | at most 5.1 ns | 4.023 ns slow, 1.757 ns fast (flat, 18,330 sinks) | X6 on R37 and R32 |
 | clock skew through both levels | at most 0.8 ns | 0.406 ns slow, 0.183 ns fast (flat) | X6 on R37 and R32 |
 | partition clock skew | at most 0.25 ns (our target) | 0.144 ns slow, 0.115 ns fast (tree stage) | R32 |
@@ -110,12 +108,12 @@ another run is named.
 | top die area goal | at most 10,930,000 um2 | 10,879,178 um2 (3,298.36 um square) | R31 |
 | channels between partitions | at most 40 um | 40.00 um | R31 |
 | top pin sides | result and register ports south | south; pin order written from R37 (same as R35) and checked | R37 |
-| top global route | no overflow | 66 after 15 iterations (56 tiles near the centre gap) | R37 |
-| top detailed route | no violation | 0 (main pass, 8 iterations, and each of four antenna rounds) | R37 |
-| top DRC (kit deck) | no violation | no violation | R37, S12 |
-| top LVS | clean | clean (partitions and SRAMs black boxes) | R37, S12 |
-| top antenna | no violation | 5 nets, worst ratio 355.59 (R35: 236); the ECO's antenna round took R37's database from 7 nets to 0 (flow's check) | R37, S12; E11 |
-| top electrical, slow corner | no violation | 3 slew and 1 capacitance pins, all on one hold-buffer net in bank 4; fanout met. The ECO stage: 0 slew and capacitance pins with sign-off's corner parasitics | R37, S12; E11, E15 |
+| top global route | no overflow | 66 after 15 iterations (56 tiles near the centre gap); W2 the same | R37, W2 |
+| top detailed route | no violation | 0 (main pass, four antenna rounds, the ECO's routing pass and its two antenna rounds) | W2 |
+| top DRC (kit deck) | no violation | no violation | W2, S13 |
+| top LVS | clean | clean (partitions and SRAMs black boxes) | W2, S13 |
+| top antenna | no violation | no violation (R37: 5 nets; R35: 236) | W2, S13 |
+| top electrical, slow corner | no violation | no violation (R37: 3 slew and 1 capacitance pins) | W2, S13 |
 | static IR drop | 1% partition, 2% top | 0.059% partition; 0.100% top | R9, S1 |
 | TopMetal2 lines over 5 um | 5 um spacing over 50 um runs | no violation, 86 wide lines | X2 |
 | coverage | 90% lines and branches | 98.98% / 97.97% | C1 |
@@ -143,15 +141,14 @@ another run is named.
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup misses by 0.863 ns in sign-off S12 (R37). The flow had read
-  0.5 ns less, because sign-off scales wire capacitance by 1.12 at the slow
-  corner. The ECO stage now reads the same corner parasitics and repairs
-  the routed database: -0.400 ns on R37's (E15), after an early clock for
-  the engine's micro-op registers; what is left are long chains in the
-  engine's multiplier and normalizer (about 30 cell stages), which need a
-  change of the logic. A second ECO round stops on RSZ-0074 (E13).
-- The antenna and electrical misses of S12 are repaired by the ECO stage
-  on R37's database (E11, E15); no sign-off has judged such a database yet.
+- Top setup misses by 0.398 ns in sign-off S13 (W2; 0.863 ns in S12 on
+  R37). The flow had read 0.5 ns less than sign-off, because sign-off
+  scales wire capacitance by 1.12 at the slow corner; the ECO stage now
+  reads the same corner parasitics, repairs the routed database and clocks
+  the engine's micro-op registers early. What is left are about 30-stage
+  chains in the engine's normalizer, aligning adder and multipliers, which
+  need a change of the logic (a register stage). A second ECO round stops
+  on RSZ-0074 (E13).
 - Flat timing through both levels (X6, R37 with the R32 partition) meets
   the clock limits (insertion 4.023 ns, skew 0.406 ns at the slow corner),
   hold and the strobes, and misses setup by the same path as S12
