@@ -612,11 +612,11 @@ while any remains. Each row there carries its figure and run; in short
      - 14.2% of full load for the design (limit 15%); the check's own limit of 15% for each partition alone is missed by ``u_rx_a2`` (15.4%); top 12.1%.
      - P8
    * - partition budgets
-     - the top's share misses the partition port budgets on R16; on R37 (B1, make check-budgets on the hand-off of H1) it misses them by less in every placement: at the slow corner wave 6.426 ns against 4.0 ns (u_rx_a1), lane 4.966 ns against 4.3 ns (u_rx_b1), scan_in 5.801 ns against 5.55 ns (u_rx_b2), and the lane's minimum delay -0.068 ns against 0 (u_rx_b2); at the fast corner the lane 4.353 ns against 4.3 ns; strobes, configuration, read data, reset and scan_out are met.
-     - R16; B1
+     - the top's share misses the partition port budgets in every placement: at the slow corner wave 6.202 ns against 4.0 ns, lane 4.958 ns against 4.3 ns, scan_in 5.794 ns against 5.55 ns, and the lane's minimum delay -0.074 ns against 0; at the fast corner the lane 4.352 ns and its minimum -0.019 ns; strobes, configuration, read data, reset and scan_out are met.
+     - B2 (W2)
    * - sign-off record
      - no row for the top in ``runs/signoff.csv``.
-     - S12
+     - S13 (W2)
 
 Beyond the pending list:
 

@@ -500,3 +500,27 @@ lies in the engine's arithmetic: 54 endpoints from ``convert_wave`` into
 the normalizer's held registers, 14 in the aligning adder, 6 in the
 multipliers and 9 from the normalizer into the multiplier's operands, all
 chains of about 30 cell stages.
+
+The run's own checks then ran in the clone (``make checks check-scan``,
+part of the resumed command; 104 minutes for the resumed part in all):
+
+.. code-block:: text
+
+   check              result  figures
+   latency monitor    PASS    accumulate at most 4 cycles (limit 6), engine read at most 3 (limit 7)
+   four-state reset   PASS    no unknown sample on any watched output
+   idle power (P9)    FAIL    design 14.2%, top 12.1%, u_rx_a2 15.4% against the per-partition 15%
+   flat timing (X7)   FAIL    setup -0.398 ns slow func; hold +0.148 / +0.054 ns, insertion 4.024 ns,
+                              skew 0.401 ns, clock-pin slew 0.088 ns, strobes pass
+   TopMetal2 spacing  PASS
+   budgets (B2)       FAIL    wave 6.202 ns against 4.0 ns, lane 4.958 against 4.3 ns, scan_in 5.794
+                              against 5.55 ns (slow); lane minimum -0.074 ns slow, -0.019 ns fast
+   top floorplan      PASS    utilization 53.1%, partitions and SRAMs in their orientations
+   scan shift         PASS    prx_rx 4 chains, prx_top 24 chains
+
+The hand-off views that the budget check reads were built from W2's
+databases on the way. W2 is the first run that took both levels from a
+clean checkout to GDS and sign-off, though not in one go: it stopped twice
+in the new ECO stage and was resumed from it. What keeps the top from
+SIGNOFF PASS is setup in the engine's arithmetic (-0.398 ns), and the
+budgets and the per-partition idle ratio keep two own checks failing.

@@ -519,7 +519,16 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - FAIL on u_rx_a2 15.4% against 15% per partition; design 14.2%, top 12.1%, partitions 14.5 to 15.4%; replays pass
    * - W2
      - make signoff in a clean clone of 7362a8b, resumed from the ECO stage with make top-signoff checks check-scan after 8cfca35 and 43177cb
-     - partition SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns, as S6); top identical to R37 through its main routing pass; ECO timing round setup -0.404 ns, hold +0.058 ns, 0 slew and capacitance pins; latency (4 and 3 cycles) and four-state PASS; see prx_top_closure.rst
+     - partition SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns, as S6); top identical to R37 through its main routing pass; ECO setup -0.398 ns, hold +0.058 ns, 0 slew, capacitance and antenna misses; top SIGNOFF FAIL on setup (S13); latency, four-state, TopMetal2, top floorplan and scan shift PASS; power (P9), flat timing (X7) and budgets (B2) FAIL
    * - S13
      - prx_top, every check, on W2's top (make top-signoff in the clean clone)
      - SIGNOFF FAIL: 26 passed (LVS, DRC deck, equiv, routing, IR, hold, clocks among them); setup -0.398 ns (78 endpoints) open; antenna and electrical failed only on their pending rows (no violation left); record open
+   * - P9
+     - idle power in the whole run W2 (make check-power on its partition and top)
+     - FAIL on u_rx_a2 15.4% against 15% per partition; design 14.2% (199.260 mW full, 28.274 mW idle), top 12.1%; replays pass
+   * - X7
+     - make check-flat in the whole run W2 (S13 and the clone's partition sign-off)
+     - FAIL on setup -0.398 ns slow func; shift, hold (+0.148 ns slow, +0.054 ns fast), clk insertion 4.024 ns slow (1.748 fast), skew 0.401 ns (0.173), clock-pin slew 0.088 ns and strobes PASS
+   * - B2
+     - make check-budgets in the whole run W2 (its hand-off views)
+     - FAIL; slow func: wave 6.202 ns against 4.0 ns, lane 4.958 ns against 4.3 ns, scan_in 5.794 ns against 5.55 ns, lane minimum -0.074 ns; fast: lane 4.352 ns, lane minimum -0.019 ns; strobes, configuration, reset, scan_out met

@@ -51,17 +51,21 @@ and calls it.
 latency and strobe monitor, four-state reset simulation, idle power on the
 routed databases, flat timing with the strobe paths, TopMetal2 spacing,
 the placed top's floorplan and scan check, partition budgets, scan shift).
-The whole run W2 started it in a clean clone of `7362a8b`: the partition
-passed sign-off from its sources, the top was built through routing
-exactly as R37 up to its antenna rounds, the latency monitor and the
-four-state simulation passed, and the ECO stage stopped twice and was
-fixed (`8cfca35`, `43177cb`); the run was resumed from the ECO stage with
-`make top-signoff checks check-scan` (`runs/prx_top_closure.rst`). The
-partition from synthesis to its views takes 17 minutes and its sign-off
-12; the top 1 minute of synthesis, 5 of placement, 6 of tree, 12 of
-global route with repair, 175 for the main routing pass and four antenna
-rounds on 12 threads (with other runs beside it), and about 15 for the
-ECO's timing round.
+The whole run W2 ran it in a clean clone of `7362a8b`, though not in one
+go: the partition passed sign-off from its sources, the top was built
+through routing exactly as R37 up to its antenna rounds, and the new ECO
+stage stopped twice and was fixed (`8cfca35`, `43177cb`); the run was
+resumed from the ECO stage with `make top-signoff checks check-scan`
+(`runs/prx_top_closure.rst`). The top's sign-off S13 fails on setup only
+(and on two pending rows that no longer matched anything, removed since).
+Of the own checks, the latency monitor, four-state simulation, TopMetal2
+spacing, top floorplan and scan shift pass; idle power (P9), flat timing
+(X7) and budgets (B2) fail. The partition from synthesis to its views
+takes 17 minutes and its sign-off 12; the top 1 minute of synthesis, 5 of
+placement, 6 of tree, 12 of global route with repair, 175 for the main
+routing pass and four antenna rounds on 12 threads (with other runs
+beside it), 15 for the ECO's timing round, about 25 for its antenna
+rounds, and 46 for its sign-off at `-j 8`, most of it in the DRC deck.
 
 `make handoff` packs the views of both levels from their signed-off
 databases into `build/handoff/` (abstract LEF, GDS, Liberty and SPEF per
@@ -90,18 +94,18 @@ rebuilds, unless another run is named.
 |---|---|---|---|
 | averaging throughput | 4 updates per cycle | 4.0 | F1, M2; S6 at `2d7bb69` |
 | correction | at most 96 cycles per position | 69.03 | S6, `2d7bb69` |
-| accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f` |
-| engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f` |
-| strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.421 ns fast, setup met | X4 at `f04ac4f`; X6 |
-| idle standard-cell power | at most 15% of full load | 14.2% for the design on routed databases; top 12.1%, partitions 14.5 to 15.4% (the check's own per-partition 15% is missed by u_rx_a2) | P8 on R32 and R37 |
+| accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f`; W2 |
+| engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f`; W2 |
+| strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.421 ns fast, setup met | X4 at `f04ac4f`; X7 (W2) |
+| idle standard-cell power | at most 15% of full load | 14.2% for the design on routed databases; top 12.1%, partitions 14.5 to 15.4% (the check's own per-partition 15% is missed by u_rx_a2) | P9 (W2); P8 on R32 and R37 |
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 31,632 | R16 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69`; W2 the same |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and record open; antenna and electrical failed only on their stale pending rows, removed since | W2, S13 (R37, S12: slack, antenna, electrical open) |
 | top setup at 8.70 ns, slow corner | no negative slack | -0.398 ns (78 of 12,805 endpoints, all in the engine's arithmetic chains); shift mode met | W2, S13 (R37: -0.863 ns; R35: -1.602 ns) |
 | hold, fast corner | no negative slack | +0.058 ns | W2, S13 |
-| clock insertion through both levels | at most 5.1 ns | 4.023 ns slow, 1.757 ns fast (flat, 18,330 sinks) | X6 on R37 and R32 |
-| clock skew through both levels | at most 0.8 ns | 0.406 ns slow, 0.183 ns fast (flat) | X6 on R37 and R32 |
+| clock insertion through both levels | at most 5.1 ns | 4.024 ns slow, 1.748 ns fast (flat, 18,330 sinks) | X7 (W2) |
+| clock skew through both levels | at most 0.8 ns | 0.401 ns slow, 0.173 ns fast (flat) | X7 (W2) |
 | partition clock skew | at most 0.25 ns (our target) | 0.144 ns slow, 0.115 ns fast (tree stage) | R32 |
 | partition utilization | 60% start | 60.7% floorplan | R2 |
 | top utilization | 52% start | 52.5% placed | R29 |
@@ -118,7 +122,7 @@ rebuilds, unless another run is named.
 | TopMetal2 lines over 5 um | 5 um spacing over 50 um runs | no violation, 86 wide lines | X2 |
 | coverage | 90% lines and branches | 98.98% / 97.97% | C1 |
 | mutants | 26 of 30, 14 of 20 control | pass | M2, S6 |
-| scan chains | 4 per partition, 8 in the top | 4 x 783 flops; 24 top chains shift on the routed top | X2 |
+| scan chains | 4 per partition, 8 in the top | 4 x 783 flops; 24 top chains shift on the routed top | X2; W2 |
 
 ## Layout of the repository
 
@@ -149,16 +153,21 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   chains in the engine's normalizer, aligning adder and multipliers, which
   need a change of the logic (a register stage). A second ECO round stops
   on RSZ-0074 (E13).
-- Flat timing through both levels (X6, R37 with the R32 partition) meets
-  the clock limits (insertion 4.023 ns, skew 0.406 ns at the slow corner),
-  hold and the strobes, and misses setup by the same path as S12
-  (`flat_timing`).
+- Flat timing through both levels (X7, W2) meets the clock limits
+  (insertion 4.024 ns, skew 0.401 ns at the slow corner), hold and the
+  strobes, and misses setup by the same paths as S13 (`flat_timing`).
 - Idle power is 14.2% of full load for the whole design (P8, R37 with the
   R32 partition), within the requirement's 15%; the check also holds each
   partition and the top to 15% alone, and `u_rx_a2` reads 15.4%. P7's X
   came from the check's SRAM model, which started with unknown words; the
   check now presets them.
-- The top's share misses the partition port budgets on R16; on R37 (B1, make check-budgets on the hand-off of H1) it misses them by less in every placement: at the slow corner wave 6.426 ns against 4.0 ns (u_rx_a1), lane 4.966 ns against 4.3 ns (u_rx_b1), scan_in 5.801 ns against 5.55 ns (u_rx_b2), and the lane's minimum delay -0.068 ns against 0 (u_rx_b2); at the fast corner the lane 4.353 ns against 4.3 ns; strobes, configuration, read data, reset and scan_out are met (`partition_budgets`).
+- The top's share misses the partition port budgets in every placement
+  (B2, W2): at the slow corner wave 6.202 ns against 4.0 ns, lane 4.958 ns
+  against 4.3 ns, scan_in 5.794 ns against 5.55 ns, and the lane's minimum
+  delay -0.074 ns against 0; at the fast corner the lane 4.352 ns and its
+  minimum -0.019 ns; strobes, configuration, read data, reset and scan_out
+  are met (`partition_budgets`). The budgets would have to be derived
+  again from this floorplan, which changes the partition's constraints.
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
   not the top's copy. `doc/interface.rst` forbids it, and 23 conflict cases
