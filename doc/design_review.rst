@@ -6,7 +6,10 @@ the requirements and the plan and working concrete cases through it. The
 table keeps every finding that held, with its fix and the bench run or
 flow run that covers it. Bench runs are named by their ``+test`` argument.
 The second round's cases (R1 to R5) were checked against this
-specification, which already contains their fixes.
+specification, which already contains their fixes. Row E1 reviews in the
+same way the retiming of the engine that was made after RTL freeze to close
+setup. The retimed engine must match the engine of commit ``f5e575a`` at
+every port on every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +131,42 @@ specification, which already contains their fixes.
        and ``STATUS.READBACK_REFUSED``. Every access is bounded, and the
        reset lengths are derived from the longest one.
      - ``regs``, ``resets``
+   * - E1
+     - Sign-off S13 missed setup by 0.398 ns in the engine, so four of its
+       paths were retimed. The raw slot of a wave conversion is decoded a
+       cycle early into a one-hot register. The multiplier operand
+       registers keep both exponents, and their sum moves into the next
+       stage. The adder registers its own operands together with the low
+       five bits of both exponent differences, and forms the full
+       differences for its compare one cycle later. It subtracts by adding
+       the inverted operand and a carry in, in carry-select form. Each multiplier's first
+       stage ends in a sum and a carry word from five levels of 3:2
+       compressors, and the product register adds the four words and the
+       Newton constant modulo 2^37. No case was found that changes a port.
+       We tried carry-save words that wrap (largest products under both
+       signs, with the constant 2^34 added), real products with a zero
+       imaginary part, negated zero digits, operands of -2^17, exponent
+       differences of 31, 32, 4095 and their negatives under add and
+       subtract, stalls, resets within a run and the operand, raw and
+       engine clock gates. Scan shift was worked by reading only. Every
+       multiplier input stays on the clock it had before. Each multiplier's
+       words sum to its exact product modulo 2^37, and the total of both
+       products and the constant never exceeds 2^35 + 2^34 in magnitude, so
+       the product register is unchanged. We also simulated every
+       multiplier value against 89 multiplicands (the extremes, every power
+       of two and 40 random values) and the reverse, under both signs, and
+       the Yosys netlist of the multiplier on 200,000 pairs. Wave 6 read a
+       slot that does not exist and now reads zero, but the program
+       converts only waves 0 to 5.
+     - none
+     - No change. An earlier form that let the cross products swap
+       multiplicands was taken back out, so each multiplier sees the
+       operands and signs of the frozen engine in both slots.
+     - ``make check-engine-lockstep`` against ``f5e575a`` (its four seeds
+       of 1,000,000 cycles, and 36 more seeds of 5,000,000 cycles on the
+       same build); ``check-adder-equiv``; ``check-multiplier``; the top's
+       bench, coverage and mutants in ``signoff`` on the changed RTL. The
+       lockstep fails on altered copies of the engine, among them a
+       compressor that drops an operand, four-bit shift counts, a far test
+       at 32 instead of 31, 36-bit product words and a subtract flag taken
+       a cycle early.

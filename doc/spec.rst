@@ -278,8 +278,9 @@ multiplies: ELF X is formed as (ELF N21) N12, and the S21 and S12 factors as
 U2 - ELF N22 and U1 - ELR N11.
 
 The engine is micro-sequenced around two 18x18 signed multipliers (radix-4
-Booth, two stages each), an aligning complex adder, a two-stage
-normalizer and a register file of waves and temporaries. A value is a
+Booth, two stages each, the first ending in carry-save form), an aligning
+complex adder, a two-stage normalizer and a register file of waves and
+temporaries. A value is a
 complex pair of 18-bit mantissas with a shared 12-bit exponent,
 (re + j im) * 2^(e - 17), normalized after every operation so that the
 larger part lies in [2^16, 2^17), and rounded to nearest. Waves are
@@ -614,3 +615,23 @@ congestion was met by the floorplan, and its remaining misses lie in
 routing, timing closure and the clock tree. The idle power estimate (16.0%
 against 15%, run P3) is still open. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded with it.
+
+The only such change so far is the engine's retiming after sign-off S13,
+whose setup misses (-0.398 ns) all lay in the engine's arithmetic. Every
+engine port behaves as before on every cycle:
+
+- the raw slot of a converted wave is decoded a cycle early, from the
+  micro-op, into a one-hot select;
+- the multiplier's exponent sum moves from the operand registers to the
+  next stage;
+- the adder registers its own operands together with the low five bits of
+  both exponent differences, and adds with an inverted operand and a carry
+  in, in carry-select form;
+- the first multiplier stage ends in a carry-save sum and carry word,
+  which the product register adds modulo 2^37, where the exact total fits.
+
+It is covered by design review E1, the bench, the engine lockstep against
+commit ``f5e575a`` (``make check-engine-lockstep``), a formal equivalence
+of the adder (``make check-adder-equiv``) and an exact-product check of the
+multiplier (``make check-multiplier``). Its record is
+``runs/prx_top_engine_retiming.rst``.

@@ -56,3 +56,25 @@ check-topmetal2: build/prx_top/final/prx_top.gds
 # database is held to the same check, which then traces those chains and reads its layers and grid.
 check-top-placed: build/prx_top/placed.odb
 	CHECK_ODB=$< $(OPENROAD) flow/check_top_floorplan.tcl
+
+# ENGINE LOCKSTEP
+# The engine at LOCKSTEP_REFERENCE and the work tree's, driven alike and compared at
+# every port on every cycle. It checks a retiming of the engine and is kept out of checks.
+.PHONY: check-engine-lockstep
+LOCKSTEP_REFERENCE ?= f5e575a
+LOCKSTEP_BUILD ?= $(CHECKS_BUILD)/engine_lockstep
+
+check-engine-lockstep: checks/engine_lockstep.sh checks/engine_lockstep_tb.sv
+	THREADS=$(THREADS) checks/engine_lockstep.sh $(LOCKSTEP_BUILD) $(LOCKSTEP_REFERENCE)
+
+# ENGINE ARITHMETIC
+# The retimed adder against the frozen one (formal), and the carry-save multiplier against the
+# exact product (random and corner operands). Like the lockstep, they are kept out of checks.
+.PHONY: check-adder-equiv check-multiplier
+ADDER_REFERENCE ?= f5e575a
+
+check-adder-equiv: rtl/top/prx_engine_adder.sv checks/check_adder_equiv.sh
+	REFERENCE=$(ADDER_REFERENCE) checks/check_adder_equiv.sh $(CHECKS_BUILD)/adder_equiv
+
+check-multiplier: rtl/top/prx_engine_multiplier.sv checks/multiplier_exact_tb.sv checks/check_multiplier.sh
+	checks/check_multiplier.sh $(CHECKS_BUILD)/multiplier

@@ -47,6 +47,8 @@ export TOP_EDGE_STRIP := 30
 export TOP_MAX_WIRE := 800
 # Setup margin of the repair after placement, in ns.
 export TOP_PLACE_SETUP_MARGIN := 0.3
+# Setup repair's runs of single-fanout buffers that are removed before the next repair, by length.
+export TOP_REBUFFER_CHAIN := 8
 
 # CLOCK TREE, ROUTING AND FINAL SETTINGS
 export TOP_CTS_BUFFERS := sg13g2_buf_16

@@ -378,7 +378,8 @@ module prx_engine (
     logic signed [17:0] mul_a_im;
     logic signed [17:0] mul_b_re;
     logic signed [17:0] mul_b_im;
-    logic signed [13:0] mul_exp;
+    logic signed [11:0] mul_p_exp;
+    logic signed [11:0] mul_q_exp;
     logic               mul_real;
     logic               mul_inject;
     logic [3:0]         mul_signs;
@@ -386,10 +387,10 @@ module prx_engine (
 
     logic               slot_valid;
     logic               slot_second;
-    logic signed [35:0] low_0;
-    logic signed [35:0] high_0;
-    logic signed [35:0] low_1;
-    logic signed [35:0] high_1;
+    logic        [36:0] partial_sum_0;
+    logic        [36:0] partial_carry_0;
+    logic        [36:0] partial_sum_1;
+    logic        [36:0] partial_carry_1;
 
     logic               sum_valid;
     logic               sum_inject;
@@ -416,7 +417,8 @@ module prx_engine (
         mul_a_im <= p_im;
         mul_b_re <= q_re;
         mul_b_im <= q_im;
-        mul_exp <= 14'(p_exp) + 14'(q_exp);
+        mul_p_exp <= p_exp;
+        mul_q_exp <= q_exp;
         mul_real <= uop_mul_real;
         mul_inject <= uop_mul_inject;
         mul_signs <= uop_mul_signs;
@@ -439,21 +441,21 @@ module prx_engine (
     end
 
     prx_engine_multiplier u_multiplier_0 (
-        .clk          (engine_clk),
-        .multiplicand (mul_a_re),
-        .multiplier   (slot_second ? mul_b_im : mul_b_re),
-        .negate       (slot_second ? mul_signs[2] : mul_signs[0]),
-        .partial_low  (low_0),
-        .partial_high (high_0)
+        .clk           (engine_clk),
+        .multiplicand  (mul_a_re),
+        .multiplier    (slot_second ? mul_b_im : mul_b_re),
+        .negate        (slot_second ? mul_signs[2] : mul_signs[0]),
+        .partial_sum   (partial_sum_0),
+        .partial_carry (partial_carry_0)
     );
 
     prx_engine_multiplier u_multiplier_1 (
-        .clk          (engine_clk),
-        .multiplicand (mul_a_im),
-        .multiplier   (slot_second ? mul_b_re : mul_b_im),
-        .negate       (slot_second ? mul_signs[3] : mul_signs[1]),
-        .partial_low  (low_1),
-        .partial_high (high_1)
+        .clk           (engine_clk),
+        .multiplicand  (mul_a_im),
+        .multiplier    (slot_second ? mul_b_re : mul_b_im),
+        .negate        (slot_second ? mul_signs[3] : mul_signs[1]),
+        .partial_sum   (partial_sum_1),
+        .partial_carry (partial_carry_1)
     );
 
     always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -472,8 +474,9 @@ module prx_engine (
         sum_inject <= mul_inject && !slot_second;
         sum_real <= mul_real;
         sum_dest <= mul_dest;
-        sum_exp <= mul_exp;
-        product <= 37'(low_0) + 37'(high_0) + 37'(low_1) + 37'(high_1) + (sum_inject ? 37'sd17179869184 : 37'sd0);
+        sum_exp <= 14'(mul_p_exp) + 14'(mul_q_exp);
+        product <= partial_sum_0 + partial_carry_0 + partial_sum_1 + partial_carry_1
+            + (sum_inject ? 37'sd17179869184 : 37'sd0);
         product_prev <= product;
         product_real <= sum_real;
         product_dest <= sum_dest;
@@ -481,13 +484,7 @@ module prx_engine (
     end
 
     // ADDER
-    logic signed [17:0] add_a_re;
-    logic signed [17:0] add_a_im;
-    logic signed [11:0] add_a_exp;
-    logic signed [17:0] add_b_re;
-    logic signed [17:0] add_b_im;
-    logic signed [11:0] add_b_exp;
-    logic               add_subtract;
+    // The adder takes its operands straight from the ports and registers them itself.
     logic               add_valid;
     logic [3:0]         add_dest;
     logic               aligned_valid;
@@ -497,13 +494,6 @@ module prx_engine (
     logic signed [11:0] aligned_exp;
 
     always_ff @(posedge engine_clk) begin
-        add_a_re <= p_re;
-        add_a_im <= p_im;
-        add_a_exp <= p_exp;
-        add_b_re <= q_re;
-        add_b_im <= q_im;
-        add_b_exp <= q_exp;
-        add_subtract <= uop_add_subtract;
         add_dest <= uop_dest;
         aligned_dest <= add_dest;
     end
@@ -520,13 +510,13 @@ module prx_engine (
 
     prx_engine_adder u_adder (
         .clk      (engine_clk),
-        .a_re     (add_a_re),
-        .a_im     (add_a_im),
-        .a_exp    (add_a_exp),
-        .b_re     (add_b_re),
-        .b_im     (add_b_im),
-        .b_exp    (add_b_exp),
-        .subtract (add_subtract),
+        .a_re     (p_re),
+        .a_im     (p_im),
+        .a_exp    (p_exp),
+        .b_re     (q_re),
+        .b_im     (q_im),
+        .b_exp    (q_exp),
+        .subtract (uop_add_subtract),
         .sum_re   (aligned_re),
         .sum_im   (aligned_im),
         .sum_exp  (aligned_exp)
@@ -535,7 +525,9 @@ module prx_engine (
     // WAVE CONVERSION
     logic       convert_valid;
     logic [2:0] convert_wave;
-    logic [1:0] convert_slot;
+    logic [2:0] convert_pick;
+    logic [31:0] convert_i;
+    logic [31:0] convert_q;
 
     always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -545,11 +537,19 @@ module prx_engine (
         end
     end
 
+    // A forward wave w and its reverse wave w + 3 share raw slot w. The slot is decoded from the
+    // micro-op a cycle early, to keep the decode off the normalizer's input path.
     always_ff @(posedge engine_clk) begin
         convert_wave <= uop_convert_wave;
+        convert_pick[0] <= uop_convert_wave == 3'd0 || uop_convert_wave == 3'd3 || uop_convert_wave == 3'd7;
+        convert_pick[1] <= uop_convert_wave == 3'd1 || uop_convert_wave == 3'd4;
+        convert_pick[2] <= uop_convert_wave == 3'd2 || uop_convert_wave == 3'd5;
     end
 
-    assign convert_slot = (convert_wave >= 3'd3) ? 2'(convert_wave - 3'd3) : convert_wave[1:0];
+    assign convert_i = ({32{convert_pick[0]}} & raw_i[0]) | ({32{convert_pick[1]}} & raw_i[1])
+        | ({32{convert_pick[2]}} & raw_i[2]);
+    assign convert_q = ({32{convert_pick[0]}} & raw_q[0]) | ({32{convert_pick[1]}} & raw_q[1])
+        | ({32{convert_pick[2]}} & raw_q[2]);
 
     // NORMALIZER
     // The program gives every cycle at most one source, so the order below never decides.
@@ -574,8 +574,8 @@ module prx_engine (
         end else begin
             norm_valid = convert_valid;
             norm_dest = {1'b0, convert_wave};
-            norm_re = 40'(signed'(raw_i[convert_slot])) <<< 7;
-            norm_im = 40'(signed'(raw_q[convert_slot])) <<< 7;
+            norm_re = 40'(signed'(convert_i)) <<< 7;
+            norm_im = 40'(signed'(convert_q)) <<< 7;
             norm_exp = 14'sd32;
         end
     end

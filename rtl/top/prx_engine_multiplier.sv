@@ -1,16 +1,16 @@
-// First stage of an 18x18 radix-4 Booth multiplier, which leaves the product as two partial sums.
+// First stage of an 18x18 radix-4 Booth multiplier, which leaves the product in carry-save form.
 module prx_engine_multiplier (
     input  logic               clk,
     input  logic signed [17:0] multiplicand,
     input  logic signed [17:0] multiplier,
     input  logic               negate,
-    output logic signed [35:0] partial_low,
-    output logic signed [35:0] partial_high
+    output logic        [36:0] partial_sum,
+    output logic        [36:0] partial_carry
 );
 
-    logic        [18:0] recode_bits;
-    logic signed [35:0] rows [9];
-    logic        [35:0] carry_bits;
+    logic [18:0] recode_bits;
+    logic [36:0] rows [9];
+    logic [36:0] carry_bits;
 
     // BOOTH ROWS
     // A negated row is inverted and its carry bit added below, so a zero digit under
@@ -33,14 +33,38 @@ module prx_engine_multiplier (
                 row = ~row;
             end
             carry_bits[2*digit] = invert;
-            rows[digit] = 36'(row) <<< (2 * digit);
+            rows[digit] = 37'(row) << (2 * digit);
         end
     end
 
-    // PARTIAL SUMS
+    // CARRY-SAVE TREE
+    // The ten operands are reduced to a sum and a carry word by five levels of full adders, and
+    // the carry-propagate add is left to the next stage. Every word wraps at 37 bits, which holds
+    // the exact result of the next stage's total.
+    function automatic logic [73:0] compress(input logic [36:0] x, input logic [36:0] y, input logic [36:0] z);
+        return {x ^ y ^ z, 37'((x & y | x & z | y & z) << 1)};
+    endfunction
+
+    logic [36:0] level1 [6];
+    logic [36:0] level2 [4];
+    logic [36:0] level3 [2];
+    logic [36:0] level4 [2];
+    logic [36:0] level5 [2];
+
+    always_comb begin
+        {level1[0], level1[1]} = compress(rows[0], rows[1], rows[2]);
+        {level1[2], level1[3]} = compress(rows[3], rows[4], rows[5]);
+        {level1[4], level1[5]} = compress(rows[6], rows[7], rows[8]);
+        {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+        {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+        {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+        {level4[0], level4[1]} = compress(level3[0], level3[1], level2[3]);
+        {level5[0], level5[1]} = compress(level4[0], level4[1], carry_bits);
+    end
+
     always_ff @(posedge clk) begin
-        partial_low <= rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + $signed(carry_bits);
-        partial_high <= rows[5] + rows[6] + rows[7] + rows[8];
+        partial_sum <= level5[0];
+        partial_carry <= level5[1];
     end
 
 endmodule
