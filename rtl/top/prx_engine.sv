@@ -523,11 +523,14 @@ module prx_engine (
     );
 
     // WAVE CONVERSION
-    logic       convert_valid;
-    logic [2:0] convert_wave;
-    logic [2:0] convert_pick;
-    logic [31:0] convert_i;
-    logic [31:0] convert_q;
+    logic               convert_valid;
+    logic [2:0]         convert_wave;
+    logic [2:0][31:0]   raw_next_i;
+    logic [2:0][31:0]   raw_next_q;
+    logic [31:0]        convert_next_i;
+    logic [31:0]        convert_next_q;
+    logic signed [31:0] convert_i;
+    logic signed [31:0] convert_q;
 
     always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -537,46 +540,107 @@ module prx_engine (
         end
     end
 
-    // A forward wave w and its reverse wave w + 3 share raw slot w. The slot is decoded from the
-    // micro-op a cycle early, to keep the decode off the normalizer's input path.
-    always_ff @(posedge engine_clk) begin
-        convert_wave <= uop_convert_wave;
-        convert_pick[0] <= uop_convert_wave == 3'd0 || uop_convert_wave == 3'd3 || uop_convert_wave == 3'd7;
-        convert_pick[1] <= uop_convert_wave == 3'd1 || uop_convert_wave == 3'd4;
-        convert_pick[2] <= uop_convert_wave == 3'd2 || uop_convert_wave == 3'd5;
+    // The converted word is taken a cycle early, from the micro-op's wave, so that no slot select
+    // lies on the normalizer's input path. A forward wave w and its reverse wave w + 3 share raw
+    // slot w. A return that lands on the same edge is taken from the read data, as the raw buffer
+    // takes it.
+    always_comb begin
+        raw_next_i[0] = rd_valid ? (direction_pipe[2] ? rd_i[95:64] : rd_i[31:0]) : raw_i[0];
+        raw_next_q[0] = rd_valid ? (direction_pipe[2] ? rd_q[95:64] : rd_q[31:0]) : raw_q[0];
+        raw_next_i[1] = rd_valid ? rd_i[63:32] : raw_i[1];
+        raw_next_q[1] = rd_valid ? rd_q[63:32] : raw_q[1];
+        raw_next_i[2] = rd_valid ? rd_i[127:96] : raw_i[2];
+        raw_next_q[2] = rd_valid ? rd_q[127:96] : raw_q[2];
+        case (uop_convert_wave)
+            3'd0, 3'd3, 3'd7: begin
+                convert_next_i = raw_next_i[0];
+                convert_next_q = raw_next_q[0];
+            end
+            3'd1, 3'd4: begin
+                convert_next_i = raw_next_i[1];
+                convert_next_q = raw_next_q[1];
+            end
+            3'd2, 3'd5: begin
+                convert_next_i = raw_next_i[2];
+                convert_next_q = raw_next_q[2];
+            end
+            default: begin
+                convert_next_i = '0;
+                convert_next_q = '0;
+            end
+        endcase
     end
 
-    assign convert_i = ({32{convert_pick[0]}} & raw_i[0]) | ({32{convert_pick[1]}} & raw_i[1])
-        | ({32{convert_pick[2]}} & raw_i[2]);
-    assign convert_q = ({32{convert_pick[0]}} & raw_q[0]) | ({32{convert_pick[1]}} & raw_q[1])
-        | ({32{convert_pick[2]}} & raw_q[2]);
+    always_ff @(posedge engine_clk) begin
+        convert_wave <= uop_convert_wave;
+        convert_i <= convert_next_i;
+        convert_q <= convert_next_q;
+    end
 
     // NORMALIZER
-    // The program gives every cycle at most one source, so the order below never decides.
+    // The program gives every cycle at most one source, so the order below never decides. Each
+    // source's leading-sign count is formed on its own, from its registers, and selected with it.
+    function automatic logic [6:0] sign_count(input logic signed [39:0] value_re, input logic signed [39:0] value_im);
+        logic [38:0] change;
+        logic [5:0]  count;
+        change = (value_re[38:0] ^ {39{value_re[39]}}) | (value_im[38:0] ^ {39{value_im[39]}});
+        count = 6'd39;
+        for (int bit_index = 0; bit_index < 39; bit_index++) begin
+            if (change[bit_index]) begin
+                count = 6'(38 - bit_index);
+            end
+        end
+        return {change == '0, count};
+    endfunction
+
+    logic signed [39:0] product_re;
+    logic signed [39:0] product_im;
+    logic signed [39:0] aligned_wide_re;
+    logic signed [39:0] aligned_wide_im;
+    logic signed [39:0] convert_re;
+    logic signed [39:0] convert_im;
+    logic [6:0]         product_count;
+    logic [6:0]         aligned_count;
+    logic [6:0]         convert_count;
+
     logic               norm_valid;
     logic [3:0]         norm_dest;
     logic signed [39:0] norm_re;
     logic signed [39:0] norm_im;
     logic signed [13:0] norm_exp;
+    logic [6:0]         norm_count;
 
     always_comb begin
+        product_re = {(product_real ? product : product_prev), 3'b0};
+        product_im = product_real ? 40'sd0 : {product, 3'b0};
+        aligned_wide_re = {aligned_re, 17'b0};
+        aligned_wide_im = {aligned_im, 17'b0};
+        convert_re = 40'(convert_i) <<< 7;
+        convert_im = 40'(convert_q) <<< 7;
+        product_count = sign_count(product_re, product_im);
+        aligned_count = sign_count(aligned_wide_re, aligned_wide_im);
+        convert_count = sign_count(convert_re, convert_im);
+
         norm_valid = 1'b1;
         if (product_valid) begin
             norm_dest = product_dest;
-            norm_re = {(product_real ? product : product_prev), 3'b0};
-            norm_im = product_real ? 40'sd0 : {product, 3'b0};
+            norm_re = product_re;
+            norm_im = product_im;
             norm_exp = product_exp + 14'sd2;
+            norm_count = product_count;
         end else if (aligned_valid) begin
             norm_dest = aligned_dest;
-            norm_re = {aligned_re, 17'b0};
-            norm_im = {aligned_im, 17'b0};
+            norm_re = aligned_wide_re;
+            norm_im = aligned_wide_im;
             norm_exp = 14'(aligned_exp) + 14'sd1;
+            norm_count = aligned_count;
         end else begin
             norm_valid = convert_valid;
             norm_dest = {1'b0, convert_wave};
-            norm_re = 40'(signed'(convert_i)) <<< 7;
-            norm_im = 40'(signed'(convert_q)) <<< 7;
+            norm_re = convert_re;
+            norm_im = convert_im;
             norm_exp = 14'sd32;
+            norm_count = convert_count;
         end
     end
 
@@ -588,6 +652,8 @@ module prx_engine (
         .in_re     (norm_re),
         .in_im     (norm_im),
         .in_exp    (norm_exp),
+        .in_zero   (norm_count[6]),
+        .in_shift  (norm_count[5:0]),
         .out_valid (write_valid),
         .out_dest  (write_dest),
         .out_re    (write_re),

@@ -7,6 +7,8 @@ module prx_engine_normalizer (
     input  logic signed [39:0] in_re,
     input  logic signed [39:0] in_im,
     input  logic signed [13:0] in_exp,
+    input  logic               in_zero,   // no bit differs from the sign
+    input  logic        [5:0]  in_shift,  // leading sign bits beyond the first
     output logic               out_valid,
     output logic [3:0]         out_dest,
     output logic signed [17:0] out_re,
@@ -16,8 +18,6 @@ module prx_engine_normalizer (
 
     localparam logic signed [11:0] EXP_ZERO = -12'sd2048;
 
-    logic        [38:0] change;
-    logic        [5:0]  shift;
     logic signed [39:0] shifted_re;
     logic signed [39:0] shifted_im;
     logic        [18:0] kept_re;
@@ -30,18 +30,12 @@ module prx_engine_normalizer (
     logic        [18:0] held_im;
     logic signed [13:0] held_exp;
 
-    // LEADING SIGN COUNT
-    // Both parts share one exponent, so the shift is set by whichever part is larger.
+    // SHIFT
+    // The leading-sign count comes with the value, counted over both parts, since they share one
+    // exponent.
     always_comb begin
-        change = (in_re[38:0] ^ {39{in_re[39]}}) | (in_im[38:0] ^ {39{in_im[39]}});
-        shift = 6'd39;
-        for (int bit_index = 0; bit_index < 39; bit_index++) begin
-            if (change[bit_index]) begin
-                shift = 6'(38 - bit_index);
-            end
-        end
-        shifted_re = in_re <<< shift;
-        shifted_im = in_im <<< shift;
+        shifted_re = in_re <<< in_shift;
+        shifted_im = in_im <<< in_shift;
         kept_re = shifted_re[39:21];
         kept_im = shifted_im[39:21];
     end
@@ -56,10 +50,10 @@ module prx_engine_normalizer (
 
     always_ff @(posedge clk) begin
         held_dest <= in_dest;
-        held_zero <= change == '0;
+        held_zero <= in_zero;
         held_re <= kept_re;
         held_im <= kept_im;
-        held_exp <= in_exp - 14'(shift);
+        held_exp <= in_exp - 14'(in_shift);
     end
 
     // ROUNDING
