@@ -158,10 +158,39 @@ every port on every cycle.
        the Yosys netlist of the multiplier on 200,000 pairs. Wave 6 read a
        slot that does not exist and now reads zero, but the program
        converts only waves 0 to 5.
+
+       The ECO round E17 on R43 then found the normalizer's input path
+       worst, at -0.373 ns through the slot select's fanout and the source
+       mux, and two more changes followed. The converted word is registered in
+       the micro-op's cycle from the slot that the micro-op names, and a
+       return on that edge is taken from the read data as the raw buffer
+       takes it. Each normalizer source counts its own leading sign bits,
+       and the count is selected with the source. We worked returns in the
+       micro-op's cycle, one cycle before and one after, in both directions
+       through slot 0, during stalls, in reset and with the raw gate
+       closed, and waves 6 and 7, zero values and the exponent less the
+       shift. No case changes a port in functional mode. With ``scan_en``
+       high and ``rd_valid`` low in the micro-op's cycle, the raw gate
+       opens on its test enable, so the frozen engine converts the word on
+       ``rd_i`` while the bypass keeps the stored one. A zero's count of 39
+       never reaches a port, because the normalizer forces a zero's
+       mantissas and exponent. Waves 6 and 7 still give zero and slot 0. A
+       copy of the lockstep with returns at random cycles and in reset
+       matched, and differed only once ``scan_en`` was pulsed. The count
+       and the new normalizer were also proven equal to the frozen
+       normalizer for every input (Yosys, induction).
      - none
      - No change. An earlier form that let the cross products swap
        multiplicands was taken back out, so each multiplier sees the
        operands and signs of the frozen engine in both slots.
+
+       No change for the ``scan_en`` case either, because every netlist
+       flop shifts while ``scan_en`` is high and sign-off's equivalence
+       holds it low. A bypass selected by ``rd_valid`` or ``scan_en``
+       would remove it, and a copy with that select matched the frozen
+       engine with ``scan_en`` pulsed. The bypass and the slot select now
+       end the engine read path (``rd_i`` to ``convert_i``), which this
+       review did not time.
      - ``make check-engine-lockstep`` against ``f5e575a`` (its four seeds
        of 1,000,000 cycles, and 36 more seeds of 5,000,000 cycles on the
        same build); ``check-adder-equiv``; ``check-multiplier``; the top's
@@ -170,3 +199,13 @@ every port on every cycle.
        compressor that drops an operand, four-bit shift counts, a far test
        at 32 instead of 31, 36-bit product words and a subtract flag taken
        a cycle early.
+
+       For the converted word and the per-source count, the lockstep's
+       four seeds and 100 more of 5,000,000 cycles. It fails on copies
+       without the bypass on slot 1, without it on slot 0's Q word, with
+       slot 0's bypass always forward, with the aligned sum taking the
+       product's count, with the wave counted from its real part only and
+       with the exponent less five bits of the shift. Returns come exactly
+       three cycles after their requests, so it cannot tell a slot 0
+       bypass that reads the direction a cycle early. The copy with free
+       returns can.

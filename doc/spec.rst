@@ -617,11 +617,13 @@ against 15%, run P3) is still open. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded with it.
 
 The only such change so far is the engine's retiming after sign-off S13,
-whose setup misses (-0.398 ns) all lay in the engine's arithmetic. Every
-engine port behaves as before on every cycle:
+whose setup misses (-0.398 ns) all lay in the engine's arithmetic. With
+``scan_en`` low, every engine port behaves as before on every cycle:
 
-- the raw slot of a converted wave is decoded a cycle early, from the
-  micro-op, into a one-hot select;
+- the converted word is registered a cycle early, from the micro-op's
+  slot, and a return that lands on that edge is taken from the read data;
+- each normalizer source counts its own leading sign bits, and the count
+  is selected with the source;
 - the multiplier's exponent sum moves from the operand registers to the
   next stage;
 - the adder registers its own operands together with the low five bits of

@@ -403,6 +403,47 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - as R31
      - prx_top_closure.rst
 
+   * - R40
+     - prx_top, first engine retiming (slot pick, exponent sum, multiplicand swap, adder with 5-bit counts in its stage)
+     - global route (stopped)
+     - -0.652 ns (placement); -0.598 ns (tree)
+     - not read
+     - not read
+     - not reached
+     - not run
+     - not read
+     - prx_top_engine_retiming.rst
+   * - R41
+     - prx_top, R40 with the adder taking its own operands and registered 5-bit shift counts
+     - global route
+     - -1.036 ns before, -0.842 ns after repair (global route)
+     - not read
+     - +0.069 ns (global route)
+     - 62 global route
+     - not run
+     - not read
+     - prx_top_engine_retiming.rst
+   * - R42
+     - prx_top, R41 with a carry-save first multiplier stage, multiplicand swap taken out
+     - global route
+     - -0.603 ns before, -0.499 ns after repair (global route)
+     - not read
+     - +0.045 ns (global route)
+     - 86 global route
+     - not run
+     - not read
+     - prx_top_engine_retiming.rst
+   * - R43
+     - prx_top, R42 with the carry-select add/sub, rebuffer runs removed from eight (``47655aa``)
+     - R43_STAGE
+     - -0.336 ns before, -0.054 ns after repair (global route, report -0.096 ns); R43_WNS
+     - -0.357 ns (global route); R43_TNS
+     - +0.100 ns (global route); R43_HOLD
+     - 87 global route
+     - R43_DRC
+     - R43_AREA
+     - prx_top_engine_retiming.rst
+
 .. list-table:: Function runs
    :header-rows: 1
 
@@ -532,3 +573,6 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - B2
      - make check-budgets in the whole run W2 (its hand-off views)
      - FAIL; slow func: wave 6.202 ns against 4.0 ns, lane 4.958 ns against 4.3 ns, scan_in 5.794 ns against 5.55 ns, lane minimum -0.074 ns; fast: lane 4.352 ns, lane minimum -0.019 ns; strobes, configuration, reset, scan_out met
+   * - E16
+     - trials for R40 to R43: R40's netlist placed at densities 0.7 and 0.8; the adder synthesized alone in three sum forms (Yosys and ABC, no wires)
+     - densities no better (-0.616, -0.691 ns after placement); slack 1.185 ns (mux of add and subtract), 2.333 ns (inverted operand and carry in), 3.313 ns (the same in carry-select form)

@@ -231,7 +231,9 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     check_placement
     write_db $::env(TOP_RESULTS)/eco_placed.odb
 
-    global_route -end_incremental -allow_congestion
+    # The report file is named here too: without it the incremental route wrote its report under a garbled
+    # name in the working folder.
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_repaired.rpt
     puts "round $round: [reroute_changed $before] nets to reroute"
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)
     filler_placement $::env(TOP_FILL_CELLS)

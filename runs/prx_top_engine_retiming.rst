@@ -1,0 +1,147 @@
+Engine retiming (R40 to R43, E16)
+=================================
+
+Sign-off S13 of the whole run W2 failed the top on setup only: -0.398 ns
+at the slow corner in func, 78 endpoints, all in the correction engine.
+We read the worst path of each class on W2's final database with S13's
+slow parasitics (OpenSTA, ``report_checks -from``):
+
+.. code-block:: text
+
+   class                                            slack     where the time goes
+   convert_wave -> u_normalizer/held_*              -0.398    raw-slot decode (0.64 ns), its fanout to 192
+                                                              mux inputs (1.5 ns), a221oi_1 at 0.96 ns slew
+   add_a_exp -> u_adder/sum_*                       -0.316    13-bit difference and clamp (2.0 ns), shifter
+                                                              (1.5 ns), 23-bit add/sub (3.6 ns)
+   held_exp, uop_q_sel -> mul_exp                   -0.288    P/Q exponent muxes, then the 14-bit sum (3.3 ns)
+   slot_second -> u_multiplier_*/partial_*          -0.190    slot mux before the Booth recoding, then four or
+                                                              five rows added with carry propagation
+   held_re -> mul_b_re, add_b_re                    -0.105    rounding, bypass, Q mux and seed table
+
+Every class is a chain of about 30 cells in one cycle, and the ECO round
+had already taken what sizing and buffering could give (-0.863 to
+-0.398 ns, E11 to E15). The engine's logic was changed instead, cycle for
+cycle at its ports, so that its latency, program and bench stay as they
+are (``doc/spec.rst``, RTL freeze; review row E1 in
+``doc/design_review.rst``).
+
+Changes
+-------
+
+- The raw slot of a converted wave is decoded from the micro-op a cycle
+  early into a one-hot register (``convert_pick``).
+- The multiplier's operand registers keep both exponents, and their sum
+  moves into the next stage (``sum_exp``).
+- The adder registers its own operands together with the low five bits of
+  both exponent differences. The next cycle shifts by those counts while
+  the full compare runs, replaces a shift of 32 or more by the sign, and
+  adds the inverted operand and a carry in for a subtraction, in
+  carry-select form.
+- The first multiplier stage ends in carry-save form: the nine Booth rows
+  and the carry bits are reduced by five levels of 3:2 compressors to a
+  sum and a carry word, and the product register adds the four words and
+  the Newton constant modulo 2^37.
+- Flow: setup repair's runs of single-fanout rebuffer cells are removed
+  only from eight in series (``TOP_REBUFFER_CHAIN``). Removing every run of
+  two or more, then of four or more, lost 0.09 to 0.57 ns at placement in
+  R40 to R42 that the next repair did not win back.
+
+The checks on the RTL, each seen to fail on a bad copy:
+
+.. code-block:: text
+
+   check                              result  bad inputs that failed it
+   make check-adder-equiv             PASS    sums of 0 and -1 where a far operand should give its sign
+                                              (an unsigned conditional), SAT counterexample
+   make check-multiplier              PASS    carry bits dropped from the last compressor level
+   make check-engine-lockstep         PASS    eight altered engines (a compressor dropping an operand,
+                                              4-bit shift counts, far test at 32, 36-bit product words,
+                                              subtract flag a cycle early, and others)
+   signoff --only lock,design,bench,  PASS    (bench 15 of 15, mutants 2 of 2 with the earlier
+     coverage,mutants                         survivors, 69.03 cycles per position)
+   make check-latency                 PASS    accumulate at most 4 cycles, engine read at most 3
+
+The first unsigned-conditional bug above was in an interim adder of this
+work, found by the adder proof before any run used it.
+
+Runs
+----
+
+Each run is ``make top-global-route`` in ``build/prx_top`` on the RTL of
+that moment. Figures are the flow's own (setup repair's WNS with the
+stage's estimates; GR with global-route parasitics); the class tables come
+from OpenSTA on the stage's database with placement estimates and
+propagated clocks (``report_checks -format end``).
+
+.. code-block:: text
+
+   run   RTL                                   place (first / after chains)   CTS       GR (before / after repair)   worst class
+   W2    frozen engine                         +0.038 / -0.068                +0.049    -0.661 / -0.630              adder sum
+   R40   slot pick, exponent sum, multiplicand -0.565 / -0.652                -0.598    stopped                      adder sum
+         swap, adder with 5-bit counts
+   R41   adder registers its operands and      -0.053 / -0.166                -0.256    -1.036 / -0.842              multiplier
+         5-bit counts                                                                                            (slot_second)
+   R42   carry-save multiplier, swap taken      +0.208 / -0.040               +0.057    -0.603 / -0.499              adder sum
+         back out, chains from four
+   R43   carry-select add/sub, chains from     +0.289 / +0.301                +0.088    -0.336 / -0.054              Q operand
+         eight                                                                                                   (mul_b_re)
+
+An earlier form of R41 (stopped at placement) decided the whole alignment
+as the operands were taken: the 13-bit difference then followed the P/Q
+exponent muxes, and that stage missed by 0.985 ns at placement. Only the
+low five bits moved there in the end. In R41 the multiplicand swap made
+the multiplier path neither shorter nor longer (both about 8.3 ns of
+logic, arriving at 12.20 ns in W2 and R41 alike); the miss came from the
+clock, and the swap was taken back out.
+
+R42 showed the adder's 23-bit add/sub as about 4.9 ns, a ripple of
+a221oi and o21ai cells. We synthesized the adder alone (Yosys and ABC with
+the flow's speed script, slow corner, no wires; E16) in three forms, each
+proven equal to the frozen adder by ``check_adder_equiv.sh``:
+
+.. code-block:: text
+
+   sum form                                    slack      area
+   subtract ? a - b : a + b                    1.185 ns   28,004 um2
+   a + (subtract ? ~b : b) + subtract          2.333 ns   24,843 um2
+   the same in carry-select form (11 + 12)     3.313 ns   30,184 um2
+
+The carry-select form went into R43.
+
+E16 also placed R40's netlist at global densities of 0.7 and 0.8 (against
+0.6): -0.616 and -0.691 ns after placement, no better than R40, so the
+density stays.
+
+R43 went on with ``make top-gds`` on 14 threads. Its main routing pass
+ended with 0 router violations after 24 minutes and left 205 antenna
+nets; the first antenna round took them to 63. While it ran, E17 took
+R43's main-pass database through the ECO stage's timing round in a folder
+of its own (``top_eco.tcl`` with sign-off's corner parasitics, 4
+threads):
+
+.. code-block:: text
+
+   before the round: setup WNS -0.827 ns (func), hold WNS 0.027 ns, 13 slew and 1 capacitance pins
+   after round 1: setup WNS -0.373 ns (func), hold WNS 0.074 ns, 1 slew and 0 capacitance pins
+
+That is W2's figure again (-0.404 ns after its round): detailed routing
+took 0.7 ns more from R43 than the global routes had shown, and the
+normalizer's input path now led:
+
+.. code-block:: text
+
+   endpoint class                     slack (E17, after the round)
+   u_normalizer/held_re               -0.373 ns
+   u_normalizer/held_im               -0.277 ns
+   u_normalizer/held_exp              -0.147 ns
+   u_adder/b_shift, a_shift           -0.052, -0.038 ns
+   u_adder/sum_im, sum_re             +0.072, +0.152 ns
+   mul_b_re                           +0.073 ns
+   u_multiplier_*/partial_sum         +0.120, +0.160 ns
+
+On the worst path, ``convert_pick[1]`` drove its 64 loads through three
+buf_1 stages (1.39 ns), the source mux took 1.4 ns, and the leading-sign
+count, the shift amount's fanout and the shifter 4.8 ns. R43 was stopped
+in its second antenna round, since its ECO would end where E17 did.
+
+R44_TEXT
