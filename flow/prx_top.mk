@@ -90,7 +90,7 @@ export TOP_ECO_SETUP_MARGIN := 0.05
 export TOP_ECO_HOLD_SLACK := 0.1
 export TOP_ECO_ANTENNA_ROUNDS := 4
 # A register behind the engine's micro-op clock gate, and how many of its delay buffers the ECO removes.
-export TOP_ECO_EARLY_CLOCK := u_engine/uop_p_sel[0]$$_DFF_P_
+export TOP_ECO_EARLY_CLOCK := u_engine/uop_mul_real$$_DFF_P_
 export TOP_ECO_EARLY_BUFFERS := 2
 PRX_TOP_ROUTE_THREADS ?= 12
 

@@ -13,7 +13,7 @@ proc setting {name default} {
 set eco_rounds [setting TOP_ECO_TIMING_ROUNDS 1]
 set setup_margin [setting TOP_ECO_SETUP_MARGIN 0.05]
 set hold_margin [setting TOP_ECO_HOLD_SLACK 0.1]
-set early_clock [setting TOP_ECO_EARLY_CLOCK {u_engine/uop_p_sel[0]$_DFF_P_}]
+set early_clock [setting TOP_ECO_EARLY_CLOCK {u_engine/uop_mul_real$_DFF_P_}]
 set early_buffers [setting TOP_ECO_EARLY_BUFFERS 2]
 
 source $::env(PRX_ROOT)/flow/scripts/top_parasitics.tcl

@@ -111,8 +111,11 @@ module prx_engine (
     logic       uop_add_issue;
     logic       uop_add_subtract;
     logic       uop_emit_issue;
-    logic [4:0] uop_p_sel;
-    logic [4:0] uop_q_sel;
+    logic               uop_p_bypass;   // port selects, one-hot
+    logic [ENTRIES-1:0] uop_p_entry;
+    logic               uop_q_bypass;
+    logic [ENTRIES-1:0] uop_q_entry;
+    logic [11:0]        uop_q_term;
     logic [3:0] uop_dest;
     logic       uop_convert;
     logic [2:0] uop_convert_wave;
@@ -196,8 +199,17 @@ module prx_engine (
             uop_mul_inject <= program_mul_inject;
             uop_mul_signs <= program_mul_signs;
             uop_add_subtract <= program_add_subtract;
-            uop_p_sel <= program_p_sel;
-            uop_q_sel <= program_q_sel;
+            // The port selects are decoded at fetch, so that each select register drives one source's
+            // bits and no decoder lies on the operand paths.
+            uop_p_bypass <= program_p_sel == BYPASS;
+            uop_q_bypass <= program_q_sel == BYPASS;
+            for (int index = 0; index < ENTRIES; index++) begin
+                uop_p_entry[index] <= program_p_sel != BYPASS && program_p_sel[3:0] == 4'(index);
+                uop_q_entry[index] <= !program_q_sel[4] && program_q_sel[3:0] == 4'(index);
+            end
+            for (int index = 0; index < 12; index++) begin
+                uop_q_term[index] <= program_q_sel != BYPASS && program_q_sel[4] && program_q_sel[3:0] == 4'(index);
+            end
             uop_dest <= program_dest;
             uop_convert_wave <= program_convert_wave;
             uop_read_dir <= program_read_dir;
@@ -334,28 +346,24 @@ module prx_engine (
     logic signed [12:0] seed_exp;
 
     always_comb begin
-        if (uop_p_sel == BYPASS) begin
-            p_re = write_re;
-            p_im = write_im;
-            p_exp = write_exp;
-        end else begin
-            p_re = entry_re[uop_p_sel[3:0]];
-            p_im = entry_im[uop_p_sel[3:0]];
-            p_exp = entry_exp[uop_p_sel[3:0]];
+        p_re = uop_p_bypass ? write_re : '0;
+        p_im = uop_p_bypass ? write_im : '0;
+        p_exp = uop_p_bypass ? write_exp : '0;
+        q_raw_re = uop_q_bypass ? write_re : '0;
+        q_raw_im = uop_q_bypass ? write_im : '0;
+        q_raw_exp = uop_q_bypass ? write_exp : '0;
+        for (int index = 0; index < ENTRIES; index++) begin
+            p_re |= uop_p_entry[index] ? entry_re[index] : '0;
+            p_im |= uop_p_entry[index] ? entry_im[index] : '0;
+            p_exp |= uop_p_entry[index] ? entry_exp[index] : '0;
+            q_raw_re |= uop_q_entry[index] ? entry_re[index] : '0;
+            q_raw_im |= uop_q_entry[index] ? entry_im[index] : '0;
+            q_raw_exp |= uop_q_entry[index] ? entry_exp[index] : '0;
         end
-
-        if (uop_q_sel == BYPASS) begin
-            q_raw_re = write_re;
-            q_raw_im = write_im;
-            q_raw_exp = write_exp;
-        end else if (uop_q_sel[4]) begin
-            q_raw_re = term_re[uop_q_sel[3:0]];
-            q_raw_im = term_im[uop_q_sel[3:0]];
-            q_raw_exp = 12'(signed'(term_exp[uop_q_sel[3:0]]));
-        end else begin
-            q_raw_re = entry_re[uop_q_sel[3:0]];
-            q_raw_im = entry_im[uop_q_sel[3:0]];
-            q_raw_exp = entry_exp[uop_q_sel[3:0]];
+        for (int index = 0; index < 12; index++) begin
+            q_raw_re |= uop_q_term[index] ? term_re[index] : '0;
+            q_raw_im |= uop_q_term[index] ? term_im[index] : '0;
+            q_raw_exp |= uop_q_term[index] ? 12'(signed'(term_exp[index])) : '0;
         end
 
         seed_exp = 13'sd1 - 13'(q_raw_exp);
