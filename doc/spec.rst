@@ -624,6 +624,7 @@ whose setup misses (-0.398 ns) all lay in the engine's arithmetic. With
   slot, and a return that lands on that edge is taken from the read data;
 - each normalizer source counts its own leading sign bits, and the count
   is selected with the source;
+- the operand port selects are decoded at fetch into one-hot registers;
 - the multiplier's exponent sum moves from the operand registers to the
   next stage;
 - the adder registers its own operands together with the low five bits of

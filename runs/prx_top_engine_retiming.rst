@@ -1,5 +1,5 @@
-Engine retiming (R40 to R43, E16)
-=================================
+Engine retiming (R40 to R45, E16 to E19)
+=======================================
 
 Sign-off S13 of the whole run W2 failed the top on setup only: -0.398 ns
 at the slow corner in func, 78 endpoints, all in the correction engine.
@@ -144,4 +144,41 @@ buf_1 stages (1.39 ns), the source mux took 1.4 ns, and the leading-sign
 count, the shift amount's fanout and the shifter 4.8 ns. R43 was stopped
 in its second antenna round, since its ECO would end where E17 did.
 
-R44_TEXT
+R44 registers the converted word a cycle early, from the micro-op's slot
+with the read data bypassed for a return on that edge, and counts each
+normalizer source's leading sign bits on its own, ahead of the source
+select (``9b87570``). Its global route met setup after repair (+0.033 ns,
+hold +0.001 ns, overflow 70). E18 took its main routing pass (0 router
+violations, 207 antenna nets) through the ECO round as E17 did:
+
+.. code-block:: text
+
+   before the round: setup WNS -0.682 ns (func), hold WNS -0.019 ns, 7 slew and 1 capacitance pins
+   after round 1: setup WNS -0.387 ns (func), hold WNS 0.066 ns, 0 slew and 0 capacitance pins
+
+   endpoint class                     slack (E18, after the round)
+   u_adder/b_shift, a_shift           -0.387, -0.321 ns
+   u_normalizer/held_re               -0.078 ns
+   res_data                           -0.040 ns
+   u_normalizer/held_im, held_exp     +0.008, +0.103 ns
+   mul_b_re                           +0.100 ns
+
+The normalizer gained 0.3 ns, and the Q port's exponent path now led:
+``uop_q_sel[1]`` reached the term and entry mux through seven fanout
+buffers and a decoder (2.5 ns), an a221oi_1 there drove 57 fF at 1.16 ns
+slew, and the seed exponent and the 5-bit subtractor followed. R44 was
+stopped in its first antenna round.
+
+E19 tried antenna repair on R44's global routes (``repair_antennas`` as
+the global-route stage would run it with ``TOP_GRT_ANTENNA`` set, 2
+threads): 203 nets, 94 jumpers on 73 nets, then 300 diodes, and the
+repair had not ended after 22 minutes, as in R35. It was stopped; the
+flow keeps its antenna rounds after routing.
+
+R45 decodes the operand port selects at fetch into one-hot registers, so
+that each select register drives one source's bits and the operands are
+an AND-OR of the sources (``f7ad2f8``). The ECO's early clock is keyed to
+``uop_mul_real``, a register behind the same micro-op gate, since
+``uop_p_sel`` is gone.
+
+R45_TEXT

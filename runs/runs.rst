@@ -435,13 +435,33 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - prx_top_engine_retiming.rst
    * - R43
      - prx_top, R42 with the carry-select add/sub, rebuffer runs removed from eight (``47655aa``)
-     - R43_STAGE
-     - -0.336 ns before, -0.054 ns after repair (global route, report -0.096 ns); R43_WNS
-     - -0.357 ns (global route); R43_TNS
-     - +0.100 ns (global route); R43_HOLD
+     - detailed route (stopped in its second antenna round)
+     - -0.336 ns before, -0.054 ns after repair (global route, report -0.096 ns); -0.827 ns before and -0.373 ns after the ECO round on its main pass (E17)
+     - -0.357 ns (global route)
+     - +0.100 ns (global route); +0.074 ns (E17)
      - 87 global route
-     - R43_DRC
-     - R43_AREA
+     - 0 router violations (main pass); 205 antenna nets, 63 after the first round
+     - not read
+     - prx_top_engine_retiming.rst
+   * - R44
+     - prx_top, R43 with the converted word registered early and a leading-sign count per normalizer source (``9b87570``)
+     - detailed route (stopped in its first antenna round)
+     - -0.557 ns before, +0.033 ns after repair (global route); -0.682 ns before and -0.387 ns after the ECO round on its main pass (E18)
+     - 0 (global route)
+     - +0.001 ns (global route); +0.066 ns (E18)
+     - 70 global route
+     - 0 router violations (main pass); 207 antenna nets
+     - not read
+     - prx_top_engine_retiming.rst
+   * - R45
+     - prx_top, R44 with one-hot operand port selects (``f7ad2f8``)
+     - R45_STAGE
+     - R45_WNS
+     - R45_TNS
+     - R45_HOLD
+     - R45_OVF
+     - not run
+     - not read
      - prx_top_engine_retiming.rst
 
 .. list-table:: Function runs
@@ -576,3 +596,12 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - E16
      - trials for R40 to R43: R40's netlist placed at densities 0.7 and 0.8; the adder synthesized alone in three sum forms (Yosys and ABC, no wires)
      - densities no better (-0.616, -0.691 ns after placement); slack 1.185 ns (mux of add and subtract), 2.333 ns (inverted operand and carry in), 3.313 ns (the same in carry-select form)
+   * - E17
+     - ECO stage's timing round (top_eco.tcl) on R43's main routing pass, in a folder of its own
+     - setup -0.827 ns before, -0.373 ns after the round (normalizer input path); hold +0.074 ns; 1 slew pin
+   * - E18
+     - the same on R44's main routing pass
+     - setup -0.682 ns before, -0.387 ns after the round (Q exponent into the adder's shift counts); hold +0.066 ns; 0 slew and capacitance pins
+   * - E19
+     - antenna repair on R44's global routes (repair_antennas, 2 threads)
+     - 203 nets, 94 jumpers, 300 diodes, not ended after 22 minutes; stopped

@@ -30,11 +30,12 @@ items".
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 Any later RTL change needs a reason from a report, a review or a failing
-test. The only one is the engine's retiming (`47655aa`, `9b87570`), made
-for the setup misses of sign-off S13: with `scan_en` low, every engine
-port behaves as before on every cycle, which the engine lockstep, a formal proof of the adder and
-an exact-product check of the multiplier show (design review E1,
-`doc/spec.rst`, `runs/prx_top_engine_retiming.rst`).
+test. The only one is the engine's retiming (`47655aa`, `9b87570`,
+`f7ad2f8`), made for the setup misses of sign-off S13: with `scan_en` low,
+every engine port behaves as before on every cycle, which the engine
+lockstep, a formal proof of the adder and an exact-product check of the
+multiplier show (design review E1, `doc/spec.rst`,
+`runs/prx_top_engine_retiming.rst`).
 
 ## Test command
 
