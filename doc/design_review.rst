@@ -179,6 +179,32 @@ every port on every cycle.
        matched, and differed only once ``scan_en`` was pulsed. The count
        and the new normalizer were also proven equal to the frozen
        normalizer for every input (Yosys, induction).
+
+       The ECO round E18 on R44's routing then found the Q port's exponent
+       path worst, at -0.387 ns through the select's fanout buffers and
+       decoder ahead of the term and entry mux. The port selects are now
+       decoded at fetch into one-hot registers for the bypass, the 15
+       entries and the 12 terms, loaded under the same enable, and each
+       port ORs the sources whose bit is set. The program gives P the
+       entries 0 to 14 and the bypass, and Q the entries 0 and 6 to 13, the
+       terms 16 to 27 and the bypass. We worked each of these codes, the
+       bypass on both ports in the magnitude step, P codes 16 to 30 (still
+       entries 0 to 14), stalls at every emit, reset, the reciprocal seed
+       taken from Q and the emits, which read P. No case changes a port.
+       The bypass, entry and term decodes exclude each other, so at most
+       one bit of a port is set after a load. Like the binary selects, the
+       one-hot registers have no reset. They reload on every clock in
+       reset, because the engine gate is open and no emit can stall there.
+       If a reset passes without a clock, a stale select reaches only the
+       adder's operand registers on the first clock of the next run, where
+       no add is issued. P code 15 and Q codes 15 and 28 to 30 name a
+       source that does not exist and read X. They now read zero, and the
+       program never gives them. Scan was worked by reading only. A scan
+       load can leave several bits of a port set, so the port reads an OR
+       of sources until the next clock without a stall. In the top's
+       synthesis of ``f7ad2f8`` all 44 registers sit behind the micro-op
+       clock gate with ``uop_mul_real``, on which the ECO's early clock is
+       now keyed.
      - none
      - No change. An earlier form that let the cross products swap
        multiplicands was taken back out, so each multiplier sees the
@@ -190,6 +216,10 @@ every port on every cycle.
        would remove it, and a copy with that select matched the frozen
        engine with ``scan_en`` pulsed. The bypass and the slot select now
        end the engine read path (``rd_i`` to ``convert_i``), which this
+       review did not time.
+
+       No change for the one-hot selects. Each entry, term and bypass bit
+       now drives the 48 operand bits of its port, a fanout that this
        review did not time.
      - ``make check-engine-lockstep`` against ``f5e575a`` (its four seeds
        of 1,000,000 cycles, and 36 more seeds of 5,000,000 cycles on the
@@ -209,3 +239,17 @@ every port on every cycle.
        three cycles after their requests, so it cannot tell a slot 0
        bypass that reads the direction a cycle early. The copy with free
        returns can.
+
+       For the one-hot selects, the lockstep's four seeds on ``f7ad2f8`` and
+       100 more of 5,000,000 cycles on the same build (717,881 runs, 31.8
+       million stalled cycles, 97,090 resets within a run). A Yosys SAT
+       proof over every pair of P and Q codes, with the frozen mux and the
+       new decode copied from their sources and every source value free,
+       shows both ports equal for every code in range and zero for the
+       others. The lockstep fails on copies whose selects also load during
+       a stall, whose term exponent is zero-extended, whose Q entry decode
+       ignores bit 4 and whose Q bypass follows the P code. A copy that no
+       longer aliases P codes 16 to 30 passes it, since the program never
+       gives them, but fails the proof. A copy that resets the one-hot
+       registers to zero passes as well. The top's bench in ``signoff`` was
+       not rerun on this change.

@@ -181,4 +181,11 @@ an AND-OR of the sources (``f7ad2f8``). The ECO's early clock is keyed to
 ``uop_mul_real``, a register behind the same micro-op gate, since
 ``uop_p_sel`` is gone.
 
-R45_TEXT
+R45 placed at +0.284 ns with the placement's margin, and its global
+route met setup after repair (+0.057 ns in its report, TNS 0, hold
++0.099 ns, overflow 81), against W2's -0.630 ns at the same stage. E20
+routed R45's global routes in a folder of its own (the route stage with
+no antenna rounds, 14 threads) and took the main pass through the ECO
+round:
+
+E20_TEXT

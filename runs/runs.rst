@@ -455,11 +455,11 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - prx_top_engine_retiming.rst
    * - R45
      - prx_top, R44 with one-hot operand port selects (``f7ad2f8``)
-     - R45_STAGE
-     - R45_WNS
-     - R45_TNS
-     - R45_HOLD
-     - R45_OVF
+     - global route; main routing pass in E20
+     - -0.496 ns before, +0.052 ns after repair (global route, report +0.057 ns); R45_E20
+     - 0 (global route)
+     - +0.099 ns (global route)
+     - 81 global route
      - not run
      - not read
      - prx_top_engine_retiming.rst
