@@ -188,4 +188,24 @@ routed R45's global routes in a folder of its own (the route stage with
 no antenna rounds, 14 threads) and took the main pass through the ECO
 round:
 
-E20_TEXT
+.. code-block:: text
+
+   main pass: 39 minutes, 0 router violations, 242 antenna nets
+   before the round: setup WNS -1.153 ns (func), hold WNS 0.052 ns, 21 slew and 1 capacitance pins
+
+Its ECO round did not run: the trial's environment, written before R45,
+still named ``uop_p_sel[0]`` as the early-clock register
+(``no register u_engine/uop_p_sel[0]$_DFF_P_``); the flow's own setting
+names ``uop_mul_real``. The routed figure before the round is 0.47 ns
+worse than R44's, though R45's global routes were better, and its paths
+were not read. What is open:
+
+- Detailed routing loses 0.6 to 1.2 ns against the global routes in
+  R43 to R45, more than W2 lost (0.23 ns). Why, and where, was not
+  found in this series; the routed main passes' worst paths are the next
+  thing to read.
+- R45 has not been routed in the flow, through the ECO stage or signed
+  off. Its global-route database is the flow's current one.
+- Each route stage takes about 2.5 hours, most of it in four antenna
+  rounds after routing, and antenna repair on the global routes did not
+  end (E19).

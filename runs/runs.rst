@@ -456,7 +456,7 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - R45
      - prx_top, R44 with one-hot operand port selects (``f7ad2f8``)
      - global route; main routing pass in E20
-     - -0.496 ns before, +0.052 ns after repair (global route, report +0.057 ns); R45_E20
+     - -0.496 ns before, +0.052 ns after repair (global route, report +0.057 ns); -1.153 ns on its main routing pass before the ECO round (E20)
      - 0 (global route)
      - +0.099 ns (global route)
      - 81 global route
@@ -605,3 +605,6 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - E19
      - antenna repair on R44's global routes (repair_antennas, 2 threads)
      - 203 nets, 94 jumpers, 300 diodes, not ended after 22 minutes; stopped
+   * - E20
+     - R45's global routes through the route stage's main pass (no antenna rounds, 14 threads), then the ECO round
+     - main pass 39 minutes, 0 router violations, 242 antenna nets; setup -1.153 ns before the round, hold +0.052 ns, 21 slew pins; the round did not run (the trial's environment still named the removed uop_p_sel register as the early clock)

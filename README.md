@@ -28,6 +28,15 @@ kit's DRC deck in sign-off S13, and misses setup by 0.398 ns at the slow
 corner, in long arithmetic chains of the correction engine. See "Open
 items".
 
+Since W2 the engine has been retimed cycle for cycle at its ports
+(`runs/prx_top_engine_retiming.rst`). The top's global route now meets
+setup after repair (+0.057 ns in R45, against -0.630 ns in W2), but
+detailed routing takes more: the ECO round on the routed main passes of
+R43 and R44 read -0.373 and -0.387 ns (E17, E18), and R45's routed main
+pass read -1.153 ns before the round (E20; its round did not run). No top of
+the retimed engine has been through sign-off yet, so the table below
+still gives W2's figures.
+
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 Any later RTL change needs a reason from a report, a review or a failing
 test. The only one is the engine's retiming (`47655aa`, `9b87570`,
@@ -151,13 +160,13 @@ rebuilds, unless another run is named.
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
 - Top setup misses by 0.398 ns in sign-off S13 (W2; 0.863 ns in S12 on
-  R37). The flow had read 0.5 ns less than sign-off, because sign-off
-  scales wire capacitance by 1.12 at the slow corner; the ECO stage now
-  reads the same corner parasitics, repairs the routed database and clocks
-  the engine's micro-op registers early. What is left are about 30-stage
-  chains in the engine's normalizer, aligning adder and multipliers, which
-  need a change of the logic (a register stage). A second ECO round stops
-  on RSZ-0074 (E13).
+  R37), in about 30-stage chains of the engine's normalizer, aligning
+  adder and multipliers. The engine's retiming (R40 to R45) brought the
+  global route from -0.630 to +0.057 ns, but the routed main passes still
+  read -0.373 ns (E17) and -0.387 ns (E18) after the ECO round, and
+  R45's routed main pass read -1.153 ns before the round (E20, round not
+  run). R45 has not been routed in the flow nor signed off. A second
+  ECO round stops on RSZ-0074 (E13).
 - Flat timing through both levels (X7, W2) meets the clock limits
   (insertion 4.024 ns, skew 0.401 ns at the slow corner), hold and the
   strobes, and misses setup by the same paths as S13 (`flat_timing`).
