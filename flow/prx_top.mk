@@ -78,7 +78,11 @@ export TOP_ROUTE_ITERATIONS := 20
 # on R35's routed database one round took the antenna nets from 236 to 54 (462 diodes, 0 router violations
 # after 10.4 minutes at 8 threads), where a routing pass bounded at 5 iterations had left 206 violations;
 # a second round took them to 13 (95 diodes, 10.9 minutes), all long gap trunks at load-buffer inputs.
-export TOP_ROUTE_ANTENNA_ROUNDS := 4
+# Each round reroutes most of the top (its first pass started from 16,722 violations in R44; R43's first
+# round took 44 minutes at 14 threads), and the ECO stage below adds the same rounds after its timing round. The
+# route stage therefore leaves the antenna rounds to the ECO stage, so that they run once, after the last
+# change to the netlist.
+export TOP_ROUTE_ANTENNA_ROUNDS := 0
 export TOP_ANTENNA_ROUTE_ITERATIONS := 20
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The ECO stage times the routed database with sign-off's corner parasitics and repairs slew, capacitance,
