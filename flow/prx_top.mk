@@ -45,6 +45,8 @@ export TOP_EDGE_STRIP := 30
 
 # The longest net that design repair leaves without a repeater, in um.
 export TOP_MAX_WIRE := 800
+# Slew target of design repair in the placement, tree and global-route stages, in ns (see top_load.tcl).
+export TOP_MAX_SLEW := 0.6
 # Setup margin of the repair after placement, in ns.
 export TOP_PLACE_SETUP_MARGIN := 0.3
 # Setup repair's runs of single-fanout buffers that are removed before the next repair, by length.

@@ -1,4 +1,5 @@
 source $::env(PRX_ROOT)/flow/scripts/top_load.tcl
+data_slew_target
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -868,6 +869,7 @@ if {$trunk_rule eq "double"} {
 # Input and output delays count from the mean register arrival once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+data_slew_target
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

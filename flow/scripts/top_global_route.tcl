@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+data_slew_target
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # GLOBAL ROUTE

@@ -1,4 +1,5 @@
 source $::env(PRX_ROOT)/flow/scripts/top_load.tcl
+data_slew_target
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
