@@ -209,3 +209,53 @@ were not read. What is open:
 - Each route stage takes about 2.5 hours, most of it in four antenna
   rounds after routing, and antenna repair on the global routes did not
   end (E19).
+
+Why detailed routing lost against the global routes (R45, E20)
+---------------------------------------------------------------
+
+R45's global-route database and E20's routed main pass of it were timed
+side by side, the routed pass with its extraction scaled as sign-off
+scales it (1.12 at the slow corner) and the global routes three ways:
+
+.. code-block:: text
+
+   R45 global routes, flow estimate (unscaled)       setup WNS +0.057 ns, TNS 0
+   R45 global routes, estimate scaled by 1.12        setup WNS -0.356 ns, TNS -21.7 ns
+   E20 routed main pass, extraction scaled by 1.12   setup WNS -1.153 ns, TNS -87.6 ns
+
+Two causes account for the loss:
+
+- The flow's estimates had no corner scaling. Sign-off scales the
+  extracted capacitance by 1.12 at the slow corner, and the ECO stage
+  already did so, but placement, tree and global-route repair aimed at
+  unscaled estimates: 0.41 ns of the loss lay there.
+- The rest, 0.8 ns, lay in weak fan-out trees. E20's worst path
+  (``uop_p_entry[13]`` to ``res_data[20]``) ran through four fan-out
+  buffers (sg13g2_buf_1 and buf_2) that design repair had built against
+  the library's 2.5 ns slew limit. Their routed loads were 0.207,
+  0.209, 0.163 and 0.123 pF against 0.129, 0.129, 0.118 and 0.098 pF
+  estimated (26 to 62% more), their slews reached 1.3 ns, and the four
+  stages took 3.80 ns routed against 2.80 ns on the scaled estimate.
+  The engine's 20,311 cells spread over 1,076 by 495 um (5 to 95% of
+  their positions), so such nets are long.
+
+Both causes were fixed in the flow (``76d2e4f``): every stage's
+estimates carry the corner scaling, and the placement, tree and
+global-route stages repair design rules to a data slew of 0.6 ns
+(``TOP_MAX_SLEW``); the routed stages keep the library's limit. Two
+trial chains from R45's power grid judged them at global route (2
+threads, folders of their own):
+
+.. code-block:: text
+
+   trial   change                              after tree     after global-route repair (scaled)
+   E21     corner scaling                      -0.021 ns      +0.016 ns, hold +0.076 ns
+   E22     corner scaling, 0.6 ns slew target  -0.011 ns      -0.020 ns, hold +0.084 ns
+   R45     (as routed, scaled afterwards)                     -0.356 ns
+
+E22's design repair after placement resized 1,186 cells and inserted
+6,384 buffers (R45: 20 and 5,279); after global route E22 had 49,623
+cells (the detailed placer's count), E21 48,400 and R45 48,334. It
+was taken into the flow since it leaves fewer weak drivers on long
+nets, which is what detailed routing exposed; at global route the two
+trials are within 0.04 ns of each other.

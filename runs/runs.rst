@@ -608,3 +608,12 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - E20
      - R45's global routes through the route stage's main pass (no antenna rounds, 14 threads), then the ECO round
      - main pass 39 minutes, 0 router violations, 242 antenna nets; setup -1.153 ns before the round, hold +0.052 ns, 21 slew pins; the round did not run (the trial's environment still named the removed uop_p_sel register as the early clock)
+   * - E21
+     - R45's power-grid database through placement, tree and global route with every stage's estimates scaled as sign-off scales the extracted capacitance (1.12 slow, 0.88 fast), 2 threads
+     - setup -0.021 ns after the tree, +0.016 ns after global-route repair (scaled estimate; R45 read -0.356 ns on the same scaling), hold +0.076 ns
+   * - E22
+     - E21 with design repair to 0.6 ns of data slew in the placement, tree and global-route stages
+     - setup -0.011 ns after the tree, -0.020 ns after global-route repair, hold +0.084 ns; 6,384 buffers from design repair after placement (R45: 5,279)
+   * - F2
+     - make check-latency and check-four-state on the RTL of ``f7ad2f8`` (the four-state check on R45's synthesized netlist)
+     - PASS; accumulate latency at most 4 cycles (limit 6), engine read at most 3 (limit 7), strobes at all four partitions in one cycle; no unknown output sample after reset
