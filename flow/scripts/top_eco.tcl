@@ -231,9 +231,13 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     check_placement
     write_db $::env(TOP_RESULTS)/eco_placed.odb
 
-    # The report file is named here too: without it the incremental route wrote its report under a garbled
-    # name in the working folder.
+    # The incremental route writes its congestion report under a garbled name in the working folder, with
+    # or without -congestion_report_file (R45 and R46 each left one in the checkout), so it runs from the
+    # reports folder.
+    set work_dir [pwd]
+    cd $reports
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_repaired.rpt
+    cd $work_dir
     puts "round $round: [reroute_changed $before] nets to reroute"
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)
     filler_placement $::env(TOP_FILL_CELLS)
