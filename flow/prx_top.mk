@@ -94,7 +94,11 @@ export TOP_ECO_SETUP_MARGIN := 0.05
 # Hold slack that the round's repair aims at on its estimates: 0.05 ns left -0.073 ns after routing (E14),
 # 0.1 ns left +0.060 ns (E15).
 export TOP_ECO_HOLD_SLACK := 0.1
-export TOP_ECO_ANTENNA_ROUNDS := 4
+# Slew margin of the ECO round's design repair, in percent of the library's limit (see top_eco.tcl).
+export TOP_ECO_SLEW_MARGIN := 10
+# Four rounds left 12 antenna nets in R45 (242, 68, 42, 27, 12), 11 of them gap trunks; the later rounds
+# are short, since they route around a few diodes.
+export TOP_ECO_ANTENNA_ROUNDS := 8
 # A register behind the engine's micro-op clock gate, and how many of its delay buffers the ECO removes.
 export TOP_ECO_EARLY_CLOCK := u_engine/uop_mul_real$$_DFF_P_
 export TOP_ECO_EARLY_BUFFERS := 2
@@ -190,6 +194,15 @@ $(PRX_TOP_BUILD)/final/prx_top.odb: $(PRX_TOP_BUILD)/eco_routed.odb flow/scripts
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
 	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco_antenna.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco_antenna.log
+
+# Resumes the antenna rounds on the final database, up to TOP_ECO_ANTENNA_ROUNDS more, and writes the final
+# files again.
+.PHONY: top-eco-antenna-resume
+top-eco-antenna-resume:
+	cp $(PRX_TOP_BUILD)/final/prx_top.odb $(PRX_TOP_BUILD)/final_before_resume.odb
+	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $(PRX_TOP_BUILD))/final_before_resume.odb \
+	    TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) $(PRX_TOP_OPENROAD) flow/scripts/top_eco_antenna.tcl; } 2>&1 \
+	    | tee $(PRX_TOP_BUILD)/logs/eco_antenna_resume.log
 
 # GDS
 # The partition's and the SRAMs' layouts are merged in. The .lyt is written beside the DEF, because KLayout

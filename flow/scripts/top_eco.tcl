@@ -15,6 +15,7 @@ set setup_margin [setting TOP_ECO_SETUP_MARGIN 0.05]
 set hold_margin [setting TOP_ECO_HOLD_SLACK 0.1]
 set early_clock [setting TOP_ECO_EARLY_CLOCK {u_engine/uop_mul_real$_DFF_P_}]
 set early_buffers [setting TOP_ECO_EARLY_BUFFERS 2]
+set slew_margin [setting TOP_ECO_SLEW_MARGIN 10]
 
 source $::env(PRX_ROOT)/flow/scripts/top_parasitics.tcl
 
@@ -204,8 +205,10 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     }
 
     # Slew and capacitance first, then setup in functional mode with the test controls held as sign-off's
-    # func mode holds them, then hold in every mode.
-    repair_design
+    # func mode holds them, then hold in every mode. Slew is repaired with a margin, since the antenna
+    # rounds after this stage add diodes: one on a gap trunk that the round had left at the limit took its
+    # load buffer to 2.649 ns against 2.507 ns (R45, sign-off S14).
+    repair_design -slew_margin $slew_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]
