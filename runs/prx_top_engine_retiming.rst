@@ -259,3 +259,44 @@ cells (the detailed placer's count), E21 48,400 and R45 48,334. It
 was taken into the flow since it leaves fewer weak drivers on long
 nets, which is what detailed routing exposed; at global route the two
 trials are within 0.04 ns of each other.
+
+R45 through the ECO stage and sign-off S14
+------------------------------------------
+
+R45 was taken on in the flow from E20's main pass: ``route_main.odb``
+of E20 (the route stage's own script on R45's global routes, 14
+threads) was copied into the build folder and the route stage resumed
+from it (``make top-route-resume``), then ``make top-gds``. From
+``8b8dcbf`` the route stage leaves antenna repair to the ECO stage, so
+that the rounds (each reroutes most of the top) run once, after the
+timing round:
+
+.. code-block:: text
+
+   ECO round (11 minutes, 11 threads)
+   before the round: setup WNS -1.153 ns (func), hold WNS 0.052 ns, 21 slew and 1 capacitance pins
+   repair on the estimates: -1.015 -> +0.041 ns (156 resized, 68 inserted, 9 removed, 52 pin swaps)
+   after round 1: setup WNS -0.353 ns (func), hold WNS 0.062 ns, 1 slew and 0 capacitance pins
+
+   antenna rounds (88 minutes, 11 threads): nets 242 -> 68 -> 42 -> 27 -> 12
+   after the rounds (extraction, corner scaled): setup -0.470 ns, TNS -8.554 ns, hold +0.068 ns
+
+After the round, five endpoint classes missed (-0.353 ns res_data,
+-0.249 ns mul_b_re, -0.212 ns u_adder/held_b_re, -0.135 ns a_shift,
+-0.051 ns b_shift; TNS -5.341 ns); the diodes and reroutes of the antenna
+rounds took 0.12 ns more. Sign-off S14 read the same:
+
+.. code-block:: text
+
+   SIGNOFF FAIL prx_top (not signed off): 26 passed; failed: antenna, electrical, levels; open: slack, record
+   slack       setup/func/slow: -0.46962 ns, u_engine/u_normalizer/held_im[10] to u_engine/res_data[2];
+               54 of 13105 endpoints miss, by 8.554 ns in all; hold +0.068 ns
+   antenna     12 nets, 11 of them gap trunks (worst ratio 548 against 200), one u_regs net
+   electrical  slew at slow: gap_crossing_2445/A 2.649 ns and its diode ANTENNA_452/A 2.647 ns (at most 2.507)
+   levels      prx_rx's sign-off predates the engine's RTL changes (the partition's layout is unchanged)
+   drc, lvs, routing, ir, clocks, bench, equiv, rtl, mutants: PASS
+
+The antenna rounds now come after the ECO's slew repair, so a diode on
+a gap trunk, which repair had left at its limit, broke the slew limit;
+and four rounds were not enough for the gap trunks, which made 188 of
+the 242 antenna nets on the main pass.

@@ -455,12 +455,12 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - prx_top_engine_retiming.rst
    * - R45
      - prx_top, R44 with one-hot operand port selects (``f7ad2f8``)
-     - global route; main routing pass in E20
-     - -0.496 ns before, +0.052 ns after repair (global route, report +0.057 ns); -1.153 ns on its main routing pass before the ECO round (E20)
-     - 0 (global route)
-     - +0.099 ns (global route)
+     - GDS (main routing pass from E20, route stage resumed without antenna rounds, ECO stage, four antenna rounds; ``8b8dcbf``)
+     - -0.496 ns before, +0.052 ns after repair (global route, report +0.057 ns); -1.153 ns on the main pass, -0.353 ns after the ECO round, -0.470 ns after the antenna rounds (S14)
+     - -8.554 ns (S14)
+     - +0.068 ns (S14)
      - 81 global route
-     - not run
+     - 0 router violations; antenna nets 242, 68, 42, 27, 12 over four rounds; kit deck clean (S14)
      - not read
      - prx_top_engine_retiming.rst
 
@@ -608,6 +608,9 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - E20
      - R45's global routes through the route stage's main pass (no antenna rounds, 14 threads), then the ECO round
      - main pass 39 minutes, 0 router violations, 242 antenna nets; setup -1.153 ns before the round, hold +0.052 ns, 21 slew pins; the round did not run (the trial's environment still named the removed uop_p_sel register as the early clock)
+   * - S14
+     - prx_top, every check, on R45's GDS (signoff run, 6 jobs)
+     - SIGNOFF FAIL: 26 passed (DRC, LVS, routing, IR, clocks, bench, equiv, rtl, mutants among them); setup -0.470 ns (54 of 13,105 endpoints, -8.554 ns), engine only; antenna 12 nets (11 gap trunks); slew 2 pins at 2.649 ns against 2.507 ns (a trunk load buffer and its diode); levels (the partition's sign-off predates the engine's RTL changes); record open
    * - E21
      - R45's power-grid database through placement, tree and global route with every stage's estimates scaled as sign-off scales the extracted capacitance (1.12 slow, 0.88 fast), 2 threads
      - setup -0.021 ns after the tree, +0.016 ns after global-route repair (scaled estimate; R45 read -0.356 ns on the same scaling), hold +0.076 ns
