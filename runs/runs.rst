@@ -617,6 +617,9 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - E22
      - E21 with design repair to 0.6 ns of data slew in the placement, tree and global-route stages
      - setup -0.011 ns after the tree, -0.020 ns after global-route repair, hold +0.084 ns; 6,384 buffers from design repair after placement (R45: 5,279)
+   * - E23
+     - R46's tree database through global route with a diode beside every standard-cell input on a gap trunk (1,649 diodes) and only the diodes legalized (the other cells locked), 4 threads; the flow change is kept in the trial's folder, not committed
+     - global-route antenna estimate 118 nets (R46: 274); but setup -0.240 ns after repair (R46: -0.020 ns), the waves class from +0.469 to -0.240 ns, overflow 401 (R46: 204), hold +0.020 ns; the diodes were legalized up to 403 um from their loads. Without the lock, hold before repair read -1.101 ns (R46: +0.004 ns); stopped before its main routing pass
    * - F2
      - make check-latency and check-four-state on the RTL of ``f7ad2f8`` (the four-state check on R45's synthesized netlist)
      - PASS; accumulate latency at most 4 cycles (limit 6), engine read at most 3 (limit 7), strobes at all four partitions in one cycle; no unknown output sample after reset
