@@ -612,7 +612,7 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - prx_top, every check, on R45's GDS (signoff run, 6 jobs)
      - SIGNOFF FAIL: 26 passed (DRC, LVS, routing, IR, clocks, bench, equiv, rtl, mutants among them); setup -0.470 ns (54 of 13,105 endpoints, -8.554 ns), engine only; antenna 12 nets (11 gap trunks); slew 2 pins at 2.649 ns against 2.507 ns (a trunk load buffer and its diode); levels (the partition's sign-off predates the engine's RTL changes); record open
    * - S15
-     - prx_rx, every check, on R32's layout again (signoff run, 4 jobs), since the top's S14 found its sign-off older than the engine's RTL changes
+     - prx_rx, every check, on the partition's layout in the build (R32's flow; its setup and hold equal S6's) again (signoff run, 4 jobs), since the top's S14 found its sign-off older than the engine's RTL changes
      - SIGNOFF PASS: 29 passed; setup +0.924 ns, hold +0.046 ns (as S6)
    * - E21
      - R45's power-grid database through placement, tree and global route with every stage's estimates scaled as sign-off scales the extracted capacitance (1.12 slow, 0.88 fast), 2 threads
