@@ -300,3 +300,47 @@ The antenna rounds now come after the ECO's slew repair, so a diode on
 a gap trunk, which repair had left at its limit, broke the slew limit;
 and four rounds were not enough for the gap trunks, which made 188 of
 the 242 antenna nets on the main pass.
+
+R46: scaled estimates and a slew target (sign-off S16, partial)
+---------------------------------------------------------------
+
+R46 is R45's synthesis and floorplan through the flow of ``76d2e4f``
+(placement, tree and global route at 4 threads as E22, whose figures it
+repeats; route stages at 10 threads, in a build folder of its own):
+
+.. code-block:: text
+
+   global route, after repair (scaled)   setup -0.020 ns, TNS -0.020 ns, hold +0.084 ns, overflow 204
+   main routing pass (63 minutes)        1 router violation after 20 iterations, 239 antenna nets
+   before the ECO round                  setup WNS -0.318 ns (func), hold WNS 0.025 ns, 17 slew pins
+   repair on the estimates               -0.250 -> +0.049 ns (19 resized, 10 inserted, 5 removed, 95 hold buffers)
+   after the ECO round (14 minutes)      setup WNS -0.057 ns (func), hold WNS 0.072 ns, 1 slew pin
+
+The routed main pass now reads 0.3 ns below the global routes, against
+1.2 ns in R45, and after the ECO round setup misses at two endpoints
+only. Sign-off S16 checked the ECO database written as final without
+antenna rounds (``--only slack,electrical,antenna,clocks``):
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/slow: -0.057463 ns, u_engine/u_normalizer/held_exp[7] to
+                      u_engine/u_adder/b_shift[3]; 2 of 13105 endpoints miss, by 0.1081 ns in all; hold +0.072 ns
+   FAIL  electrical   slew/slow: g_bank[1].u_bank/u_ram_i/u_macro/A_ADDR[8] 0.7301 ns (at most 0.5952)
+   FAIL  antenna      239 nets (no round had run)
+   PASS  clocks       16 of 16
+
+What is open on R46:
+
+- Its antenna rounds (ECO stage, four rounds as the flow of ``76d2e4f``
+  set them) took 62 minutes for the first round alone, against 16 in
+  R45: the router's later iterations stayed near 80 violations for 5 to
+  6 minutes each around the new diodes. R46 has no final layout with its
+  antenna rounds yet, and no full sign-off.
+- One short with VDD (``u_engine/u_program/net13231``, Metal2 and Metal3
+  at (1589.7, 1379.6) um) stood after the main pass's 20 iterations and
+  after the ECO's routing pass.
+- One SRAM address input misses its slew limit after the ECO round, and
+  the setup miss of 0.057 ns lies on the Q exponent path into the
+  adder's shift counts (as in E18).
+- From ``4a89b9a`` the ECO repairs slew with a 10% margin and the flow
+  allows up to eight antenna rounds; R46 was not built with either.

@@ -463,6 +463,16 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - 0 router violations; antenna nets 242, 68, 42, 27, 12 over four rounds; kit deck clean (S14)
      - not read
      - prx_top_engine_retiming.rst
+   * - R46
+     - prx_top, R45's synthesis and floorplan with every stage's estimates corner scaled and a 0.6 ns data slew target in design repair (``76d2e4f``)
+     - ECO stage (placement to ECO in the flow at 4 threads, route stages at 10); its antenna rounds were still running when this record was written
+     - -0.020 ns after repair (global route, scaled); -0.318 ns on the main pass, -0.057 ns after the ECO round (2 of 13,105 endpoints, -0.108 ns; S16)
+     - -0.108 ns (S16)
+     - +0.072 ns (S16)
+     - 204 global route
+     - 1 router violation after the main pass's 20 iterations and after the ECO's pass (a Metal2 and Metal3 short of ``u_engine/u_program/net13231`` with VDD at (1589.7, 1379.6) um); 239 antenna nets
+     - not read
+     - prx_top_engine_retiming.rst
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -614,6 +624,9 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - S15
      - prx_rx, every check, on the partition's layout in the build (R32's flow; its setup and hold equal S6's) again (signoff run, 4 jobs), since the top's S14 found its sign-off older than the engine's RTL changes
      - SIGNOFF PASS: 29 passed; setup +0.924 ns, hold +0.046 ns (as S6)
+   * - S16
+     - prx_top, slack, electrical, antenna and clocks only (``--only``, 4 jobs), on R46's ECO database written as final with no antenna round
+     - slack open: setup -0.057 ns (``u_normalizer/held_exp[7]`` to ``u_adder/b_shift[3]``; 2 of 13,105 endpoints, -0.108 ns in all), hold +0.072 ns; clocks PASS; antenna FAIL 239 nets (no round yet); electrical FAIL on one SRAM address pin, 0.730 ns against 0.595 ns; the other checks not run
    * - E21
      - R45's power-grid database through placement, tree and global route with every stage's estimates scaled as sign-off scales the extracted capacitance (1.12 slow, 0.88 fast), 2 threads
      - setup -0.021 ns after the tree, +0.016 ns after global-route repair (scaled estimate; R45 read -0.356 ns on the same scaling), hold +0.076 ns
