@@ -29,13 +29,18 @@ corner, in long arithmetic chains of the correction engine. See "Open
 items".
 
 Since W2 the engine has been retimed cycle for cycle at its ports
-(`runs/prx_top_engine_retiming.rst`). The top's global route now meets
-setup after repair (+0.057 ns in R45, against -0.630 ns in W2), but
-detailed routing takes more: the ECO round on the routed main passes of
-R43 and R44 read -0.373 and -0.387 ns (E17, E18), and R45's routed main
-pass read -1.153 ns before the round (E20; its round did not run). No top of
-the retimed engine has been through sign-off yet, so the table below
-still gives W2's figures.
+(`runs/prx_top_engine_retiming.rst`), and the flow's estimates now carry
+sign-off's corner scaling of wire capacitance, with design repair aimed
+at 0.6 ns of data slew (`76d2e4f`): detailed routing had lost 0.6 to
+1.2 ns against the global routes, 0.41 ns of it to the missing scaling
+and the rest to weak fan-out trees under long routed loads (R45, E20).
+R45 (the retimed engine on the old estimates) went through the whole
+flow and sign-off S14: setup -0.470 ns, 12 antenna nets and 2 slew pins
+left after four antenna rounds. R46 (the new estimates) reads setup
+-0.057 ns at 2 of 13,105 endpoints after its ECO round (partial sign-off
+S16, before its antenna rounds); it has no full sign-off yet. The table
+below therefore still gives W2's figures for the top, the best full
+sign-off so far.
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 Any later RTL change needs a reason from a report, a review or a failing
@@ -108,13 +113,13 @@ rebuilds, unless another run is named.
 |---|---|---|---|
 | averaging throughput | 4 updates per cycle | 4.0 | F1, M2; S6 at `2d7bb69` |
 | correction | at most 96 cycles per position | 69.03 | S6, `2d7bb69` |
-| accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f`; W2 |
-| engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f`; W2 |
+| accumulate latency | at most 6 cycles | 4 (monitor) | X4, `f04ac4f`; W2; F2 on the retimed engine (`f7ad2f8`) |
+| engine read latency | at most 7 cycles | 3 (monitor) | X4, `f04ac4f`; W2; F2 (`f7ad2f8`) |
 | strobes on the same cycle | all four partitions | together in every run; flat hold slack at least +0.421 ns fast, setup met | X4 at `f04ac4f`; X7 (W2) |
 | idle standard-cell power | at most 15% of full load | 14.2% for the design on routed databases; top 12.1%, partitions 14.5 to 15.4% (the check's own per-partition 15% is missed by u_rx_a2) | P9 (W2); P8 on R32 and R37 |
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,890 (DELAY_DEPTH 32) | R5 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 31,632 | R16 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69`; W2 the same |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.924 ns, hold +0.046 ns) | R32, S6 at `2d7bb69`; W2 the same; S15 again on the retimed engine's RTL |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and record open; antenna and electrical failed only on their stale pending rows, removed since | W2, S13 (R37, S12: slack, antenna, electrical open) |
 | top setup at 8.70 ns, slow corner | no negative slack | -0.398 ns (78 of 12,805 endpoints, all in the engine's arithmetic chains); shift mode met | W2, S13 (R37: -0.863 ns; R35: -1.602 ns) |
 | hold, fast corner | no negative slack | +0.058 ns | W2, S13 |
@@ -159,14 +164,20 @@ rebuilds, unless another run is named.
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup misses by 0.398 ns in sign-off S13 (W2; 0.863 ns in S12 on
-  R37), in about 30-stage chains of the engine's normalizer, aligning
-  adder and multipliers. The engine's retiming (R40 to R45) brought the
-  global route from -0.630 to +0.057 ns, but the routed main passes still
-  read -0.373 ns (E17) and -0.387 ns (E18) after the ECO round, and
-  R45's routed main pass read -1.153 ns before the round (E20, round not
-  run). R45 has not been routed in the flow nor signed off. A second
-  ECO round stops on RSZ-0074 (E13).
+- Top setup misses by 0.398 ns in sign-off S13 (W2), in about 30-stage
+  chains of the engine's normalizer, aligning adder and multipliers. The
+  engine's retiming (R40 to R45) and the scaled estimates with a slew
+  target (R46) brought the miss after the ECO round to 0.057 ns at two
+  endpoints (S16, partial, before the antenna rounds); R45's full
+  sign-off S14 read -0.470 ns. R46 has no final layout with its antenna
+  rounds and no full sign-off: its first antenna round took 62 minutes,
+  and one short with VDD stood after its main routing pass. A second ECO
+  round stops on RSZ-0074 (E13).
+- Antenna rounds leave long gap trunks open when too few run (R45: 12
+  nets after four), and a diode on a trunk at its slew limit broke it
+  (S14). The flow now allows eight rounds and repairs slew with a 10%
+  margin (`4a89b9a`), not yet run. Diodes on every trunk load at global
+  route (E23) cost 0.7 ns on the wave paths and were not taken.
 - Flat timing through both levels (X7, W2) meets the clock limits
   (insertion 4.024 ns, skew 0.401 ns at the slow corner), hold and the
   strobes, and misses setup by the same paths as S13 (`flat_timing`).
