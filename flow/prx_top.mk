@@ -90,9 +90,9 @@ export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The ECO stage times the routed database with sign-off's corner parasitics and repairs slew, capacitance,
 # setup and hold in one round, then adds antenna rounds.
 export TOP_ECO_TIMING_ROUNDS := 1
-# Setup margin of the ECO round's repair on its estimates, in ns: R46's round reached +0.049 ns on the
-# estimates and -0.057 ns routed, and R45's antenna rounds after the round took another 0.117 ns.
-export TOP_ECO_SETUP_MARGIN := 0.2
+# Setup margin of the ECO round's repair on its estimates, in ns. On R46's routing a margin of 0.05 ns
+# reached +0.049 ns on the estimates and -0.057 ns routed; 0.2 ns reached +0.216 ns and -0.059 ns (E24).
+export TOP_ECO_SETUP_MARGIN := 0.05
 # Hold slack that the round's repair aims at on its estimates: 0.05 ns left -0.073 ns after routing (E14),
 # 0.1 ns left +0.060 ns (E15).
 export TOP_ECO_HOLD_SLACK := 0.1
