@@ -638,7 +638,7 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - global-route antenna estimate 118 nets (R46: 274); but setup -0.240 ns after repair (R46: -0.020 ns), the waves class from +0.469 to -0.240 ns, overflow 401 (R46: 204), hold +0.020 ns; the diodes were legalized up to 403 um from their loads. Without the lock, hold before repair read -1.101 ns (R46: +0.004 ns); stopped before its main routing pass
    * - E24
      - R46's ECO round with a setup margin of 0.2 ns and slew repaired with a 10% margin (``050576e``), on R46's final routed database in a folder of its own, 5 threads
-     - repair reached +0.216 ns on the estimates (R46's round with 0.05 ns: +0.049 ns), 510 nets rerouted (R46: 350); after the round setup -0.059 ns (R46: -0.057 ns), hold +0.073 ns, 1 slew pin; the margin went back to 0.05 ns
+     - repair reached +0.216 ns on the estimates (R46's round with 0.05 ns: +0.049 ns), 510 nets rerouted (R46: 350); after the round setup -0.059 ns (R46: -0.057 ns), TNS -0.121 ns, only the adder's shift counts missing (b_shift -0.059 ns, a_shift -0.014 ns; from the normalizer's held exponent through a 5-bit subtract of about 30 cells), hold +0.073 ns, 1 slew pin; the margin went back to 0.05 ns
    * - F2
      - make check-latency and check-four-state on the RTL of ``f7ad2f8`` (the four-state check on R45's synthesized netlist)
      - PASS; accumulate latency at most 4 cycles (limit 6), engine read at most 3 (limit 7), strobes at all four partitions in one cycle; no unknown output sample after reset
