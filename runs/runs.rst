@@ -639,6 +639,9 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - E24
      - R46's ECO round with a setup margin of 0.2 ns and slew repaired with a 10% margin (``050576e``), on R46's final routed database in a folder of its own, 5 threads
      - repair reached +0.216 ns on the estimates (R46's round with 0.05 ns: +0.049 ns), 510 nets rerouted (R46: 350); after the round setup -0.059 ns (R46: -0.057 ns), TNS -0.121 ns, only the adder's shift counts missing (b_shift -0.059 ns, a_shift -0.014 ns; from the normalizer's held exponent through a 5-bit subtract of about 30 cells), hold +0.073 ns, 1 slew pin; the margin went back to 0.05 ns
+   * - E25
+     - one antenna round on R46's ECO database with every placed cell locked while the diodes go in (a test of whether the rounds' cost comes from cells moved under routed wires), 5 threads
+     - no difference: repair_antennas legalizes only its 358 diode sites either way (494 diodes), and the router's first pass started from 14,075 violations as in R46's own first round; stopped after that pass
    * - F2
      - make check-latency and check-four-state on the RTL of ``f7ad2f8`` (the four-state check on R45's synthesized netlist)
      - PASS; accumulate latency at most 4 cycles (limit 6), engine read at most 3 (limit 7), strobes at all four partitions in one cycle; no unknown output sample after reset
