@@ -332,10 +332,18 @@ antenna rounds (``--only slack,electrical,antenna,clocks``):
 What is open on R46:
 
 - Its antenna rounds (ECO stage, four rounds as the flow of ``76d2e4f``
-  set them) took 62 minutes for the first round alone, against 16 in
-  R45: the router's later iterations stayed near 80 violations for 5 to
-  6 minutes each around the new diodes. R46 has no final layout with its
-  antenna rounds yet, and no full sign-off.
+  set them) are slow: the first took the antenna nets from 239 to 58 in
+  about 70 minutes (R45's first: 16), the router's later iterations
+  staying near 80 violations for 5 to 6 minutes each; the second took
+  them to 23 in 58 minutes and ended at its 20-iteration bound with 6
+  router violations. Each round's routing starts again from some 11,000
+  to 14,000 violations however few diodes it adds (11,686 in the third
+  round, for 23 nets), while the ECO round, which destroys only the
+  changed nets' wires around an incremental global route, rerouted in
+  about 10 minutes. Routing the antenna rounds the same incremental way
+  is the next change to try. Locking the other cells during antenna
+  repair changed nothing (E25). R46 has no final layout with its antenna
+  rounds yet, and no full sign-off.
 - One short with VDD (``u_engine/u_program/net13231``, Metal2 and Metal3
   at (1589.7, 1379.6) um) stood after the main pass's 20 iterations and
   after the ECO's routing pass.
