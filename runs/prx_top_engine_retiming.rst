@@ -340,9 +340,14 @@ What is open on R46:
   to 14,000 violations however few diodes it adds (11,686 in the third
   round, for 23 nets), while the ECO round, which destroys only the
   changed nets' wires around an incremental global route, rerouted in
-  about 10 minutes. Routing the antenna rounds the same incremental way
-  is the next change to try. Locking the other cells during antenna
-  repair changed nothing (E25). R46 has no final layout with its antenna
+  about 9 minutes. Routing the antenna rounds the same incremental way
+  gained nothing (E26: 14,288 violations after the first pass), nor did
+  locking the other cells during antenna repair (E25): the diodes, set
+  into a routed area, collide with the wires around them, so the cost
+  follows the number of diodes. Diodes placed before detailed routing,
+  where the long gap trunks need them, are the way left to try (E23 put
+  one on every trunk load and lost 0.7 ns on the wave paths to diodes
+  legalized up to 403 um away). R46 has no final layout with its antenna
   rounds yet, and no full sign-off.
 - One short with VDD (``u_engine/u_program/net13231``, Metal2 and Metal3
   at (1589.7, 1379.6) um) stood after the main pass's 20 iterations and
