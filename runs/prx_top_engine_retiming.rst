@@ -342,9 +342,10 @@ What is open on R46:
   changed nets' wires around an incremental global route, rerouted in
   about 9 minutes. Routing the antenna rounds the same incremental way
   gained nothing (E26: 14,288 violations after the first pass), nor did
-  locking the other cells during antenna repair (E25): the diodes, set
-  into a routed area, collide with the wires around them, so the cost
-  follows the number of diodes. Diodes placed before detailed routing,
+  locking the other cells during antenna repair (E25). The cost seems to
+  follow the diodes set into a routed area, which would collide with the
+  wires around them; the first pass's violations were not read to
+  confirm it. Diodes placed before detailed routing,
   where the long gap trunks need them, are the way left to try (E23 put
   one on every trunk load and lost 0.7 ns on the wave paths to diodes
   legalized up to 403 um away). R46 has no final layout with its antenna

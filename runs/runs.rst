@@ -644,7 +644,7 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - no difference: repair_antennas legalizes only its 358 diode sites either way (494 diodes), and the router's first pass started from 14,075 violations as in R46's own first round; stopped after that pass
    * - E26
      - antenna rounds routed as the ECO round routes: a full global route, then repair_antennas between global_route -start_incremental and -end_incremental, and only the changed nets' wires destroyed (239 nets), on R46's ECO database, 6 threads
-     - no gain: the router's first pass still started from 14,288 violations (R46's own first round: 14,075); the 494 diodes, set into a routed area, collide with the wires around them, so a round's cost follows the number of diodes rather than the nets rerouted; stopped after two passes
+     - no gain: the router's first pass still started from 14,288 violations (R46's own first round: 14,075); so a round's cost seems to follow the 494 diodes set into a routed area rather than the nets rerouted (the collisions themselves were not read); stopped after two passes
    * - F2
      - make check-latency and check-four-state on the RTL of ``f7ad2f8`` (the four-state check on R45's synthesized netlist)
      - PASS; accumulate latency at most 4 cycles (limit 6), engine read at most 3 (limit 7), strobes at all four partitions in one cycle; no unknown output sample after reset
