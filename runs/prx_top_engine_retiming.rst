@@ -348,8 +348,10 @@ What is open on R46:
   confirm it. Diodes placed before detailed routing,
   where the long gap trunks need them, are the way left to try (E23 put
   one on every trunk load and lost 0.7 ns on the wave paths to diodes
-  legalized up to 403 um away). R46 has no final layout with its antenna
-  rounds yet, and no full sign-off.
+  legalized up to 403 um away). The third round was stopped in its 11th
+  routing iteration, still at 125 router violations after about 40
+  minutes; R46 has no final layout with its antenna rounds, and no full
+  sign-off.
 - One short with VDD (``u_engine/u_program/net13231``, Metal2 and Metal3
   at (1589.7, 1379.6) um) stood after the main pass's 20 iterations and
   after the ECO's routing pass.

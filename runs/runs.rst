@@ -465,7 +465,7 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - prx_top_engine_retiming.rst
    * - R46
      - prx_top, R45's synthesis and floorplan with every stage's estimates corner scaled and a 0.6 ns data slew target in design repair (``76d2e4f``)
-     - ECO stage (placement to ECO in the flow at 4 threads, route stages at 10); its antenna rounds were still running when this record was written
+     - ECO stage (placement to ECO in the flow at 4 threads, route stages at 10); antenna rounds 239, 58, 23 nets (70 and 58 minutes), the third stopped in its 11th routing iteration (125 router violations, about 5 minutes an iteration); no final layout
      - -0.020 ns after repair (global route, scaled); -0.318 ns on the main pass, -0.057 ns after the ECO round (2 of 13,105 endpoints, -0.108 ns; S16)
      - -0.108 ns (S16)
      - +0.072 ns (S16)
