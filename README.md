@@ -170,8 +170,9 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   target (R46) brought the miss after the ECO round to 0.057 ns at two
   endpoints (S16, partial, before the antenna rounds); R45's full
   sign-off S14 read -0.470 ns. R46 has no final layout with its antenna
-  rounds and no full sign-off: its first antenna round took 62 minutes,
-  and one short with VDD stood after its main routing pass. A second ECO
+  rounds and no full sign-off: its antenna rounds took about 70 and 58
+  minutes (239, 58, 23 nets) and the third was stopped unconverged, and
+  one short with VDD stood after its main routing pass. A second ECO
   round stops on RSZ-0074 (E13).
 - Antenna rounds leave long gap trunks open when too few run (R45: 12
   nets after four), and a diode on a trunk at its slew limit broke it
