@@ -129,7 +129,7 @@ $(RX_BUILD)/stamps/synth: FORCE
 $(RX_NETLIST): $(RX_BUILD)/stamps/synth
 	rm -rf $(RX_ORFS)
 	mkdir -p $(RX_BUILD)/logs
-	{ time $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/prx_rx/config.mk \
+	{ time $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/prx_rx/config.mk \
 	    WORK_HOME=$(PROJECT_DIR)/$(RX_ORFS) NUM_CORES=$(THREADS) \
 	    VERILOG_FILES="$(abspath $(RX_RTL))" do-yosys-canonicalize do-yosys; } 2>&1 \
 	    | tee $(RX_BUILD)/logs/1_synth.log

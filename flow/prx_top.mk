@@ -23,7 +23,7 @@ $(PRX_TOP_BUILD)/synth/prx_top.v: $(PRX_TOP_RTL) $(PRX_TOP_SDC) flow/prx_top/con
     $(PRX_RX_VIEWS)/prx_rx_slow.lib
 	rm -rf $(PRX_TOP_ORFS)
 	mkdir -p $(@D) $(PRX_TOP_BUILD)/reports $(PRX_TOP_BUILD)/logs
-	{ time $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/prx_top/config.mk WORK_HOME=$(CURDIR)/$(PRX_TOP_ORFS) \
+	{ time $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/prx_top/config.mk WORK_HOME=$(CURDIR)/$(PRX_TOP_ORFS) \
 	    PRX_ROOT=$(CURDIR) SDC_FILE=$(abspath $(PRX_TOP_SDC)) PRX_RX_VIEWS=$(abspath $(PRX_RX_VIEWS)) NUM_CORES=4 \
 	    do-yosys-canonicalize do-yosys; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/synth.log
 	cp $(PRX_TOP_YOSYS) $@

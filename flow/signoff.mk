@@ -3,7 +3,8 @@
 # checks. -k carries on past a failure, so one run shows every miss.
 # The partition's sign-off runs beside the top's flow (-j2): the top's
 # synthesis waits for the partition's views, so the flow's synthesis steps
-# never overlap. The top's sign-off and the checks then run one after
+# never overlap, and each calls the flow's make with -j1, since its two
+# synthesis steps must run in order. The top's sign-off and the checks then run one after
 # another (-j1), since the checks read both levels' sign-off results.
 .PHONY: signoff top-signoff
 signoff:
