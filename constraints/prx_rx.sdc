@@ -46,29 +46,35 @@ set_load 0.050 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Ports fed straight from the top's pins keep the top's pin budget plus 1.2 ns for its port buffer and
-# wire, since the top has no flop of its own on them.
+# Ports fed straight from the top's pins keep the top's pin budget plus the top's port buffer and wire,
+# since the top has no flop of its own on them. The scan chains cross a side gap and an engine band
+# between partition and pin, so their share is that of the routed top (doc/spec.rst).
 set passing 1.2
+set passing_in 1.7
+set passing_out 2.2
 if {$mode eq "shift"} {
     set half [expr {0.5 * $period}]
-    set through_inputs [get_ports {adc_data* scan_in*}]
+    set lane [get_ports adc_data*]
+    set chain_inputs [get_ports scan_in*]
     set own_inputs {}
     foreach port $data_inputs {
-        if {$port ni $through_inputs} {
+        if {$port ni $lane && $port ni $chain_inputs} {
             lappend own_inputs $port
         }
     }
     set_input_delay {*}$outside -max $half $own_inputs
-    set_input_delay {*}$outside -max [expr {$half + $passing}] $through_inputs
+    set_input_delay {*}$outside -max [expr {$half + $passing}] $lane
+    set_input_delay {*}$outside -max [expr {$half + $passing_in}] $chain_inputs
     set_input_delay {*}$outside -min 0.0 $data_inputs
+    set_input_delay {*}$outside -min -0.15 $lane
     set_output_delay {*}$outside -max $half [get_ports {wave_* cfg_rdata*}]
-    set_output_delay {*}$outside -max [expr {$half + $passing}] [get_ports scan_out*]
+    set_output_delay {*}$outside -max [expr {$half + $passing_out}] [get_ports scan_out*]
     set_output_delay {*}$outside -min 0.0 [all_outputs]
 } else {
     # converter lane, straight from the top's pins
     set lane [get_ports adc_data*]
-    set_input_delay {*}$outside -max 4.30 $lane
-    set_input_delay {*}$outside -min 0.0 $lane
+    set_input_delay {*}$outside -max 5.30 $lane
+    set_input_delay {*}$outside -min -0.15 $lane
 
     # strobes from the sequencer in the top's north band
     set strobes [get_ports {rx_wake gate_start nco_reset}]
@@ -84,13 +90,13 @@ if {$mode eq "shift"} {
 
     # bank port into the write crossbar
     set bank_port [get_ports wave_*]
-    set_output_delay {*}$outside -max 4.00 $bank_port
+    set_output_delay {*}$outside -max 6.70 $bank_port
     set_output_delay {*}$outside -min 0.0 $bank_port
 
     # test ports at half the period
     set test_inputs [get_ports {scan_en test_mode scan_in*}]
-    set_input_delay {*}$outside -max [expr {0.5 * $period + $passing}] $test_inputs
+    set_input_delay {*}$outside -max [expr {0.5 * $period + $passing_in}] $test_inputs
     set_input_delay {*}$outside -min 0.0 $test_inputs
-    set_output_delay {*}$outside -max [expr {0.5 * $period + $passing}] [get_ports scan_out*]
+    set_output_delay {*}$outside -max [expr {0.5 * $period + $passing_out}] [get_ports scan_out*]
     set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 }

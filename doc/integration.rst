@@ -419,25 +419,40 @@ Partition
 One set of budgets serves all four placements of ``prx_rx``. They are set in
 ``constraints/prx_rx.sdc`` and derived in ``doc/spec.rst``, and count from
 the mean arrival of ``clk`` at the partition's own registers. Every minimum
-delay is 0 ns, and every port has 20 ns in shift.
+delay is 0 ns except the lane's.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - func
+     - shift
    * - ``adc_data`` in
-     - 4.30 ns
+     - 5.30 ns, minimum -0.15 ns
+     - 21.2 ns, minimum -0.15 ns
    * - ``rx_wake``, ``gate_start``, ``nco_reset`` in
      - 2.50 ns
+     - 20 ns
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``rst_n`` in
      - 3.50 ns
+     - 20 ns
    * - ``cfg_rdata`` out
      - 3.50 ns
+     - 20 ns
    * - ``wave_valid``, ``wave_pos``, ``wave_i``, ``wave_q`` out
-     - 3.00 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
-     - 4.35 ns (half the period)
+     - 6.70 ns
+     - 20 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in`` in
+     - 6.05 ns
+     - 21.7 ns (``scan_in``)
+   * - ``scan_out`` out
+     - 6.55 ns
+     - 22.2 ns
+
+The lane, wave and scan budgets were derived again from the routed top of
+R47s after release 1.0. That release was built with the earlier set (lane
+4.30 ns with a minimum of 0, wave 4.00 ns, scan ports 5.55 ns in func and
+21.2 ns in shift), which its top misses.
 
 The table of the top's share against these budgets is produced by
 ``make check-budgets``. It times the assembled top in OpenSTA from the

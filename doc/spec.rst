@@ -413,9 +413,9 @@ column, 1.61 + 1.54 = 3.15 mm.
      - 20 ns (50% of 40 ns)
      - 19.75 ns
 
-Every minimum delay is 0 ns. The top's data at an input may change no
-earlier than the partition's mean clock arrival, and the top must not need
-an output held past it.
+Every minimum delay is 0 ns except the lane's (below). The top's data at
+an input may change no earlier than the partition's mean clock arrival,
+and the top must not need an output held past it.
 
 Two budgets were moved once the first routed top was measured:
 
@@ -426,7 +426,59 @@ Two budgets were moved once the first routed top was measured:
   shift mode), which left the top's port buffer and wire no room. They now
   keep the top's pin budget plus 1.2 ns.
 
-The lane has no room on its hold side. A lane bit may change at the top's
+The routed top (R47s) then measured the top's share in every placement
+(``make check-budgets``, B3), and the lane, wave and scan budgets were
+derived again from it, each as the worst share of the four placements
+and both corners plus a margin of about 0.25 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - worst share (B3)
+     - budget before
+     - budget now
+   * - ``adc_data`` in, maximum
+     - 5.026 ns (b1, slow)
+     - 4.30 ns
+     - 5.30 ns
+   * - ``adc_data`` in, minimum
+     - -0.098 ns (a2, slow)
+     - 0 ns
+     - -0.15 ns
+   * - ``wave_*`` out
+     - 6.427 ns (a2, slow)
+     - 4.00 ns
+     - 6.70 ns
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in (func)
+     - 5.775 ns (b1, slow)
+     - 5.55 ns
+     - 6.05 ns
+   * - ``scan_out`` out (func)
+     - 6.296 ns (b2, slow)
+     - 5.55 ns
+     - 6.55 ns
+   * - ``scan_in`` in, ``scan_out`` out (shift)
+     - 21.425 and 21.946 ns
+     - 21.2 ns
+     - 21.7 and 22.2 ns
+
+The routes behind these shares are longer than the estimate: the wave
+crosses the side gap and the pair channel on repeated Metal5 trunks, the
+lane passes the top's port buffer and its hold cells, and the scan
+chains pass the engine band. The partition had the room: with the old
+budgets its own worst slack on these ports was 2.79 ns (lane), 3.02 ns
+(wave), 1.57 ns (scan in) and 1.91 ns (scan out) at the slow corner, and
+0.047 ns of hold on the lane at the fast corner (S15's layout, read from
+the hand-off H2). The new lane minimum makes the partition's hold repair
+keep 0.15 ns more on the lane. Rebuilt under the new budgets from its
+synthesis (B4), the partition passed every sign-off check (setup
++0.664 ns, hold +0.040 ns), and R47s's top with that partition met every
+budget in every placement, corner and mode, with flat timing still met
+(X10: setup +0.001 ns, hold +0.073 ns). No top has yet been routed
+against the rebuilt partition.
+
+Before that, the lane had no room on its hold side. A lane bit may change at the top's
 mean clock arrival plus its port buffer, and the partition must have
 sampled it by then. The tree stage aligns the middle of the partition's
 earliest and latest register arrivals with the top's mean, but the

@@ -693,3 +693,24 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
    * - F2
      - make check-latency and check-four-state on the RTL of ``f7ad2f8`` (the four-state check on R45's synthesized netlist)
      - PASS; accumulate latency at most 4 cycles (limit 6), engine read at most 3 (limit 7), strobes at all four partitions in one cycle; no unknown output sample after reset
+   * - H2
+     - ``make handoff`` on R47s (S19) and the partition's S15 layout, in the build folder
+     - every view written and checked against the checksums that S19 and S15 recorded; all four SDCs read back in OpenSTA without a warning; both levels' verdicts PASS; 5 minutes
+   * - B3
+     - ``make check-budgets`` on H2 (R47s)
+     - BUDGETS FAIL: wave 6.427 ns against 4.0 ns (a2), lane 5.026 ns against 4.3 ns (b1) and minimum -0.098 ns against 0 (a2), scan_in 5.775 ns and scan_out 6.296 ns against 5.55 ns at the slow corner; strobes, configuration, read data and reset met (``runs/prx_rx_budgets.rst``)
+   * - A1
+     - a strict copy of the kit's antenna deck (only a diode of over 0.16 um2 protects a gate) on R47s's GDS, KLayout, 19 minutes
+     - nine gates behind partition inputs at ratios of 434 to 1,131 (hold buffers on ``cfg_we``, ``cfg_wdata``, ``cfg_addr``, ``nco_reset`` in all four partitions), four SRAM input gates at 221 to 270, one flop at 201.4; sign-off and the kit's deck pass them all (``runs/prx_rx_port_diodes.rst``)
+   * - D1
+     - the partition from its tree with a diode on every input port but ``clk`` (41), 4 threads, in a folder of its own; sign-off on a copy of its configuration
+     - first try: parasitics failed on 34 port nets (bracketed diode names); with plain names every check passed but the copy's record; setup +0.890 ns, hold +0.048 ns
+   * - A2
+     - the strict deck on R47s's top streamed again with D1's partition GDS
+     - the nine partition gates gone; the four SRAM inputs (221 to 270) and the flop (201.4) remain
+   * - B4
+     - the partition built again from its synthesis with budgets derived from B3 and D1's diodes (4 threads, 19 minutes), signed off on a copy of its configuration, and the budget check on R47s's top with it (its SDCs resolved into a hand-off folder of their own)
+     - partition: every check passed but the copy's record, setup +0.664 ns, hold +0.040 ns; BUDGETS PASS in every placement, corner and mode (tightest: lane minimum -0.123 ns against -0.15 ns, wave 6.471 ns against 6.70 ns, both a2)
+   * - X10
+     - ``checks/check_flat.sh`` on S19's top (R47s) with B4's partition netlist and parasitics
+     - FLAT PASS: setup +0.001 ns slow func, hold +0.229 ns slow and +0.073 ns fast; insertion 4.061 ns, skew 0.361 ns slow; strobes PASS

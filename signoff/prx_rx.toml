@@ -22,11 +22,12 @@ sdc = ["constraints/prx_rx.sdc"]
 # Budgets hold in all four placements. The lane comes straight from the
 # top's pins. The inner edge is registered at both ends, and the top's share
 # covers its flop, the longest route of the floorplan at 0.5 ns/mm and the
-# hierarchy's clock skew of 0.8 ns.
+# hierarchy's clock skew of 0.8 ns. The lane and the wave take the shares
+# of the routed top, with their margin (doc/spec.rst).
 [[timing.port]]
 name = "adc_data*"
 modes = ["func"]
-input_ns = [0.0, 4.3]
+input_ns = [-0.15, 5.3]
 
 [[timing.port]]
 name = "rx_wake"
@@ -57,7 +58,7 @@ output_ns = [0.0, 3.5]
 [[timing.port]]
 name = "wave_*"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 6.7]
 
 [[timing.port]]
 name = "scan_*"
