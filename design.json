@@ -75,7 +75,8 @@
       "+test=regs",
       "+test=resets",
       "+test=reset_traffic",
-      "+test=workload +ready=random"
+      "+test=workload +ready=random",
+      "+test=conflicts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -517,10 +517,19 @@ both are correct, because the two requests come from different clocks, or
 because the master cannot choose the clk cycle in which a register access
 lands. A ``sync_pulse`` high at the pins in cycle c is decided in cycle
 c + 1. The last column names the testbench run (``doc/verification.rst``)
-or the RTL assertion that exercises the case. The assertions
+or the RTL assertion that exercises the case, and for the ``conflicts`` run
+its sub-test. The assertions
 ``port_a_single_owner``, ``no_read_of_pending_update``,
 ``one_update_per_bank``, ``accumulate_latency``, ``single_requester``,
 ``engine_read_latency`` and ``strobes_aligned`` are active in every run.
+
+The ``conflicts`` sub-tests sweep a pin event one clk cycle at a time
+against a register access. The cycle in which a write lands is not visible
+at the ports, so where the same-cycle outcome equals that of one order, the
+sweep shows that every cycle gives one of the two outcomes and that they
+change over once, but not which cycle holds the change. CLEAR_POINT in the
+start cycle has an outcome of its own, and the sweeps of ``TERM_COMMIT`` and
+of a term write take the start cycle from it.
 
 Banks, pulses and the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,17 +569,17 @@ Banks, pulses and the engine
        stream
      - Accepted into the next point. The engine starts that point only after
        the last beat of the previous one has left it.
-     - not covered
+     - ``conflicts`` stream_tail
    * - raw read while the engine reads
      - Refused at once with data 0 and READBACK_REFUSED.
      - ``regs``
    * - engine start falling due during a raw read
      - The start waits until the read has returned, at most 5 cycles.
-     - not covered
+     - ``conflicts`` start_during_read
    * - raw read after the engine's last bank read, while results still
        stream
      - Performed.
-     - not covered
+     - ``conflicts`` stream_tail
 
 Commits, staging and terms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -592,15 +601,15 @@ Commits, staging and terms
      - The pulse is accepted with the old settings, and the commit waits
        until that point is empty again. A pulse decided one cycle after the
        commit is the first with the new settings.
-     - not covered
+     - ``conflicts`` commit_decision
    * - ``RX_COMMIT`` against an engine start
      - Cannot meet, because a commit needs both counts at zero and a start
        needs a closed point.
-     - not covered
+     - ``conflicts`` commit_start
    * - ``RX_COMMIT`` against a partition register access
      - The COMMIT write takes the partition bus first, and an access that
        claims the bus in the same cycle follows one cycle later.
-     - not covered
+     - ``conflicts`` commit_access
    * - staging write (receiver or broadcast window, AVG_COUNT, GATE_DELAY)
        with no ``RX_COMMIT`` since the last accepted pulse
      - Changes only the staging copy. Pulses in flight and later pulses keep
@@ -614,7 +623,8 @@ Commits, staging and terms
        pulse. Per-receiver words then apply without a further
        ``RX_COMMIT``, and timing words can leave the partitions and the top
        with different R, S or P, which corrupts the point.
-     - not covered
+     - ``conflicts`` load_write (per-receiver word and AVG_COUNT, not the
+       corrupted point)
    * - ``TERM_COMMIT`` while the point fills or the engine runs
      - Pending (TERM_COMMIT_PENDING) for the next start. A closed point with
        CORRECT at 1 starts as soon as the commit arrives.
@@ -623,18 +633,19 @@ Commits, staging and terms
        before one start
      - The commit in the start cycle stays pending for the following point.
        Two commits before one start count once.
-     - not covered
+     - ``conflicts`` term_commit_start, term_commit_twice
    * - term write while the engine runs
      - Reaches only the load buffer and applies from the next start.
      - ``terms``
    * - term write after ``TERM_COMMIT`` and before the start it arms
-     - Not allowed. The start copies the buffer as it stands, so the write
-       is taken by that start, unless it lands in the start cycle itself.
-     - not covered
+     - Not allowed. The start copies the buffer in the cycle after the start
+       cycle, so a write that lands in the start cycle or earlier is taken by
+       that start, and a later one applies from the next start.
+     - ``conflicts`` term_write_armed
    * - CORRECT cleared while the engine runs
      - The point completes. CORRECT decides only whether a closed point
        starts.
-     - not covered
+     - ``conflicts`` correct_cleared
 
 Register writes against pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,8 +659,8 @@ Register writes against pulses
    * - ENABLE written
      - Applies to pulses decided after the write lands, order free at the
        landing cycle. A pulse in flight completes after ENABLE clears.
-     - ``spacing``, ``regs`` (away from the landing cycle), the pulse in
-       flight is not covered
+     - ``spacing``, ``regs`` (away from the landing cycle), ``conflicts``
+       enable_in_flight
    * - CLEAR_POINT on a point closed with CORRECT at 0
      - Both counts clear, and the next pulse of each direction writes its
        sums instead of adding.
@@ -657,15 +668,15 @@ Register writes against pulses
    * - CLEAR_POINT while a pulse is in flight or the point still fills
      - Both counts clear. A pulse in flight still writes its updates, and the
        next pulse of its direction overwrites them.
-     - not covered
+     - ``conflicts`` clear_in_flight
    * - CLEAR_POINT in the decision cycle of an accepted pulse
      - The pulse is the first of the new point (count 1, its updates write).
-     - not covered
+     - ``conflicts`` clear_in_decision
    * - CLEAR_POINT while the engine reads, or in the cycle of an engine
        start
      - Ignored while the engine reads. In the start cycle the counts clear
        and the engine still corrects the point.
-     - not covered
+     - ``conflicts`` clear_in_engine
    * - ``sync_nco_reset`` with or without a pulse
      - Forwarded outside reset, whatever ENABLE, the point and the sequencer
        are doing.
@@ -684,23 +695,23 @@ Reads and clears during updates
      - The word is taken in one clk cycle, so its bits never come from two
        cycles (PULSE_COUNT holds both directions in one word). Events within
        a few cycles of the sample are order free.
-     - ``regs`` (STATUS and REFUSED during a pulse), UPDATES and
-       UPDATE_CYCLES during updates are not covered
+     - ``regs`` (STATUS and REFUSED during a pulse), ``conflicts``
+       update_reads
    * - W1C write to STATUS in the cycle of a new event
      - The flag stays set.
-     - not covered
+     - ``conflicts`` status_clear (the REFUSED flag)
    * - clearing write to REFUSED, UPDATES or UPDATE_CYCLES in a cycle with a
        new event
      - The event is counted in the new value.
-     - not covered
+     - ``conflicts`` refused_clear, update_clear
    * - multi-byte partition word (FREQ, OFFSET, POSITIONS) read around the
        wake that loads the active copy
      - Each byte read is one access, so the bytes can come from the old and
        the new active copy.
-     - not covered
+     - ``conflicts`` word_across_load
    * - ENGINE_CYCLES read during a run
      - Returns the cycles counted so far.
-     - not covered
+     - ``conflicts`` engine_cycles_read
 
 Result stream
 ~~~~~~~~~~~~~
@@ -721,12 +732,13 @@ Result stream
    * - ``res_ready`` low after the engine's last bank read
      - The point opens and pulses are accepted. The next start waits until
        the last beat has left the engine.
-     - not covered
+     - ``conflicts`` stream_tail
    * - ENGINE_BUSY against the pins
      - ENGINE_BUSY falls when the last beat leaves the engine, while up to
        two beats can still wait at the pins. POINT_DONE is set when the last
        beat is taken.
-     - ``regs`` (POINT_DONE after a point), the two-beat gap is not covered
+     - ``regs`` (POINT_DONE after a point), ``conflicts`` stream_tail (the
+       two-beat gap)
 
 Register port and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,16 +775,16 @@ Register port and resets
      - ``resets``
    * - one reset asserted while the other is already low, in either order
      - The access in flight has no effect and is not acknowledged.
-     - not covered
+     - ``conflicts`` staggered_resets
    * - both resets asserted, ``reg_rst_n`` released first, request raised
        before ``rst_n`` is released
      - The request waits, and is performed and acknowledged after the clk
        domain leaves reset.
-     - not covered
+     - ``conflicts`` release_order
    * - both resets asserted, ``rst_n`` released first
      - The clk domain starts with no access in flight, and the first request
        after ``reg_rst_n`` ends is served normally.
-     - not covered
+     - ``conflicts`` release_order
    * - ``reg_ack`` during a reset
      - Never rises while either domain is in reset.
      - ``resets``, ``reset_traffic`` (testbench monitor)
@@ -811,7 +823,7 @@ The top never drives the first, third or fourth case below.
      - not covered
    * - staging write in the cycle of a load
      - The active copy takes the old value, and the new one stays staged.
-     - not covered
+     - ``conflicts`` load_write, driven through the receiver window
    * - ``rx_wake`` while the partition is busy
      - Restarts the pulse.
      - not covered

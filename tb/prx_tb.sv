@@ -1585,6 +1585,1012 @@ module prx_tb;
         expect_raw(0, 1, 15, {what, ", position 15"});
     endtask
 
+    // CONFLICTS RUN
+    // Sweeps place a register access and a pin event on exact relative
+    // cycles. The request is taken at a chosen reg_clk edge, so the access
+    // lands a fixed number of clk cycles after the first clk edge that follows
+    // it, and the pin event is counted from that clk edge.
+    localparam real STAGGER_NS = 50.0;
+    localparam int SWEEP_CLASSES = 3;
+
+    int conflict_control = CONTROL_ENABLE | CONTROL_CORRECT;
+    int start_offset = 0;                   // offset at which CLEAR_POINT lands in the start cycle
+    int active_set = 0;
+    int set_gate_len [2] = '{8, 6};
+    int set_positions [2] = '{4, 3};
+
+    function automatic longint clk_cycle_after(real time_ns);
+        return longint'($floor((time_ns - CLK_START_NS) / clk_period_ns)) + 2;
+    endfunction
+
+    function automatic void plan_take(input int lead, output real take_ns, output longint take_cycle);
+        real earliest;
+        longint edge_index;
+        earliest = $realtime + lead * clk_period_ns + 2.0 * REG_PERIOD_NS;
+        edge_index = longint'($ceil((earliest - REG_START_NS) / REG_PERIOD_NS));
+        take_ns = REG_START_NS + edge_index * REG_PERIOD_NS;
+        take_cycle = clk_cycle_after(take_ns);
+    endfunction
+
+    // The request rises just after the reg_clk edge before take_ns.
+    task automatic transfer_at(input real take_ns, input logic write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data);
+        int status;
+        read_data = '0;
+        if ($realtime > take_ns - 1.5 * REG_PERIOD_NS) begin
+            fail($sformatf("access to %h planned for %0.1f ns at %0.1f ns", address, take_ns, $realtime));
+            return;
+        end
+        #(take_ns - 1.5 * REG_PERIOD_NS - $realtime);
+        reg_transfer(write, address, data, read_data, status);
+        if (status != TRANSFER_DONE) fail($sformatf("timed access to %h not completed", address));
+    endtask
+
+    task automatic read_timed(input logic [15:0] address, output logic [31:0] data, output longint take_cycle);
+        real take_ns;
+        plan_take(0, take_ns, take_cycle);
+        transfer_at(take_ns, 1'b0, address, '0, data);
+    endtask
+
+    task automatic pulse_at(input longint cycle, input logic direction);
+        if (clk_cycle >= cycle) begin
+            fail($sformatf("pulse planned for cycle %0d at cycle %0d", cycle, clk_cycle));
+            return;
+        end
+        clk_wait_until(cycle);
+        sync_pulse = 1'b1;
+        sync_dir = direction;
+        clk_wait(1);
+        sync_pulse = 1'b0;
+        sync_dir = 1'b0;
+    endtask
+
+    task automatic wait_pulse(input logic direction);
+        longint pulse_cycle;
+        send_pulse(direction, pulse_cycle);
+        clk_wait_until(pulse_cycle + pulse_cycles());
+    endtask
+
+    task automatic send_point();
+        wait_pulse(1'b0);
+        wait_pulse(1'b1);
+    endtask
+
+    task automatic clear_point();
+        reg_write(ADDR_CONTROL, 32'(conflict_control | CONTROL_CLEAR_POINT));
+    endtask
+
+    // res_ready falls at the drive point after the given total of beats is taken
+    task automatic hold_ready_after(input int beats);
+        if (beat_count >= beats) fail($sformatf("beat %0d already taken before res_ready fell", beats));
+        while (beat_count < beats) @(posedge clk);
+        #(CLK_DRIVE_NS);
+        res_ready = 1'b0;
+    endtask
+
+    task automatic wait_beats(input string what);
+        wait_status_clear(STATUS_ENGINE_BUSY, 4000, what);
+        clk_wait(8);
+        if (beat_count != expect_beats) fail($sformatf("%s: %0d result beats, expected %0d", what, beat_count, expect_beats));
+    endtask
+
+    // I words of all four receivers at one position
+    task automatic expect_sums(input int direction, input int pulses, input int position, input string what);
+        for (int r = 0; r < 4; r++)
+            expect_reg(raw_address(direction, r, 0, position), 32'(wave_i[r] * pulses), $sformatf("%s, receiver %0d", what, r));
+    endtask
+
+    function automatic void expect_set(int index);
+        cfg_gate_len = set_gate_len[index];
+        cfg_positions = set_positions[index];
+        for (int r = 0; r < 4; r++) dc_wave(lane_value[r], cfg_rate, cfg_gate_len, cfg_shift, wave_i[r], wave_q[r]);
+    endfunction
+
+    function automatic longint set_wave(int index);
+        longint wave_real;
+        longint wave_imag;
+        dc_wave(lane_value[0], cfg_rate, set_gate_len[index], cfg_shift, wave_real, wave_imag);
+        return wave_real;
+    endfunction
+
+    task automatic stage_set(input int index);
+        reg_write(ADDR_BROADCAST + RX_GATE_LEN, 32'(set_gate_len[index] - 1));
+        reg_write(ADDR_BROADCAST + RX_POSITIONS_LO, 32'(set_positions[index] - 1));
+    endtask
+
+    task automatic commit_average(input int avg);
+        reg_write(ADDR_AVG_COUNT, 32'(avg - 1));
+        reg_write(ADDR_RX_COMMIT, 32'h1);
+        wait_status_clear(STATUS_RX_COMMIT_PENDING, 2000, "RX_COMMIT of a new average count");
+        cfg_avg = avg;
+    endtask
+
+    // A sweep's classes must rise with the offset, never fall back, and
+    // every class from 0 to last must occur.
+    function automatic void check_sweep(input string what, input int outcome [$], input int last);
+        int count [SWEEP_CLASSES];
+        string pattern;
+        pattern = "";
+        for (int k = 0; k < SWEEP_CLASSES; k++) count[k] = 0;
+        foreach (outcome[i]) begin
+            pattern = {pattern, $sformatf("%0d", outcome[i])};
+            if (outcome[i] >= 0 && outcome[i] < SWEEP_CLASSES) count[outcome[i]]++;
+            if (i > 0 && outcome[i] < outcome[i - 1]) fail($sformatf("%s: outcome returns to an earlier class (%s)", what, pattern));
+        end
+        for (int k = 0; k <= last; k++)
+            if (count[k] == 0) fail($sformatf("%s: outcome %0d never seen (%s)", what, k, pattern));
+        note($sformatf("%s: outcomes by offset %s", what, pattern));
+    endfunction
+
+    // stream_tail: results still stream after the last bank read
+    task automatic conflict_stream_tail();
+        logic [31:0] data;
+        int first;
+
+        note("conflicts stream_tail");
+        first = beat_count;
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        expect_dc_point(1, 1);
+        send_point();
+        hold_ready_after(first + 4 * cfg_positions - 3);
+        clk_wait(100);
+        expect_bits(ADDR_STATUS, STATUS_PULSE_BUSY | STATUS_ENGINE_BUSY | STATUS_POINT_CLOSED | STATUS_POINT_DONE,
+                    STATUS_ENGINE_BUSY, "stream_tail: last beat held in the engine");
+        expect_reg(ADDR_PULSE_COUNT, 32'h0, "stream_tail: point open after the last bank read");
+
+        reg_read(raw_address(0, 1, 0, cfg_positions - 1), data);
+        if (data !== 32'(wave_i[1])) fail($sformatf("stream_tail: raw read while results stream returned %h, expected %h", data, 32'(wave_i[1])));
+        expect_bits(ADDR_STATUS, STATUS_READBACK_REFUSED, 32'h0, "stream_tail: raw read while results stream");
+
+        reg_write(ADDR_REFUSED, 32'h0);
+        send_point();
+        expect_reg(ADDR_REFUSED, 32'h0, "stream_tail: pulses while results stream");
+        expect_reg(ADDR_PULSE_COUNT, 32'h0001_0001, "stream_tail: next point");
+        expect_sums(1, 1, 0, "stream_tail: next point's sums");
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        clk_wait(50);
+        expect_bits(ADDR_STATUS, STATUS_ENGINE_BUSY | STATUS_POINT_CLOSED | STATUS_TERM_COMMIT_PENDING,
+                    STATUS_ENGINE_BUSY | STATUS_POINT_CLOSED | STATUS_TERM_COMMIT_PENDING, "stream_tail: start waits for the last beat");
+        if (beat_count != first + 4 * cfg_positions - 3) fail($sformatf("stream_tail: %0d beats taken with res_ready low", beat_count - first));
+
+        // two beats wait at the pins after ENGINE_BUSY falls
+        expect_dc_point(1, 1);
+        set_ready(1'b1);
+        while (beat_count < first + 4 * cfg_positions) @(posedge clk);
+        reg_write(ADDR_STATUS, STATUS_POINT_DONE);
+        hold_ready_after(first + 8 * cfg_positions - 2);
+        wait_status_clear(STATUS_ENGINE_BUSY, 4000, "stream_tail: second point");
+        if (!res_valid) fail("stream_tail: no beat waits at the pins after ENGINE_BUSY fell");
+        expect_bits(ADDR_STATUS, STATUS_POINT_DONE | STATUS_TERM_COMMIT_PENDING, 32'h0, "stream_tail: beats still at the pins");
+        if (beat_count != first + 8 * cfg_positions - 2) fail($sformatf("stream_tail: %0d beats of the second point taken", beat_count - first - 4 * cfg_positions));
+        set_ready(1'b1);
+        clk_wait(8);
+        if (beat_count != expect_beats) fail($sformatf("stream_tail: %0d result beats, expected %0d", beat_count, expect_beats));
+        expect_bits(ADDR_STATUS, STATUS_POINT_DONE, STATUS_POINT_DONE, "stream_tail: last beat taken");
+        reg_write(ADDR_STATUS, STATUS_POINT_DONE);
+    endtask
+
+    // correct_cleared: CORRECT cleared while the engine runs
+    task automatic conflict_correct_cleared();
+        note("conflicts correct_cleared");
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        expect_dc_point(1, 1);
+        set_ready(1'b0);
+        send_point();
+        expect_bits(ADDR_STATUS, STATUS_ENGINE_BUSY, STATUS_ENGINE_BUSY, "correct_cleared: engine started");
+        reg_write(ADDR_CONTROL, CONTROL_ENABLE);
+        set_ready(1'b1);
+        wait_beats("correct_cleared");
+        expect_reg(ADDR_PULSE_COUNT, 32'h0, "correct_cleared: counts after the point");
+        expect_bits(ADDR_STATUS, STATUS_POINT_DONE | STATUS_POINT_CLOSED, STATUS_POINT_DONE, "correct_cleared: point done");
+        reg_write(ADDR_CONTROL, 32'(conflict_control));
+        reg_write(ADDR_STATUS, STATUS_POINT_DONE);
+    endtask
+
+    // term_commit_twice: two commits before one start count once
+    task automatic conflict_term_commit_twice();
+        note("conflicts term_commit_twice");
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        expect_dc_point(1, 1);
+        send_point();
+        wait_beats("term_commit_twice: first point");
+        expect_bits(ADDR_STATUS, STATUS_TERM_COMMIT_PENDING, 32'h0, "term_commit_twice: two commits before one start");
+        send_point();
+        clk_wait(50);
+        expect_bits(ADDR_STATUS, STATUS_POINT_CLOSED | STATUS_ENGINE_BUSY | STATUS_TERM_COMMIT_PENDING, STATUS_POINT_CLOSED,
+                    "term_commit_twice: second point waits for its own commit");
+        if (beat_count != expect_beats) fail("term_commit_twice: beats without a commit");
+        expect_dc_point(1, 1);
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        wait_beats("term_commit_twice: second point");
+    endtask
+
+    // clear_in_engine: CLEAR_POINT while the engine reads, and swept over the start cycle
+    task automatic conflict_clear_in_engine();
+        logic [31:0] data;
+        logic [31:0] status;
+        logic [31:0] counts;
+        real take_ns;
+        longint take_cycle;
+        int outcome [$];
+        int start_cases;
+
+        note("conflicts clear_in_engine");
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        expect_dc_point(1, 1);
+        set_ready(1'b0);
+        send_point();
+        clear_point();
+        expect_reg(ADDR_PULSE_COUNT, 32'h0001_0001, "clear_in_engine: CLEAR_POINT while the engine reads");
+        set_ready(1'b1);
+        wait_beats("clear_in_engine: point after an ignored CLEAR_POINT");
+        expect_reg(ADDR_PULSE_COUNT, 32'h0, "clear_in_engine: counts after the point");
+
+        // classes: 0 CLEAR_POINT after the start, 1 in the start cycle, 2 before it
+        start_cases = 0;
+        for (int offset = -4; offset <= 8; offset++) begin
+            reg_write(ADDR_TERM_COMMIT, 32'h1);
+            wait_pulse(1'b0);
+            set_ready(1'b0);
+            plan_take(pulse_cycles() + 20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_CONTROL, 32'(conflict_control | CONTROL_CLEAR_POINT), data);
+                pulse_at(take_cycle - pulse_cycles() + offset, 1'b1);
+            join
+            clk_wait(20);
+            reg_read(ADDR_STATUS, status);
+            reg_read(ADDR_PULSE_COUNT, counts);
+            if ((status & STATUS_ENGINE_BUSY) == 0 && counts == 0 && (status & STATUS_TERM_COMMIT_PENDING) != 0) begin
+                outcome.push_back(2);
+            end else if ((status & STATUS_ENGINE_BUSY) != 0 && (status & STATUS_TERM_COMMIT_PENDING) == 0 && counts == 0) begin
+                outcome.push_back(1);
+                start_offset = offset;
+                start_cases++;
+            end else if ((status & STATUS_ENGINE_BUSY) != 0 && (status & STATUS_TERM_COMMIT_PENDING) == 0 && counts == 32'h0001_0001) begin
+                outcome.push_back(0);
+            end else begin
+                outcome.push_back(-1);
+                fail($sformatf("clear_in_engine offset %0d: STATUS %h, PULSE_COUNT %h", offset, status, counts));
+            end
+            if ((status & STATUS_ENGINE_BUSY) != 0) expect_dc_point(1, 1);
+            set_ready(1'b1);
+            wait_beats($sformatf("clear_in_engine offset %0d", offset));
+            expect_reg(ADDR_PULSE_COUNT, 32'h0, $sformatf("clear_in_engine offset %0d: counts after the trial", offset));
+        end
+        check_sweep("clear_in_engine", outcome, 2);
+        if (start_cases != 1) fail($sformatf("clear_in_engine: %0d offsets land in the start cycle, expected 1", start_cases));
+    endtask
+
+    // term_commit_start: a commit in the start cycle stays pending. CONTROL
+    // and TERM_COMMIT are both local writes and land in the same cycle for
+    // one take edge, so the start cycle is the one found by clear_in_engine.
+    task automatic conflict_term_commit_start();
+        logic [31:0] data;
+        logic [31:0] status;
+        real take_ns;
+        longint take_cycle;
+        int pending;
+
+        note("conflicts term_commit_start");
+        for (int offset = start_offset - 2; offset <= start_offset + 2; offset++) begin
+            reg_write(ADDR_TERM_COMMIT, 32'h1);
+            expect_dc_point(1, 1);
+            wait_pulse(1'b0);
+            plan_take(pulse_cycles() + 20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_TERM_COMMIT, 32'h1, data);
+                pulse_at(take_cycle - pulse_cycles() + offset, 1'b1);
+            join
+            wait_beats($sformatf("term_commit_start offset %0d", offset));
+            reg_read(ADDR_STATUS, status);
+            pending = (status & STATUS_TERM_COMMIT_PENDING) != 0;
+            if (pending != (offset <= start_offset))
+                fail($sformatf("term_commit_start offset %0d (start cycle at %0d): TERM_COMMIT_PENDING %0d after the start",
+                               offset, start_offset, pending));
+        end
+    endtask
+
+    // term_write_armed: a term write between TERM_COMMIT and its start
+    task automatic conflict_term_write_armed();
+        logic [31:0] data;
+        real take_ns;
+        longint take_cycle;
+        real buffered;
+        real written;
+        int mantissa;
+        int offsets [4];
+
+        note("conflicts term_write_armed");
+        offsets = '{start_offset + 30, start_offset, start_offset - 1, start_offset - 2};
+        buffered = term_re[0];
+        foreach (offsets[i]) begin
+            written = buffered > 0.2 ? 0.05 : 0.30;
+            mantissa = $rtoi(written * 131072.0 + 0.5);
+            written = mantissa / 131072.0;
+
+            // the buffer is copied in the cycle after the start cycle, so a
+            // write landing in the start cycle is still taken
+            term_re[0] = offsets[i] >= start_offset ? written : buffered;
+            reg_write(ADDR_TERM_COMMIT, 32'h1);
+            expect_dc_point(1, 1);
+            wait_pulse(1'b0);
+            plan_take(pulse_cycles() + 20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_TERM, {8'd0, 6'd0, 18'(mantissa)}, data);
+                pulse_at(take_cycle - pulse_cycles() + offsets[i], 1'b1);
+            join
+            wait_beats($sformatf("term_write_armed offset %0d", offsets[i]));
+            buffered = written;
+        end
+
+        // the last write stayed in the buffer for the next start
+        term_re[0] = buffered;
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        expect_dc_point(1, 1);
+        send_point();
+        wait_beats("term_write_armed: next start");
+    endtask
+
+    // start_during_read: the engine start falls due while a raw read runs
+    task automatic conflict_start_during_read();
+        logic [31:0] data;
+        logic [31:0] status;
+        real take_ns;
+        longint take_cycle;
+        longint pulse_cycle;
+        longint beat_cycle;
+        int taken_before;
+        int delay [$];
+        int performed [$];
+        int normal_delay;
+
+        note("conflicts start_during_read");
+        for (int offset = start_offset - 3; offset <= start_offset + 3; offset++) begin
+            reg_write(ADDR_TERM_COMMIT, 32'h1);
+            reg_write(ADDR_STATUS, STATUS_READBACK_REFUSED);
+            expect_dc_point(1, 1);
+            wait_pulse(1'b0);
+            plan_take(pulse_cycles() + 20, take_ns, take_cycle);
+            pulse_cycle = take_cycle - pulse_cycles() + offset;
+            taken_before = beat_count;
+            fork
+                transfer_at(take_ns, 1'b0, raw_address(1, 3, 1, 1), '0, data);
+                pulse_at(pulse_cycle, 1'b1);
+                begin
+                    wait (beat_count > taken_before);
+                    beat_cycle = clk_cycle;
+                end
+            join
+            wait_beats($sformatf("start_during_read offset %0d", offset));
+            reg_read(ADDR_STATUS, status);
+            delay.push_back(int'(beat_cycle - pulse_cycle));
+            if ((status & STATUS_READBACK_REFUSED) != 0) begin
+                performed.push_back(0);
+                if (data !== 32'h0) fail($sformatf("start_during_read offset %0d: refused raw read returned %h", offset, data));
+            end else begin
+                performed.push_back(1);
+                if (data !== 32'(wave_q[3]))
+                    fail($sformatf("start_during_read offset %0d: raw read returned %h, expected %h", offset, data, 32'(wave_q[3])));
+            end
+        end
+
+        normal_delay = -1;
+        foreach (performed[i]) if (performed[i] == 0) normal_delay = delay[i];
+        foreach (performed[i]) begin
+            if (performed[i] == 0 && delay[i] != normal_delay)
+                fail($sformatf("start_during_read: first beat %0d cycles after the pulse, %0d in another trial with a refused read", delay[i], normal_delay));
+            if (performed[i] != 0 && (delay[i] <= normal_delay || delay[i] > normal_delay + 5))
+                fail($sformatf("start_during_read: start moved by %0d cycles behind a raw read", delay[i] - normal_delay));
+            if (performed[i] != 0) note($sformatf("start_during_read: start moved by %0d cycles behind a raw read", delay[i] - normal_delay));
+        end
+        normal_delay = 0;
+        foreach (performed[i]) normal_delay += performed[i];
+        if (normal_delay == 0) fail("start_during_read: no raw read met the start");
+    endtask
+
+    // engine_cycles_read: ENGINE_CYCLES read while the engine runs
+    task automatic conflict_engine_cycles_read();
+        logic [31:0] value [4];
+        logic [31:0] final_value;
+        longint take [4];
+
+        note("conflicts engine_cycles_read");
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        expect_dc_point(1, 1);
+        wait_pulse(1'b0);
+        set_ready(1'b0);
+        wait_pulse(1'b1);
+        for (int i = 0; i < 4; i++) read_timed(ADDR_ENGINE_CYCLES, value[i], take[i]);
+        set_ready(1'b1);
+        wait_beats("engine_cycles_read");
+        reg_read(ADDR_ENGINE_CYCLES, final_value);
+        if (value[0] == 0) fail("engine_cycles_read: ENGINE_CYCLES read 0 during a run");
+        for (int i = 1; i < 4; i++)
+            if (longint'(value[i] - value[i - 1]) != take[i] - take[i - 1])
+                fail($sformatf("engine_cycles_read: ENGINE_CYCLES rose by %0d over %0d cycles", value[i] - value[i - 1], take[i] - take[i - 1]));
+        if (final_value <= value[3]) fail($sformatf("engine_cycles_read: final %0d after %0d during the run", final_value, value[3]));
+    endtask
+
+    // commit_start: RX_COMMIT swept over the engine start
+    task automatic conflict_commit_start();
+        logic [31:0] data;
+        real take_ns;
+        longint take_cycle;
+        int next_set;
+
+        note("conflicts commit_start");
+        for (int offset = start_offset - 1; offset <= start_offset + 2; offset++) begin
+            next_set = 1 - active_set;
+            reg_write(ADDR_TERM_COMMIT, 32'h1);
+            expect_dc_point(1, 1);
+            wait_pulse(1'b0);
+            stage_set(next_set);
+            plan_take(pulse_cycles() + 20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_RX_COMMIT, 32'h1, data);
+                pulse_at(take_cycle - pulse_cycles() + offset, 1'b1);
+            join
+            expect_bits(ADDR_STATUS, STATUS_RX_COMMIT_PENDING | STATUS_ENGINE_BUSY, STATUS_RX_COMMIT_PENDING | STATUS_ENGINE_BUSY,
+                        $sformatf("commit_start offset %0d: commit held while the engine reads", offset));
+            wait_beats($sformatf("commit_start offset %0d", offset));
+            expect_bits(ADDR_STATUS, STATUS_RX_COMMIT_PENDING, 32'h0, $sformatf("commit_start offset %0d: commit after the engine", offset));
+            active_set = next_set;
+            expect_set(active_set);
+        end
+    endtask
+
+    // enable_in_flight: ENABLE cleared while a pulse is in flight
+    task automatic conflict_enable_in_flight();
+        logic [31:0] data;
+        real take_ns;
+        longint take_cycle;
+        longint pulse_cycle;
+
+        note("conflicts enable_in_flight");
+        reg_write(ADDR_UPDATES, 32'h0);
+        plan_take(20, take_ns, take_cycle);
+        pulse_cycle = take_cycle - 10;
+        fork
+            pulse_at(pulse_cycle, 1'b0);
+            transfer_at(take_ns, 1'b1, ADDR_CONTROL, CONTROL_CORRECT, data);
+        join
+        expect_bits(ADDR_STATUS, STATUS_PULSE_BUSY, STATUS_PULSE_BUSY, "enable_in_flight: pulse in flight after ENABLE cleared");
+        clk_wait_until(pulse_cycle + pulse_cycles());
+        expect_reg(ADDR_UPDATES, 32'(4 * cfg_positions), "enable_in_flight: updates of the pulse");
+        expect_reg(ADDR_PULSE_COUNT, 32'h1, "enable_in_flight: pulse counted");
+        expect_sums(0, 1, cfg_positions - 1, "enable_in_flight: last position");
+        reg_write(ADDR_REFUSED, 32'h0);
+        wait_pulse(1'b0);
+        expect_reg(ADDR_REFUSED, 32'h1, "enable_in_flight: pulse after ENABLE cleared");
+        reg_write(ADDR_CONTROL, 32'(conflict_control));
+        reg_write(ADDR_REFUSED, 32'h0);
+        reg_write(ADDR_STATUS, STATUS_REFUSED);
+        clear_point();
+    endtask
+
+    // clear_in_flight: CLEAR_POINT with a pulse in flight, and on a filling point
+    task automatic conflict_clear_in_flight();
+        logic [31:0] data;
+        real take_ns;
+        longint take_cycle;
+
+        note("conflicts clear_in_flight");
+        wait_pulse(1'b1);
+        wait_pulse(1'b0);
+        plan_take(20, take_ns, take_cycle);
+        fork
+            pulse_at(take_cycle - 10, 1'b0);
+            transfer_at(take_ns, 1'b1, ADDR_CONTROL, 32'(conflict_control | CONTROL_CLEAR_POINT), data);
+        join
+        clk_wait_until(take_cycle - 10 + pulse_cycles());
+        expect_reg(ADDR_PULSE_COUNT, 32'h0, "clear_in_flight: counts cleared under a pulse");
+        expect_sums(0, 2, 0, "clear_in_flight: pulse in flight still adds, position 0");
+        expect_sums(0, 2, cfg_positions - 1, "clear_in_flight: pulse in flight still adds, last position");
+        wait_pulse(1'b0);
+        expect_reg(ADDR_PULSE_COUNT, 32'h1, "clear_in_flight: next pulse");
+        expect_sums(0, 1, 0, "clear_in_flight: next pulse overwrites");
+
+        wait_pulse(1'b1);
+        clear_point();
+        expect_reg(ADDR_PULSE_COUNT, 32'h0, "clear_in_flight: filling point cleared");
+        wait_pulse(1'b1);
+        expect_reg(ADDR_PULSE_COUNT, 32'h0001_0000, "clear_in_flight: first pulse of the new point");
+        expect_sums(1, 1, 0, "clear_in_flight: first pulse after CLEAR_POINT writes");
+        clear_point();
+    endtask
+
+    // clear_in_decision: CLEAR_POINT swept over a pulse's decision cycle
+    task automatic conflict_clear_in_decision();
+        logic [31:0] data;
+        logic [31:0] counts;
+        logic [31:0] sum;
+        real take_ns;
+        longint take_cycle;
+        int outcome [$];
+
+        note("conflicts clear_in_decision");
+        wait_pulse(1'b0);
+
+        // classes: 0 pulse decided first (it adds, then the counts clear), 1 new point
+        for (int offset = -2; offset <= 6; offset++) begin
+            plan_take(20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_CONTROL, 32'(conflict_control | CONTROL_CLEAR_POINT), data);
+                pulse_at(take_cycle + offset, 1'b0);
+            join
+            clk_wait_until(take_cycle + offset + pulse_cycles());
+            reg_read(ADDR_PULSE_COUNT, counts);
+            reg_read(raw_address(0, 0, 0, 0), sum);
+            if (counts == 32'h1 && sum === 32'(wave_i[0])) outcome.push_back(1);
+            else if (counts == 32'h0 && sum === 32'(2 * wave_i[0])) outcome.push_back(0);
+            else begin
+                outcome.push_back(-1);
+                fail($sformatf("clear_in_decision offset %0d: PULSE_COUNT %h, sum %h (one wave %h)", offset, counts, sum, 32'(wave_i[0])));
+            end
+            if (counts == 32'h0) wait_pulse(1'b0);
+        end
+        check_sweep("clear_in_decision", outcome, 1);
+    endtask
+
+    // commit_access: RX_COMMIT falls due as a partition read claims the bus
+    task automatic conflict_commit_access();
+        logic [31:0] data;
+        logic [31:0] delay;
+        real take_ns;
+        longint take_cycle;
+        longint pulse_cycle;
+
+        note("conflicts commit_access");
+        wait_pulse(1'b0);
+        for (int offset = -3; offset <= 5; offset++) begin
+            delay = 32'(9 + offset + 3);
+            reg_write(ADDR_RX + 16'h80 + RX_DELAY, delay);
+            reg_write(ADDR_RX_COMMIT, 32'h1);
+
+            // CLEAR_POINT empties the point under the pulse, so the commit
+            // falls due as the pulse's last update is written
+            plan_take(pulse_cycles() + 100, take_ns, take_cycle);
+            pulse_cycle = take_cycle - pulse_cycles() + offset;
+            fork
+                begin
+                    transfer_at(take_ns - 16 * REG_PERIOD_NS, 1'b1, ADDR_CONTROL, 32'(conflict_control | CONTROL_CLEAR_POINT), data);
+                    transfer_at(take_ns, 1'b0, ADDR_RX + 16'h80 + RX_DELAY, '0, data);
+                end
+                pulse_at(pulse_cycle, 1'b0);
+            join
+            if (data !== delay) fail($sformatf("commit_access offset %0d: staged DELAY read %h, expected %h", offset, data, delay));
+            clk_wait_until(pulse_cycle + pulse_cycles());
+            expect_bits(ADDR_STATUS, STATUS_RX_COMMIT_PENDING, 32'h0, $sformatf("commit_access offset %0d: commit carried out", offset));
+            wait_pulse(1'b0);
+            expect_reg(ADDR_RX + 16'h80 + RX_ACTIVE + RX_DELAY, delay, $sformatf("commit_access offset %0d: DELAY loaded by the commit", offset));
+        end
+        clear_point();
+    endtask
+
+    // commit_decision: RX_COMMIT swept over a pulse's decision cycle
+    task automatic conflict_commit_decision();
+        logic [31:0] data;
+        logic [31:0] updates;
+        logic [31:0] status;
+        logic [31:0] sum;
+        logic [31:0] gate_len;
+        real take_ns;
+        longint take_cycle;
+        int next_set;
+        int outcome [$];
+        int found;
+
+        note("conflicts commit_decision");
+
+        // classes: 0 pulse on the old settings with the commit held, 1 pulse on the new settings
+        for (int offset = -3; offset <= 6; offset++) begin
+            next_set = 1 - active_set;
+            stage_set(next_set);
+            reg_write(ADDR_UPDATES, 32'h0);
+            plan_take(20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_RX_COMMIT, 32'h1, data);
+                pulse_at(take_cycle + offset, 1'b0);
+            join
+            wait_status_clear(STATUS_PULSE_BUSY, 2000, "commit_decision pulse");
+            reg_read(ADDR_UPDATES, updates);
+            reg_read(ADDR_STATUS, status);
+            reg_read(raw_address(0, 0, 0, 0), sum);
+            reg_read(ADDR_RX + RX_ACTIVE + RX_GATE_LEN, gate_len);
+            found = -1;
+            for (int k = 0; k < 2; k++) begin
+                if (updates == 32'(4 * set_positions[k]) && sum === 32'(set_wave(k)) && gate_len == 32'(set_gate_len[k] - 1)
+                    && ((status & STATUS_RX_COMMIT_PENDING) != 0) == (k == active_set))
+                    found = k == next_set ? 1 : 0;
+            end
+            outcome.push_back(found);
+            if (found < 0)
+                fail($sformatf("commit_decision offset %0d: UPDATES %0d, sum %h, active GATE_LEN %0d, STATUS %h", offset, updates, sum, gate_len, status));
+
+            // a held commit is carried out on the empty point and loads at the next wake
+            clear_point();
+            if (found == 0) begin
+                expect_bits(ADDR_STATUS, STATUS_RX_COMMIT_PENDING, 32'h0, "commit_decision: held commit after CLEAR_POINT");
+                wait_pulse(1'b0);
+                clear_point();
+            end
+            active_set = next_set;
+            expect_set(active_set);
+        end
+        check_sweep("commit_decision", outcome, 1);
+    endtask
+
+    // load_write: staging writes after RX_COMMIT (against the master's rules)
+    task automatic conflict_load_write();
+        logic [31:0] data;
+        logic [31:0] active;
+        logic [31:0] staged;
+        logic [31:0] old_delay;
+        logic [31:0] new_delay;
+        real take_ns;
+        longint take_cycle;
+        int outcome [$];
+
+        note("conflicts load_write");
+
+        // classes: 0 the wake loads first (or in the same cycle), 1 the write reaches the partition first
+        for (int offset = -4; offset <= 5; offset++) begin
+            old_delay = 32'(6 + offset + 4);
+            new_delay = old_delay + 32'd12;
+            reg_write(ADDR_RX + 16'hC0 + RX_DELAY, old_delay);
+            reg_write(ADDR_RX_COMMIT, 32'h1);
+            plan_take(20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_RX + 16'hC0 + RX_DELAY, new_delay, data);
+                pulse_at(take_cycle + offset, 1'b0);
+            join
+            wait_status_clear(STATUS_PULSE_BUSY, 2000, "load_write pulse");
+            reg_read(ADDR_RX + 16'hC0 + RX_ACTIVE + RX_DELAY, active);
+            reg_read(ADDR_RX + 16'hC0 + RX_DELAY, staged);
+            if (staged !== new_delay) begin
+                outcome.push_back(-1);
+                fail($sformatf("load_write offset %0d: staged DELAY %h, expected %h", offset, staged, new_delay));
+            end else if (active === new_delay) outcome.push_back(1);
+            else if (active === old_delay) outcome.push_back(0);
+            else begin
+                outcome.push_back(-1);
+                fail($sformatf("load_write offset %0d: active DELAY %h, neither %h nor %h", offset, active, old_delay, new_delay));
+            end
+            clear_point();
+        end
+        check_sweep("load_write", outcome, 1);
+
+        // the top's AVG_COUNT takes a write only before the commit is carried out
+        reg_write(ADDR_CONTROL, CONTROL_ENABLE);
+        reg_write(ADDR_AVG_COUNT, 32'h0);
+        reg_write(ADDR_RX_COMMIT, 32'h1);
+        reg_write(ADDR_AVG_COUNT, 32'h3);
+        expect_reg(ADDR_AVG_COUNT, 32'h3, "load_write: AVG_COUNT reads the written value");
+        send_point();
+        expect_bits(ADDR_STATUS, STATUS_POINT_CLOSED, STATUS_POINT_CLOSED, "load_write: AVG_COUNT written after the commit is not taken");
+        reg_write(ADDR_RX_COMMIT, 32'h1);
+        reg_write(ADDR_AVG_COUNT, 32'h1);
+        reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_CLEAR_POINT);
+        expect_bits(ADDR_STATUS, STATUS_RX_COMMIT_PENDING | STATUS_POINT_CLOSED, 32'h0, "load_write: commit carried out on the cleared point");
+        send_point();
+        expect_bits(ADDR_STATUS, STATUS_POINT_CLOSED, 32'h0, "load_write: AVG_COUNT written before the commit is carried out");
+        send_point();
+        expect_bits(ADDR_STATUS, STATUS_POINT_CLOSED, STATUS_POINT_CLOSED, "load_write: point of two pulses per direction");
+        reg_write(ADDR_CONTROL, 32'(conflict_control | CONTROL_CLEAR_POINT));
+        commit_average(4);
+    endtask
+
+    // status_clear and refused_clear: W1C and a clearing write against a refused pulse
+    task automatic conflict_refused_clears();
+        logic [31:0] data;
+        logic [31:0] status;
+        logic [31:0] refused;
+        real take_ns;
+        longint take_cycle;
+        int flag_outcome [$];
+        int count_outcome [$];
+
+        note("conflicts status_clear, refused_clear");
+        reg_write(ADDR_CONTROL, CONTROL_CORRECT);
+        reg_write(ADDR_REFUSED, 32'h0);
+        for (int offset = -4; offset <= 4; offset++) begin
+            reg_write(ADDR_STATUS, STATUS_REFUSED);
+            plan_take(20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_STATUS, STATUS_REFUSED, data);
+                pulse_at(take_cycle + offset, 1'b0);
+            join
+            clk_wait(4);
+            reg_read(ADDR_STATUS, status);
+            flag_outcome.push_back((status & STATUS_REFUSED) != 0);
+        end
+        check_sweep("status_clear", flag_outcome, 1);
+        expect_reg(ADDR_REFUSED, 32'd9, "status_clear: every refused pulse counted");
+
+        for (int offset = -4; offset <= 4; offset++) begin
+            plan_take(20, take_ns, take_cycle);
+            fork
+                transfer_at(take_ns, 1'b1, ADDR_REFUSED, 32'h0, data);
+                pulse_at(take_cycle + offset, 1'b0);
+            join
+            clk_wait(4);
+            reg_read(ADDR_REFUSED, refused);
+            if (refused > 1) fail($sformatf("refused_clear offset %0d: REFUSED %0d after the clearing write", offset, refused));
+            count_outcome.push_back(int'(refused));
+            wait_pulse(1'b0);
+        end
+        check_sweep("refused_clear", count_outcome, 1);
+        reg_write(ADDR_CONTROL, 32'(conflict_control));
+        reg_write(ADDR_REFUSED, 32'h0);
+        reg_write(ADDR_STATUS, STATUS_REFUSED);
+    endtask
+
+    // update_reads and update_clear: UPDATES and UPDATE_CYCLES during a run
+    // of updates, one cycle of four per clk cycle at R 1, S 1, P 512
+    task automatic conflict_update_counters();
+        logic [31:0] data;
+        logic [31:0] updates [$];
+        logic [31:0] cycles [$];
+        logic [31:0] value;
+        logic [31:0] cleared [2][2];
+        logic [31:0] earlier;
+        logic [31:0] later;
+        longint pulse_cycle;
+        real take_ns;
+        longint take_cycle;
+        int inside_run;
+
+        note("conflicts update_reads");
+        clear_point();
+        reg_write(ADDR_UPDATES, 32'h0);
+        reg_write(ADDR_UPDATE_CYCLES, 32'h0);
+        send_pulse(1'b0, pulse_cycle);
+        while (clk_cycle < pulse_cycle + pulse_cycles()) begin
+            reg_read(ADDR_UPDATES, value);
+            updates.push_back(value);
+            reg_read(ADDR_UPDATE_CYCLES, value);
+            cycles.push_back(value);
+        end
+        reg_read(ADDR_UPDATES, value);
+        updates.push_back(value);
+        inside_run = 0;
+        foreach (cycles[i]) begin
+            if (updates[i] % 4 != 0) fail($sformatf("update_reads: UPDATES %0d is no multiple of 4", updates[i]));
+            if (updates[i] / 4 > cycles[i] || cycles[i] > updates[i + 1] / 4)
+                fail($sformatf("update_reads: UPDATES %0d, UPDATE_CYCLES %0d, UPDATES %0d in that order", updates[i], cycles[i], updates[i + 1]));
+            if (cycles[i] > 0 && cycles[i] < 512) inside_run++;
+        end
+        if (inside_run < 2) fail($sformatf("update_reads: %0d reads during the updates", inside_run));
+        if (updates[updates.size() - 1] != 32'd2048) fail($sformatf("update_reads: UPDATES %0d after the pulse", updates[updates.size() - 1]));
+
+        note("conflicts update_clear");
+        for (int counter = 0; counter < 2; counter++) begin
+            for (int offset = 0; offset < 2; offset++) begin
+                clear_point();
+                reg_write(ADDR_UPDATES, 32'h0);
+                reg_write(ADDR_UPDATE_CYCLES, 32'h0);
+                plan_take(300, take_ns, take_cycle);
+                pulse_cycle = take_cycle - 250 + offset;
+                fork
+                    transfer_at(take_ns, 1'b1, counter == 0 ? ADDR_UPDATES : ADDR_UPDATE_CYCLES, 32'h0, data);
+                    pulse_at(pulse_cycle, 1'b0);
+                join
+                clk_wait_until(pulse_cycle + pulse_cycles());
+                reg_read(ADDR_UPDATES, cleared[counter][0]);
+                reg_read(ADDR_UPDATE_CYCLES, cleared[counter][1]);
+                if (counter == 0 && (cleared[0][1] != 32'd512 || cleared[0][0] % 4 != 0 || cleared[0][0] == 0 || cleared[0][0] >= 32'd2048))
+                    fail($sformatf("update_clear offset %0d: UPDATES %0d, UPDATE_CYCLES %0d after clearing UPDATES", offset, cleared[0][0], cleared[0][1]));
+                if (counter == 1 && (cleared[1][0] != 32'd2048 || cleared[1][1] == 0 || cleared[1][1] >= 32'd512))
+                    fail($sformatf("update_clear offset %0d: UPDATES %0d, UPDATE_CYCLES %0d after clearing UPDATE_CYCLES", offset, cleared[1][0], cleared[1][1]));
+                // a pulse one cycle later leaves one more cycle of updates after the clear
+                later = counter == 0 ? cleared[0][0] : cleared[1][1];
+                if (offset == 1 && later != earlier + (counter == 0 ? 32'd4 : 32'd1))
+                    fail($sformatf("update_clear: counter %0d read %0d after the clear, then %0d with the pulse one cycle later",
+                                   counter, earlier, later));
+                earlier = later;
+            end
+        end
+    endtask
+
+    // word_across_load: active FREQ bytes read while a wake loads a new word
+    task automatic conflict_word_across_load();
+        logic [31:0] word [2];
+        logic [31:0] data;
+        logic [7:0] bytes [4];
+        real take_ns;
+        longint take_cycle;
+        int current;
+        int shifts [5];
+        int switched;
+        int mixed;
+
+        note("conflicts word_across_load");
+        word = '{32'h1234_5678, 32'h9ABC_DEF1};
+        shifts = '{-30, 20, 66, 112, 200};
+        current = 0;
+        mixed = 0;
+        foreach (shifts[trial]) begin
+            clear_point();
+            for (int b = 0; b < 4; b++) begin
+                reg_write(ADDR_RX + RX_FREQ + 16'(b), 32'(word[1 - current][8*b +: 8]));
+                reg_write(ADDR_RX + RX_OFFSET + 16'(b), 32'((-word[1 - current]) >> (8 * b) & 32'hFF));
+            end
+            reg_write(ADDR_RX_COMMIT, 32'h1);
+            plan_take(40, take_ns, take_cycle);
+            fork
+                begin
+                    transfer_at(take_ns, 1'b0, ADDR_RX + RX_ACTIVE + RX_FREQ, '0, data);
+                    bytes[0] = data[7:0];
+                    for (int b = 1; b < 4; b++) begin
+                        reg_read(ADDR_RX + RX_ACTIVE + RX_FREQ + 16'(b), data);
+                        bytes[b] = data[7:0];
+                    end
+                end
+                pulse_at(take_cycle + shifts[trial], 1'b0);
+            join
+            // bytes are read in order, so once one is new the later ones are too
+            switched = 0;
+            for (int b = 0; b < 4; b++) begin
+                if (bytes[b] === word[1 - current][8*b +: 8]) switched = 1;
+                else if (bytes[b] !== word[current][8*b +: 8] || switched != 0)
+                    fail($sformatf("word_across_load trial %0d: byte %0d read %h (old word %h, new word %h)", trial, b, bytes[b], word[current], word[1 - current]));
+            end
+            if (bytes[0] === word[current][7:0] && bytes[3] === word[1 - current][31:24]) mixed++;
+            if (trial == 0 && bytes[0] !== word[1 - current][7:0]) fail("word_across_load: old byte read after the wake");
+            if (trial == 4 && bytes[3] !== word[current][31:24]) fail("word_across_load: new byte read before the wake");
+            wait_status_clear(STATUS_PULSE_BUSY, 2000, "word_across_load pulse");
+            current = 1 - current;
+        end
+        if (mixed < 2) fail($sformatf("word_across_load: %0d words mixed old and new bytes", mixed));
+    endtask
+
+    // staggered_resets: one reset asserted while the other is already low
+    task automatic conflict_staggered_resets();
+        logic [31:0] data;
+        logic [31:0] after;
+        int status;
+        int completed;
+        string what;
+
+        note("conflicts staggered_resets");
+        completed = 0;
+        for (int order = 0; order < 2; order++) begin
+            for (int offset = 0; offset <= 24; offset += 3) begin
+                if (order == 0) what = "rst_n";
+                else what = "reg_rst_n";
+                what = $sformatf("staggered_resets, %s first, %0d cycles into a write", what, offset);
+                fork
+                    reg_transfer(1'b1, RESET_TARGET, 32'h0302_4000 + offset, data, status);
+                    begin
+                        wait (reg_req == 1'b1);
+                        clk_wait(offset);
+                        reset_assert_ns = $realtime;
+                        if (order == 0) rst_n = 1'b0;
+                        else reg_rst_n = 1'b0;
+                        #(STAGGER_NS);
+                        if (order == 0) reg_rst_n = 1'b0;
+                        else rst_n = 1'b0;
+                        // each held for its minimum from its own assertion
+                        fork
+                            #(order == 0 ? reset_length_ns() - STAGGER_NS : reset_length_ns()) rst_n = 1'b1;
+                            #(order == 0 ? RST_MIN_REG_CYCLES * REG_PERIOD_NS : RST_MIN_REG_CYCLES * REG_PERIOD_NS - STAGGER_NS) reg_rst_n = 1'b1;
+                        join
+                    end
+                join
+                if (ack_rise_ns >= 0.0 && ack_rise_ns < reset_assert_ns) completed++;
+                else if (status == TRANSFER_DONE) fail({what, ": acknowledged"});
+
+                // a stale acknowledge would answer this first read
+                reg_read(ADDR_ID, after);
+                if (after !== ID_VALUE) fail($sformatf("%s: first read after the resets gave %h", what, after));
+                reg_read(RESET_TARGET, after);
+                if (after !== 32'h0) fail($sformatf("%s: target %h after both resets", what, after));
+            end
+        end
+        if (completed > 4) fail($sformatf("staggered_resets: %0d writes finished before the first reset", completed));
+    endtask
+
+    // release_order: both resets, then each one released first
+    task automatic conflict_release_order();
+        logic [31:0] data;
+        int status;
+        real released_ns;
+        string what;
+
+        note("conflicts release_order");
+        for (int delay = 0; delay <= 2; delay += 2) begin
+            what = $sformatf("release_order, reg_rst_n first, request %0d reg_clk cycles after it", delay);
+            clk_wait(3);
+            reset_assert_ns = $realtime;
+            rst_n = 1'b0;
+            reg_rst_n = 1'b0;
+            #(RST_MIN_REG_CYCLES * REG_PERIOD_NS) reg_rst_n = 1'b1;
+            released_ns = -1.0;
+            fork
+                begin
+                    repeat (delay) reg_cycle();
+                    reg_transfer(1'b1, RESET_TARGET, 32'h0701_4300 + delay, data, status);
+                end
+                begin
+                    #(6 * REG_PERIOD_NS);
+                    rst_n = 1'b1;
+                    released_ns = $realtime;
+                end
+            join
+            if (status != TRANSFER_DONE) fail({what, ": not completed"});
+            if (ack_rise_ns < released_ns) fail({what, ": acknowledged before rst_n ended"});
+            expect_reg(RESET_TARGET, 32'h0701_4300 + delay, what);
+        end
+
+        for (int offset = 0; offset <= 18; offset += 9) begin
+            what = $sformatf("release_order, rst_n first, %0d cycles into a write", offset);
+            reg_write(RESET_TARGET, 32'h0A00_1234);
+            fork
+                reg_transfer(1'b1, RESET_TARGET, 32'h0601_7900 + offset, data, status);
+                begin
+                    wait (reg_req == 1'b1);
+                    clk_wait(offset);
+                    reset_assert_ns = $realtime;
+                    rst_n = 1'b0;
+                    reg_rst_n = 1'b0;
+                    #(reset_length_ns()) rst_n = 1'b1;
+                    #(4 * REG_PERIOD_NS) reg_rst_n = 1'b1;
+                end
+            join
+            if (ack_rise_ns >= reset_assert_ns) fail({what, ": acknowledged"});
+            expect_reg(ADDR_ID, ID_VALUE, {what, ", first read after reg_rst_n"});
+            expect_reg(RESET_TARGET, 32'h0, what);
+        end
+    endtask
+
+    task automatic run_conflicts();
+        power_up();
+        clear_results();
+        drive_lanes();
+        configure(2, 8, 4, 0, 4, 1);
+        load_terms();
+        wait_status_clear(STATUS_RX_COMMIT_PENDING, 2000, "RX_COMMIT");
+        reg_write(ADDR_CONTROL, 32'(conflict_control));
+
+        // engine cases at N 1
+        conflict_stream_tail();
+        conflict_correct_cleared();
+        conflict_term_commit_twice();
+        conflict_clear_in_engine();
+        conflict_term_commit_start();
+        conflict_term_write_armed();
+        conflict_start_during_read();
+        conflict_engine_cycles_read();
+        conflict_commit_start();
+
+        // pulse and commit cases at N 4, no point closes
+        commit_average(4);
+        conflict_enable_in_flight();
+        conflict_clear_in_flight();
+        conflict_clear_in_decision();
+        conflict_commit_access();
+        conflict_commit_decision();
+        conflict_load_write();
+        conflict_refused_clears();
+
+        // counters and words at R 1, S 1, P 512
+        reg_write(ADDR_BROADCAST + RX_RATE, 32'h0);
+        reg_write(ADDR_BROADCAST + RX_GATE_LEN, 32'h0);
+        reg_write(ADDR_BROADCAST + RX_POSITIONS_LO, 32'hFF);
+        reg_write(ADDR_BROADCAST + RX_POSITIONS_HI, 32'h1);
+        reg_write(ADDR_RX_COMMIT, 32'h1);
+        cfg_rate = 1;
+        cfg_gate_len = 1;
+        cfg_positions = 512;
+        conflict_update_counters();
+        conflict_word_across_load();
+
+        conflict_staggered_resets();
+        conflict_release_order();
+        if (beat_count != expect_beats) fail($sformatf("%0d result beats, expected %0d", beat_count, expect_beats));
+    endtask
+
     // MAIN
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -1604,6 +2610,10 @@ module prx_tb;
             "reset_traffic": begin
                 cycle_limit = 300000;
                 run_reset_traffic();
+            end
+            "conflicts": begin
+                cycle_limit = 400000;
+                run_conflicts();
             end
             default: run_case(test_name);
         endcase
