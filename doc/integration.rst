@@ -1,9 +1,9 @@
 Ellwangen-PRX integration notes
 ===============================
 
-``prx_top`` is a hard block in IHP SG13G2, 3,298.36 um square (R16), on one
+``prx_top`` is a hard block in IHP SG13G2, 3,302.14 um square (S24), on one
 supply pair (VDD at 1.2 V and VSS). It contains four placements of the
-receiver partition ``prx_rx`` (779.52 um square, R32), sixteen
+receiver partition ``prx_rx`` (779.52 um square, S20), sixteen
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros in a centre column, and the
 top's own logic. ``u_rx_a1`` and ``u_rx_b1`` sit on the west side in R0,
 ``u_rx_a2`` and ``u_rx_b2`` on the east side in MY. The ports, the register
@@ -11,17 +11,19 @@ map and the result format are specified in ``doc/interface.rst``. These
 notes cover what the chip around the block must provide and what the block
 presents at its boundary.
 
-The design is not signed off. The partition passes its own sign-off
-(SIGNOFF PASS, R32, sign-off S6, and again in the whole run W2). The top
-of W2 is routed to GDS with no router violation, and its sign-off (S13)
-passes structure, equivalence, the gate-level benches, routing, clocks,
-LVS, IR, hold, antenna, the electrical limits and the kit's DRC deck, but
-misses setup inside the engine by 0.398 ns; ``signoff/pending`` lists
-every miss. As long as that file lists a miss, the design is not signed
-off. Top-level figures below that name R16, R35, R37 or S1 come from older
-layouts and have not been re-measured on W2 unless a run of W2 is named.
+Release 1.0 is the whole run W3, ``make signoff`` in a clean clone of
+``4d07b02`` in one go. Both levels pass sign-off: ``prx_rx`` in S20 (and
+S23 with ``--release``) and ``prx_top`` in S24, 31 checks (and S25 with
+``--release``). Of the project's own checks, flat timing (X11), latency
+and four-state reset (F3), TopMetal2 spacing, the top floorplan and scan
+shift (X12) pass. Idle power (P11) and the partition budgets (B5) fail,
+and ``signoff/pending`` lists both, so the design is not signed off as a
+whole.
 
-Runs are named as in ``runs/runs.rst``.
+Every figure below names its run as in ``runs/runs.rst``. A figure from an
+earlier run is kept only where W3 did not measure it. The port diodes of
+the partition, its new budgets and the testbench run ``conflicts`` came
+after release 1.0 and are in no whole run yet.
 
 Clocks
 ------
@@ -30,18 +32,17 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - pin
+     - pin (S24)
      - period in func
      - period in shift
      - relation
    * - ``clk``
-     - south edge, Metal2, x 1,590.72 um
+     - south edge, Metal2, x 1,593.12 um
      - 8.70 ns (115 MHz)
      - 40 ns
      - sample clock, also clocks the partitions and every SRAM port
    * - ``reg_clk``
-     - south edge, east half (floorplan since R20); east edge, Metal3,
-       y 1,631.70 um in the routed R16
+     - south edge, Metal2, x 2,476.32 um
      - 40 ns (25 MHz)
      - 40 ns
      - asynchronous to ``clk``
@@ -63,31 +64,31 @@ mean arrival. The block presents this insertion delay:
    :header-rows: 1
 
    * - corner
-     - ``clk``, mean at the top's registers (S1)
-     - ``clk``, earliest and latest sink through both levels (X1)
-     - ``reg_clk``, mean at its registers (S1)
+     - ``clk``, mean at the top's registers (S24)
+     - ``clk``, earliest and latest sink through both levels (X11)
+     - ``reg_clk``, mean at its registers (S24)
    * - slow, 1.08 V, 125 C
-     - 4.97 ns
-     - 4.621 and 5.780 ns
-     - 1.20 ns
+     - 3.934 ns
+     - 3.700 and 4.053 ns
+     - 1.765 ns
    * - typical, 1.20 V, 25 C
-     - 3.30 ns
+     - 2.506 ns
      - not measured
-     - 0.75 ns
+     - 1.163 ns
    * - fast, 1.32 V, -40 C
-     - 2.34 ns
-     - 2.162 and 2.896 ns
-     - 0.50 ns
+     - 1.726 ns
+     - 1.622 and 1.785 ns
+     - 0.821 ns
 
-Inside the block, each partition's own tree has its registers between
-1.265 and 1.435 ns behind its ``clk`` pin at the slow corner and 0.568 and
-0.654 ns at the fast corner (R26 views). The top's tree brings each
-partition pin's arrival plus the middle of that range to the mean of the
-top's own registers. The limits through both levels are 5.1 ns insertion
-delay and 0.8 ns skew. At the tree stage of the new top (R31, placement
-parasitics) the clock lies between 3.782 and 4.183 ns at slow (skew
-0.401 ns). The only routed top (R16, with the R9 partition's tree) missed
-both in flat timing, with 5.780 ns and 1.159 ns (X1).
+Inside the block, each partition's own tree puts its registers a mean of
+1.389 ns behind its ``clk`` pin at the slow corner and 0.599 ns at the fast
+corner, with 0.170 ns of skew (S20). The top's tree brings each partition
+pin's arrival plus that latency to the mean of the top's own registers.
+The limits through both levels are 5.1 ns insertion delay and 0.8 ns skew.
+Flat timing over the 18,480 ``clk`` sinks of both levels reads 4.053 ns and
+0.353 ns at the slow corner and 1.785 ns and 0.163 ns at the fast corner
+(X11). The 89 ``reg_clk`` sinks lie within 0.028 ns of each other at
+either corner.
 
 Resets
 ------
@@ -125,6 +126,10 @@ Resets
 - In functional mode the SDC bounds the reset pins by a maximum delay of
   8.70 ns and drops their hold check.
 
+The four-state simulation on the synthesized netlists holds ``rst_n`` for
+16 ``clk`` edges and ``reg_rst_n`` for 3 ``reg_clk`` edges, and finds no
+control output unknown after them (F3).
+
 The outcome of a reset during a transfer is given case by case in
 ``doc/interface.rst``.
 
@@ -159,23 +164,27 @@ Data ports
   on the north edge and are registered at the pins. The strobes they cause
   reach all four partitions four cycles later, on the same cycle.
 - **Result stream.** ``res_data[47:0]`` and ``res_valid`` leave, and
-  ``res_ready`` enters, on the west half of the south edge (floorplan since
-  R20; the routed R16 has them on the west edge between a1 and b1).
-  A beat is taken in a cycle in which ``res_valid`` and ``res_ready`` are
-  both high. ``res_valid`` never depends on ``res_ready`` in the same cycle.
-  Each position gives four beats (S11, S21, S12, S22), and the engine needs
-  69.03 cycles per position with ``res_ready`` high against a limit of 96
-  (F1). The engine has no time-out, so a sink that holds ``res_ready`` low
-  stops the correction, and pulses are refused while the engine still has
-  banks to read. ``res_ready`` drives the output stage's hold logic without
-  a flop at its pin.
+  ``res_ready`` enters, on the west half of the south edge. A beat is taken
+  in a cycle in which ``res_valid`` and ``res_ready`` are both high.
+  ``res_valid`` never depends on ``res_ready`` in the same cycle. Each
+  position gives four beats, the corrected S11, S21, S12 and S22 in that
+  order, and the engine needs 69.03 cycles per position with ``res_ready``
+  high against a limit of 96 (S24). The engine has no time-out, so a sink
+  that holds ``res_ready`` low stops the correction, and pulses are refused
+  while the engine still has banks to read. ``res_ready`` drives the output
+  stage's hold logic without a flop at its pin.
+
+In the sustained workload, the latency monitor on the RTL sees every wave
+accumulated into its bank within 4 cycles (limit 6), every engine read
+return within 3 cycles (limit 7), and every strobe reach all four
+partitions in one cycle (F3).
 
 Scan and test
 -------------
 
 The block has full scan with 24 chains, on ``scan_in[23:0]`` and
-``scan_out[23:0]`` at the north edge. No chain mixes clocks. The lengths were measured by
-``make check-scan`` on R9 and R16 (X2).
+``scan_out[23:0]`` at the north edge. No chain mixes clocks. The lengths
+below are those of W3's final databases (X12).
 
 .. list-table::
    :header-rows: 1
@@ -191,17 +200,17 @@ The block has full scan with 24 chains, on ``scan_in[23:0]`` and
    * - 16 to 21
      - ``clk``
      - top
-     - 825
+     - 846
    * - 22
      - ``clk``
      - top
-     - 820
+     - 844
    * - 23
      - ``reg_clk``
      - top, every flop on ``reg_clk``
      - 89
 
-A load of the longest chain takes 825 shift cycles, 33 us at 40 ns. The
+A load of the longest chain takes 846 shift cycles, 33.8 us at 40 ns. The
 tester must hold these conditions for the whole load:
 
 - ``scan_en`` = 1 and ``test_mode`` = 1.
@@ -212,9 +221,9 @@ tester must hold these conditions for the whole load:
 
 ``scan_en`` opens every clock gate (``sg13g2_slgcp_1``, test enable on
 ``scan_en``) and holds both ports of every SRAM disabled. In the shift
-simulation on the routed top (X2) every chain passed over 3,300 cycles of
-40 ns, and all sixteen SRAMs' enables stayed low throughout. The partition
-alone passed over 3,132 cycles.
+simulation on W3's routed top every chain passed over 3,384 cycles of
+40 ns with two seeds, and all sixteen SRAMs' enables stayed low
+throughout. The partition alone passed over 3,132 cycles (X12).
 
 The SDC has a functional and a shift mode only. No capture mode is
 constrained, and no ATPG patterns or fault coverage exist. The chains are
@@ -313,14 +322,15 @@ are tied to VDD and ``VSS!`` to VSS, so the block has one supply domain.
      - Metal5
      - SRAM grid over the macros' Metal4 supply pins, joined to TopMetal1
      - 2.0 um
-     - 50 um (20 um in R16)
+     - 50 um
 
 The chip connects VDD and VSS to the TopMetal2 straps, 45 pin shapes of
-each net in R16 (S1). TopMetal2 lines wider than 5 um keep 5 um to every
+each net (S24). TopMetal2 lines wider than 5 um keep 5 um to every
 parallel line that runs beside them for over 50 um, and the rings at 5 um
 are not wider than that. ``make check-topmetal2`` found 86 such wide lines
-and no violation on R16 (X2). The workload draws 74.2 mW at the typical
-corner (S1), 34.4 mW of it in the sixteen SRAMs.
+and no violation in W3's top GDS (X12). The workload draws 71.19 mW at the
+typical corner (S24), which counts each partition at the 7.102 mW of its
+own sign-off run (S20).
 
 The 3% static drop of each rail is split between the levels, because
 their drops add. Each level is analysed with ideal supplies at its own
@@ -336,22 +346,19 @@ supply pins, so a drop outside the TopMetal2 pins is in neither figure.
      - run
    * - ``prx_rx``
      - 1%
-     - 0.059% (0.708 mV)
-     - 0.057% (0.686 mV)
-     - R9 (not read again for R32)
+     - 0.052% (0.628 mV)
+     - 0.070% (0.836 mV)
+     - S20
    * - ``prx_top``
      - 2%
-     - 0.100% (1.20 mV)
-     - 0.076% (0.913 mV)
-     - S1 on R16
+     - 0.076% (0.911 mV)
+     - 0.055% (0.665 mV)
+     - S24
    * - both levels added
      - 3%
-     - 0.159%
-     - 0.133%
+     - 0.128%
+     - 0.125%
      -
-
-The top's figures come from the R16 grid with Metal5 SRAM straps every
-20 um, which the current grid replaces by 50 um.
 
 Port budgets
 ------------
@@ -413,6 +420,76 @@ Inputs are driven by ``sg13g2_buf_4`` and every output carries 50 fF. The
 clocks have 0.25 ns setup and 0.05 ns hold uncertainty, and cell and net
 delays are derated by 5% either way.
 
+Slack at each port group
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst slack in ns at each group of the top's own
+ports, against the budgets above. It was read with an ad hoc OpenSTA
+session, outside the repository, on S24's netlist and slow and fast
+parasitics, with W3's partition Liberty views, the kit's standard-cell and
+SRAM Liberty, and ``constraints/prx_top.sdc`` in each mode, so it is named
+S24. Over the whole design the session gives S24's worst slack (setup
++0.002 ns at slow, hold +0.073 ns at fast). The partitions are timed by
+their Liberty views, so a lane path ends at the partition pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mode
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - converter lanes ``adc_*``
+     - func
+     - 2.572
+     - 3.755
+     - 0.635
+     - 0.200
+   * - pulse sync ``sync_*``
+     - func
+     - 2.100
+     - 3.169
+     - 0.545
+     - 0.222
+   * - result stream ``res_*``
+     - func
+     - 2.343
+     - 3.854
+     - 0.575
+     - 0.199
+   * - register port ``reg_*``
+     - func
+     - 17.547
+     - 18.818
+     - 0.487
+     - 0.169
+   * - scan and test
+     - func
+     - 1.151
+     - 2.959
+     - 0.570
+     - 0.184
+   * - scan and test
+     - shift
+     - 16.801
+     - 18.609
+     - 0.570
+     - 0.184
+   * - resets
+     - func
+     - 7.467
+     - 8.147
+     - not checked
+     - not checked
+
+``scan_en`` and ``test_mode`` are constants in both modes, so every figure
+of the scan and test rows comes from ``scan_in`` and ``scan_out``. The
+smallest, 1.151 ns in func, is the path from ``u_rx_b2`` to
+``scan_out[15]``. The reset figures are recovery slack under the 8.70 ns
+maximum delay, and in shift both resets are held at 1.
+
 Partition
 ~~~~~~~~~
 
@@ -454,79 +531,86 @@ R47s after release 1.0. That release was built with the earlier set (lane
 4.30 ns with a minimum of 0, wave 4.00 ns, scan ports 5.55 ns in func and
 21.2 ns in shift), which its top misses.
 
-The table of the top's share against these budgets is produced by
-``make check-budgets``. It times the assembled top in OpenSTA from the
-netlists and extracted parasitics of both levels' last sign-off runs, with
-the hand-off SDCs, at the slow and fast corners in both modes. For every
-port group and each of the four placements it prints the share and the
-budget on the setup side (at most the maximum delay) and on the hold side
-(at least the minimum delay), and it fails on a miss, a missing input or a
-session that does not finish. Run B1 (routed top of R37 with the R32
-partition, hand-off H1) gives, at the slow corner in func, the share in ns
-as maximum (minimum) delay against the check's budget; the check counts the
-budgets from its resolved hand-off SDCs:
+``make check-budgets`` gives the top's share against these budgets. It
+times the assembled top in OpenSTA from the netlists and extracted
+parasitics of both levels' last sign-off runs, with the hand-off SDCs, at
+the slow and fast corners in both modes. For every port group and each of
+the four placements it prints the share and the budget on the setup side
+(at most the maximum delay) and on the hold side (at least the minimum
+delay), and it fails on a miss, a missing input or a session that does not
+finish. In W3 it failed against the release's budgets (B5, the same figures
+as B3 on R47s). At the slow corner in func the share in ns, as maximum
+(minimum) delay, was:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - budget
-     - x_a1
-     - x_b1
-     - x_a2
-     - x_b2
+     - release budget
+     - ``u_rx_a1``
+     - ``u_rx_b1``
+     - ``u_rx_a2``
+     - ``u_rx_b2``
    * - lane
      - 4.300 ns
-     - 4.944 (-0.024) MISS
-     - 4.966 (-0.016) MISS
-     - 4.929 (-0.051) MISS
-     - 4.923 (-0.068) MISS
+     - 4.992 (0.012) MISS
+     - 5.026 (0.036) MISS
+     - 4.886 (-0.098) MISS
+     - 4.914 (-0.078) MISS
    * - strobes
      - 2.500 ns
-     - 1.665 (0.969)
-     - 1.856 (1.087)
-     - 1.403 (0.686)
-     - 1.409 (0.746)
+     - 2.144 (0.899)
+     - 1.754 (1.111)
+     - 1.592 (0.794)
+     - 1.592 (0.687)
    * - cfg_in
      - 3.500 ns
-     - 2.433 (0.651)
-     - 2.014 (0.752)
-     - 1.789 (0.457)
-     - 1.336 (0.549)
+     - 2.443 (0.651)
+     - 2.087 (0.512)
+     - 1.619 (0.491)
+     - 1.215 (0.412)
    * - cfg_rdata
      - 3.500 ns
-     - 2.983 (1.638)
-     - 2.971 (1.708)
-     - 2.826 (1.665)
-     - 2.853 (1.738)
+     - 3.291 (2.337)
+     - 3.314 (2.283)
+     - 2.842 (2.110)
+     - 2.803 (2.086)
    * - rst_n
      - 3.500 ns
-     - 3.216 (2.371)
-     - 2.804 (1.990)
-     - 3.251 (2.400)
-     - 2.778 (1.962)
+     - 2.891 (2.166)
+     - 3.068 (2.247)
+     - 2.625 (1.917)
+     - 3.068 (2.235)
    * - wave
      - 4.000 ns
-     - 6.426 (0.928) MISS
-     - 5.458 (0.911) MISS
-     - 6.073 (0.972) MISS
-     - 5.789 (1.182) MISS
+     - 6.374 (1.089) MISS
+     - 5.329 (0.921) MISS
+     - 6.427 (1.291) MISS
+     - 5.693 (1.260) MISS
    * - scan_in
      - 5.550 ns
-     - 5.128 (0.259)
-     - 5.727 (0.518) MISS
-     - 5.169 (0.236)
-     - 5.801 (0.445) MISS
+     - 5.195 (0.305)
+     - 5.775 (0.568) MISS
+     - 5.127 (0.174)
+     - 5.655 (0.453) MISS
    * - scan_out
      - 5.550 ns
-     - 4.865 (0.679)
-     - 5.298 (0.904)
-     - 4.861 (0.679)
-     - 5.432 (0.998)
+     - 5.450 (0.992)
+     - 6.244 (1.632) MISS
+     - 5.554 (1.120) MISS
+     - 6.296 (1.702) MISS
 
-At the fast corner in func only the lane misses (4.346 to 4.353 ns against
-4.3 ns, minimum -0.009 to -0.018 ns); in shift the scan_in ports of b1 and b2
-and the lane's minimum delay miss. The tables are in ``build/budgets/``.
+At the fast corner in func the lane misses in every placement (4.334 to
+4.398 ns against 4.30 ns) and its minimum in a2 and b2 (-0.031 and
+-0.021 ns). In shift the lane's minimum in a2 and b2, ``scan_in`` of b1 and
+b2 and ``scan_out`` of a2, b1 and b2 miss.
+
+Against the new budgets in the table above, B4 (``runs/prx_rx_budgets.rst``)
+passes in every placement, corner and mode on R47s's top, with the
+partition built again under those budgets and with its port diodes. The
+tightest are the lane's minimum in a2 (-0.123 ns against -0.15 ns) and the
+wave in a2 (6.471 ns against 6.70 ns). No top has been routed against that
+partition yet.
 
 Pin order
 ---------
@@ -534,24 +618,24 @@ Pin order
 ``doc/pin_order.csv`` is the top-level pin order for the pad ring. It is a
 generated file, and its first line names its generator. It lists the 254
 signal pins counter-clockwise from the north-west corner (west edge north
-to south, then the south, east and north edges), 82 on the west edge, 2 on
-the south edge, 117 on the east edge and 53 on the north edge. Each row
+to south, then the south, east and north edges), 32 on the west edge, 137
+on the south edge, 32 on the east edge and 53 on the north edge. Each row
 gives the position, edge, pin, direction, layer, pin centre in um, and the
 clock, maximum and minimum delay in each mode, with a note for the clocks,
-the resets and the test controls.
-
-The committed file comes from the routed R37 database (it is the same as
-R35's), with the result stream and the register port on the south edge as
-required, and ``checks/check_pin_order.py`` passes on it. Lane pins are on Metal3. These pins and the lane pins are 1.0 um by 0.2 um. North and south
-pins are on Metal2.
+the resets and the test controls. Lane pins are on Metal3, 1.0 um by
+0.2 um, and north and south pins on Metal2, 0.2 um by 0.72 um (S24).
 
 ``make pin-order`` writes the file from the final top database
 (``build/prx_top/final/prx_top.odb``) and ``constraints/prx_top.sdc``, first
 into ``build/pins/``. ``make check-pin-order`` writes it again and fails if
 ``doc/pin_order.csv`` differs, if a pin lies off its edge or on the wrong
 edge, if the order turns back, if two pins overlap on one layer, or if a
-row does not parse. The committed file comes from R37's final database,
-the one that S12 judged.
+row does not parse.
+
+The committed file comes from W3's final database, the one that S24
+judged, and ``checks/check_pin_order.py`` passes on it (X12). Its order,
+edges, layers and port delays are those of the earlier file from R37, but
+W3's die is 3.78 um wider, so 169 pin centres moved by up to 4.8 um.
 
 Views and rebuilding
 --------------------
@@ -579,7 +663,7 @@ Views and rebuilding
    * - ``make check-flat``, ``make check-scan``, ``make check-topmetal2``
      - flat timing, scan shift and TopMetal2 spacing
    * - ``make check-budgets``
-     - the partition budget table
+     - the table of the top's share against the partition budgets
 
 ``make handoff`` never reruns the flow. It copies only files whose SHA-256
 equals the one that the last sign-off run of their level recorded, and the
@@ -596,21 +680,24 @@ that sign-off read. It writes, for each of ``prx_rx`` and ``prx_top``:
   corners, and any warning fails the target.
 
 It also prints each level's sign-off verdict and whether its SDC has
-changed since that sign-off run. ``constraints/prx_top.sdc`` has changed
-since S1, because the resets are now held at 1 in shift.
+changed since that sign-off run. The hand-off H3 holds the 23 files of
+W3 with their checksums in ``build/handoff/``, each matching what S20 or
+S24 recorded. Both verdicts are PASS, both SDCs are the ones that sign-off
+read, and the four resolved SDCs read back in OpenSTA without a warning.
 
-Note that the partition's abstract carries no antenna data, so the nets
-into a partition are protected on the top's side only (R4). The top's DRC
-and LVS treat ``prx_rx`` and the SRAMs as black boxes, and metal density
-was not checked (S1, S12, S13). The hand-off run H1 built every view from
-R37 and the R32 partition; R37 is not signed off.
+The partition's abstract carries no antenna data, so S24 does not check
+antenna rules at the partition's inputs, and in W3 the nets into a
+partition are protected from the top's side only. The top's DRC and LVS
+treat ``prx_rx`` and the SRAMs as black boxes (the partition is checked in
+its own sign-off, the SRAMs are the kit's), and metal density was not
+checked (S24).
 
 Open items
 ----------
 
 Every row of ``signoff/pending`` is open, and the block is not signed off
-while any remains. Each row there carries its figure and run; in short
-(R37 and R32 unless named):
+while any remains. Both rows are the project's own checks, and W3 repeats
+their figures:
 
 .. list-table::
    :header-rows: 1
@@ -618,27 +705,33 @@ while any remains. Each row there carries its figure and run; in short
    * - item
      - figure
      - run
-   * - top setup
-     - setup -0.398 ns at the slow corner in func (78 endpoints, all in
-       the engine's normalizer, aligning adder and multipliers); shift
-       mode and hold met.
-     - S13 (W2)
-   * - idle power
-     - 14.2% of full load for the design (limit 15%); the check's own limit of 15% for each partition alone is missed by ``u_rx_a2`` (15.4%); top 12.1%.
-     - P8
-   * - partition budgets
-     - the top's share misses the partition port budgets in every placement: at the slow corner wave 6.202 ns against 4.0 ns, lane 4.958 ns against 4.3 ns, scan_in 5.794 ns against 5.55 ns, and the lane's minimum delay -0.074 ns against 0; at the fast corner the lane 4.352 ns and its minimum -0.019 ns; strobes, configuration, read data, reset and scan_out are met.
-     - B2 (W2)
-   * - sign-off record
-     - no row for the top in ``runs/signoff.csv``.
-     - S13 (W2)
+   * - ``idle_power_ratio``
+     - 14.2% of full load for the design (201.146 mW full, 28.516 mW idle,
+       limit 15%). The check also holds each level to 15%, which
+       ``u_rx_a2`` misses at 15.4% (``u_rx_a1`` 14.6%, ``u_rx_b1`` 14.9%,
+       ``u_rx_b2`` 14.5%, top 12.1%). The partition's idle power lies in
+       its tree ahead of the root gate and in its delay line.
+     - P11
+   * - ``partition_budgets``
+     - W3's top misses the release's budgets in every placement (wave
+       6.427 ns against 4.0 ns, lane 5.026 ns against 4.3 ns and minimum
+       -0.098 ns against 0, ``scan_in`` 5.775 ns and ``scan_out`` 6.296 ns
+       against 5.55 ns, at the slow corner). The new budgets hold on R47s's
+       top with the partition rebuilt under them (B4), but no whole run has
+       built that partition.
+     - B5
 
 Beyond the pending list:
 
+- Setup at the top is met by 0.002 ns (S24). The partition of B4 has new
+  views, so the next whole run routes the top anew and can miss.
+- A strict copy of the kit's antenna deck, in which only a diode protects a
+  gate, found nine gates behind partition inputs at ratios of 302 to 1,131
+  on R47s (A1). The diodes on every partition input (D1) remove them (A2),
+  but W3's partition has none. Four SRAM input gates at 229 to 270 and one
+  flop at 201.4 remain with either partition. The strict deck is a probe,
+  not a project check, and these figures are from R47s, not W3. Sign-off
+  and the kit's deck pass all of these gates.
 - The top's ECO stage runs one timing round with sign-off's corner
-  parasitics and then antenna rounds in a session of its own; a second
-  timing round stops on RSZ-0074 (E13).
-- ``make signoff`` has not run end to end in one go from one clean
-  checkout: the whole run W2 stopped twice in the ECO stage and was
-  resumed from it after each fix.
-- The hand-off views were built from R37 and the R32 partition (``make handoff``, H1, 23 files and their checksums in ``build/handoff/``), from the databases that S12 and S6 judged; the four SDCs read back in OpenSTA against the handed-off netlists and SPEF without a warning. They come from a top that is not signed off.
+  parasitics and then antenna and slew rounds in sessions of their own. A
+  second timing round stops on RSZ-0074 (E13).

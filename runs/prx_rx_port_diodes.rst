@@ -15,9 +15,9 @@ A1: R47s as signed off
 ----------------------
 
 The strict deck took 19 minutes on one core. It reports nine gates with
-cumulative Metal1 to Metal4 ratios of 434 to 1,131, all inside the
+cumulative Metal1 to Metal4 ratios of 302 to 1,131, all inside the
 partitions, 15 to 35 um from their inner edge, plus four SRAM input
-gates at 221 to 270 and one flop at 201.4:
+gates at 229 to 270 and one flop at 201.4:
 
 .. code-block:: text
 
@@ -25,7 +25,7 @@ gates at 221 to 270 and one flop at 201.4:
    Ant.b_Metal4  ratio 1051.6  (791.7, 2129.0)  u_rx_a1  hold5445 (cfg_we)
    Ant.b_Metal4  ratio  760.2  (2519.7, 1288.8) u_rx_b2  cfg_addr, nco_reset hold buffers
    Ant.b_Metal4  ratio  716.4  (787.8, 1290.8)  u_rx_b1  as u_rx_b2
-   ...           five more at 434 to 713 on the same ports
+   ...           five more at 302 to 713 on the same ports
    Ant.b_Metal4  ratio  269.5  (1273.9, 339.0)  g_bank[7] u_ram_i macro input
    Ant.b_Metal4  ratio  261.5, 257.6, 228.7      three more SRAM inputs
 
@@ -77,7 +77,7 @@ A2: R47s with D1's partition
 
 R47s's top DEF was streamed again with D1's partition GDS (the pins are
 unchanged) and the strict deck run on it: the nine partition gates are
-gone, and only the four SRAM inputs at 221 to 270 and the flop at 201.4
+gone, and only the four SRAM inputs at 229 to 270 and the flop at 201.4
 remain. The SRAM's LEF carries antenna gate areas, so the top's repair
 sees those gates; what the strict deck adds there is the driver that
 joins the net only at a higher metal.
@@ -88,7 +88,7 @@ What is open
 - The port diodes are in the flow from the commit of this record, after
   release 1.0. No top has been routed with D1's partition, so the strict
   figure above is from R47s's wiring with D1's partition merged in.
-- The four SRAM input gates at 221 to 270 stay; sign-off and the kit's
+- The four SRAM input gates at 229 to 270 stay; sign-off and the kit's
   deck pass them.
 - The strict deck is a probe, not a project check; it is not part of
   ``make signoff``.

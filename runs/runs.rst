@@ -4,7 +4,8 @@ Runs
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 uncertainty, 8.70 ns; hold is the worse of slow and fast. Overflow counts
 global-route tiles with overflow. Function runs are ``signoff run`` with
-``--only``.
+``--only``. The sign-off run names S21 and S22 are not used, since they
+name S-parameters.
 
 .. list-table::
    :header-rows: 1
@@ -701,16 +702,52 @@ global-route tiles with overflow. Function runs are ``signoff run`` with
      - BUDGETS FAIL: wave 6.427 ns against 4.0 ns (a2), lane 5.026 ns against 4.3 ns (b1) and minimum -0.098 ns against 0 (a2), scan_in 5.775 ns and scan_out 6.296 ns against 5.55 ns at the slow corner; strobes, configuration, read data and reset met (``runs/prx_rx_budgets.rst``)
    * - A1
      - a strict copy of the kit's antenna deck (only a diode of over 0.16 um2 protects a gate) on R47s's GDS, KLayout, 19 minutes
-     - nine gates behind partition inputs at ratios of 434 to 1,131 (hold buffers on ``cfg_we``, ``cfg_wdata``, ``cfg_addr``, ``nco_reset`` in all four partitions), four SRAM input gates at 221 to 270, one flop at 201.4; sign-off and the kit's deck pass them all (``runs/prx_rx_port_diodes.rst``)
+     - nine gates behind partition inputs at ratios of 302 to 1,131 (hold buffers on ``cfg_we``, ``cfg_wdata``, ``cfg_addr``, ``nco_reset`` in all four partitions), four SRAM input gates at 229 to 270, one flop at 201.4; sign-off and the kit's deck pass them all (``runs/prx_rx_port_diodes.rst``)
    * - D1
      - the partition from its tree with a diode on every input port but ``clk`` (41), 4 threads, in a folder of its own; sign-off on a copy of its configuration
      - first try: parasitics failed on 34 port nets (bracketed diode names); with plain names every check passed but the copy's record; setup +0.890 ns, hold +0.048 ns
    * - A2
      - the strict deck on R47s's top streamed again with D1's partition GDS
-     - the nine partition gates gone; the four SRAM inputs (221 to 270) and the flop (201.4) remain
+     - the nine partition gates gone; the four SRAM inputs (229 to 270) and the flop (201.4) remain
    * - B4
      - the partition built again from its synthesis with budgets derived from B3 and D1's diodes (4 threads, 19 minutes), signed off on a copy of its configuration, and the budget check on R47s's top with it (its SDCs resolved into a hand-off folder of their own)
      - partition: every check passed but the copy's record, setup +0.664 ns, hold +0.040 ns; BUDGETS PASS in every placement, corner and mode (tightest: lane minimum -0.123 ns against -0.15 ns, wave 6.471 ns against 6.70 ns, both a2)
    * - X10
      - ``checks/check_flat.sh`` on S19's top (R47s) with B4's partition netlist and parasitics
      - FLAT PASS: setup +0.001 ns slow func, hold +0.229 ns slow and +0.073 ns fast; insertion 4.061 ns, skew 0.361 ns slow; strobes PASS
+   * - W3
+     - ``make signoff`` in a clean clone of ``4d07b02`` with an empty build link, in one go (21:03 to about 02:30; partition at 4 threads, top at 4 with routing at 12); release 1.0 (``runs/release_1_0.rst``). A first start on ``a465795`` stopped in the partition's synthesis (the flow's make ran its two synthesis steps at once under ``-j2``)
+     - both levels SIGNOFF PASS (S20, S24); the top repeats R47 stage for stage up to its antenna rounds (placement byte for byte, the same router and antenna counts), and its one slew round buffered the SRAM address pin that R47s's second pass had; own checks: latency, four-state, flat timing, TopMetal2, top floorplan and scan shift PASS, idle power (P11) and budgets (B5) FAIL
+   * - S20
+     - prx_rx, every check, in W3 (``make rx-signoff`` beside the top's flow, 4 jobs, 10 minutes)
+     - SIGNOFF PASS: 29 passed; setup +0.924 ns, hold +0.046 ns, IR 0.070%, record within its bounds (as S15)
+   * - S23
+     - prx_rx with ``--release``, on W3's partition (4 jobs, 8 minutes)
+     - SIGNOFF PASS: 29 passed
+   * - S24
+     - prx_top, every check, in W3 (``make top-signoff``, 12 jobs, 60 minutes, 54 of them in the DRC deck)
+     - SIGNOFF PASS: 31 passed; setup +0.0021 ns slow func (+2.434 ns shift), hold +0.073 ns fast; DRC 0, LVS clean, antenna 0, electrical 19 of 19, IR 0.076%, coverage 98.80% lines and 97.88% branches, mutants 90% (control 80%), record within its bounds of S19
+   * - S25
+     - prx_top with ``--release``, on W3's top (8 jobs beside S24's DRC, 18 minutes; a release leaves out the deck's extra rules above 10,000 cells)
+     - SIGNOFF PASS: 31 passed
+   * - F3
+     - ``make check-latency check-four-state`` in W3 (RTL of ``4d07b02``, the top's synthesized netlist)
+     - PASS: accumulate latency at most 4 cycles (limit 6), engine read at most 3 (limit 7), strobes at all four partitions in one cycle (139 rx_wake, 139 gate_start, 70 nco_reset); no unknown output sample after reset
+   * - P11
+     - ``make check-power`` in W3 (routed databases of S20 and S24, typical-corner parasitics, sustained workload, 9 minutes)
+     - POWER FAIL, as P10: design 14.2% (201.146 mW full, 28.516 mW idle), top 12.1%, partitions 14.6%, 14.9%, 15.4% (u_rx_a2) and 14.5%
+   * - X11
+     - ``make check-flat`` in W3 (S20 and S24 netlists and parasitics)
+     - FLAT PASS: setup +0.002 ns slow func (+2.434 ns shift), hold +0.229 ns slow and +0.054 ns fast; clk insertion 4.053 ns slow and 1.785 ns fast, skew 0.353 ns and 0.163 ns over 18,480 pins; clock pin slew at most 0.113 ns; strobes PASS (setup slack at least 5.124 ns, hold at least 0.399 ns)
+   * - A3
+     - the strict antenna deck of A1 on W3's GDS
+     - the same items as A1, gate for gate: nine partition input gates at 302 to 1,131, four SRAM inputs at 229 to 270, a flop at 201.4 (W3 repeats R47s's wiring at those nets); 19 minutes
+   * - B5
+     - ``make check-budgets`` in W3 (its hand-off SDCs, S20 and S24 netlists and parasitics)
+     - BUDGETS FAIL, the same figures as B3 (W3's top repeats R47s's wiring): wave 6.427 ns against 4.0 ns (a2), lane 5.026 ns against 4.3 ns (b1) and minimum -0.098 ns against 0 (a2), scan_in 5.775 ns and scan_out 6.296 ns against 5.55 ns at the slow corner; strobes, configuration, read data and reset met
+   * - X12
+     - the rest of W3's own checks (``make check-topmetal2 check-top-placed check-scan``), and the pin order written from W3's final database by the command of ``make pin-order`` with ``checks/check_pin_order.py``
+     - TopMetal2 PASS (86 wide lines, 0 violations); top floorplan PASS (utilization 53.2% placed, partitions R0 and MY, no rotation, channels 40.00 um); scan shift PASS (prx_rx 4 chains in 3,132 cycles, prx_top 24 chains in 3,384 cycles, SRAM enables low); pin order: the committed file (from R37) differed in 169 positions and failed, the file written from W3 passes (254 pins: 32 west, 137 south, 32 east, 53 north)
+   * - H3
+     - ``make handoff`` in W3's clone after ``make signoff`` (the SDCs written and read back during W3's budget check)
+     - 23 views written and checked against the checksums that S20 and S24 recorded; every SDC read back in OpenSTA without a warning; both verdicts PASS; both SDCs the ones sign-off read
