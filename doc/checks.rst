@@ -77,8 +77,11 @@ cut short by ``rst_n`` are counted apart and are not latencies.
 We measured a maximum of 4 cycles over 38,040 updates and 3 cycles over
 2,392 reads, which equals the pipeline in the specification.
 
-The monitor checks the RTL only. Gate-level latency follows from the same
-registers, so we do not repeat it on netlists.
+The monitor runs on the RTL only. It has not been run on the final top
+netlist, because the engine's request and valid signals that it watches
+are flattened there; the latency is set by the same registers, and
+sign-off's gate-level simulation runs the bench on the synthesized netlist
+(S24, ``gatesim``), but no latency has been measured on a netlist.
 
 Four-state reset check
 ----------------------
