@@ -189,7 +189,7 @@ Every open item stands in `signoff/pending` with its figure.
   (A1, A3); sign-off and the kit's deck pass them. The port
   diodes on the main branch remove them (A2), but release 1.0 does not
   have them. Four SRAM input gates read 229 to 270 in the same deck.
-- The latency monitor runs on the RTL only (F3); it has not been run on
+- The latency monitor runs on the RTL only (F3, `netlist_latency`); it has not been run on
   the final top netlist.
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
