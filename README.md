@@ -20,7 +20,7 @@ at the sides.
 ## Status: release 1.0
 
 Release 1.0 is commit `4d07b02`. Its whole run W3 (`make signoff` in a
-clean clone with an empty build link, in one go, 21:03 to 02:30,
+clean clone with an empty build link, in one go, 21:03 to 02:26,
 `runs/release_1_0.rst`) built both levels from their sources to GDS and
 gave **SIGNOFF PASS for `prx_rx` (S20) and for `prx_top` (S24)**, and
 `signoff run --release` passed on both (S23, S25). The top meets setup by
@@ -36,6 +36,9 @@ project's own checks miss and stay in `signoff/pending`:
 - partition port budgets: the top's share misses the budgets that W3
   was built with, in every placement (B5).
 
+A third row, `netlist_latency`, says that the latency monitor has run on
+the RTL only, not on the final top netlist.
+
 Every other own check of W3 passes (latency and strobe monitor,
 four-state reset, flat timing through both levels, TopMetal2 spacing,
 the placed top's floorplan and scan, scan shift). The hand-off views of
@@ -46,7 +49,8 @@ run has built yet:
 
 - partition budgets derived again from the routed top (lane 5.30 ns with
   a minimum of -0.15 ns, wave 6.70 ns, scan 6.05 and 6.55 ns); the
-  partition rebuilt under them passes sign-off, and R47s's top meets
+  partition rebuilt under them passes every sign-off check but the record
+  of its side configuration, and R47s's top meets
   them in every placement (B4, X10, `runs/prx_rx_budgets.rst`);
 - a diode on every partition input, inside the partition, after a strict
   copy of the kit's antenna deck found nine partition input gates at
