@@ -86,17 +86,25 @@ RX_PLACE_SETTINGS := $(RX_MIN_ROUTING_LAYER) $(RX_MAX_ROUTING_LAYER) $(RX_PLACE_
 
 # CLOCK TREE SETTINGS
 # The fanout is the Liberty limit, which binds clock nets too. The wire limit
-# is in microns, and the pad step is the slow-corner delay of one tree buffer
-# driving one more.
+# is in microns, and the pad step is the slow-corner delay of one pad buffer
+# driving one more. The tree is built of the largest size and each buffer is
+# then cut to the smallest size that drives its net within the effort, with
+# the wire estimated at the clock layers' capacitance per micron.
 export RX_CTS_BUFFER := sg13g2_buf_16
 export RX_CTS_FANOUT := 8
 export RX_CTS_WIRE_LIMIT := 400
-export RX_CTS_PAD_STEP := 0.09
+export RX_CTS_PAD_STEP := 0.12
 export RX_CTS_WINDOW := 0.08
 export RX_CTS_MAX_SKEW := 0.25
+export RX_CTS_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export RX_CTS_EFFORT := 6
+export RX_CTS_WIRE_CAP := 0.000145
+export RX_CTS_WIRE_FACTOR := 1.5
+export RX_CTS_PAD_BUFFER := sg13g2_buf_2
 export RX_HOLD_MARGIN := 0.05
 RX_CTS_SETTINGS := $(RX_CTS_BUFFER) $(RX_CTS_FANOUT) $(RX_CTS_WIRE_LIMIT) $(RX_CTS_PAD_STEP) \
-    $(RX_CTS_WINDOW) $(RX_CTS_MAX_SKEW) $(RX_HOLD_MARGIN)
+    $(RX_CTS_WINDOW) $(RX_CTS_MAX_SKEW) $(RX_HOLD_MARGIN) $(RX_CTS_SIZES) $(RX_CTS_EFFORT) \
+    $(RX_CTS_WIRE_CAP) $(RX_CTS_WIRE_FACTOR) $(RX_CTS_PAD_BUFFER)
 
 # ROUTING SETTINGS
 export RX_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.15 Metal4 0.15

@@ -9,7 +9,9 @@ The second round's cases (R1 to R5) were checked against this
 specification, which already contains their fixes. Row E1 reviews in the
 same way the retiming of the engine that was made after RTL freeze to close
 setup. The retimed engine must match the engine of commit ``f5e575a`` at
-every port on every cycle.
+every port on every cycle. Row P1 reviews the receiver partition's clock
+gating for idle power in the same way, against the partition of release 1.0
+(commit ``4d07b02``).
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +255,71 @@ every port on every cycle.
        gives them, but fails the proof. A copy that resets the one-hot
        registers to zero passes as well. The top's bench in ``signoff`` was
        not rerun on this change.
+   * - P1
+     - For idle power the delay line gained a clock gate per group of eight
+       rows ahead of the row gates, and its read pointer now moves only
+       with ``branch_next``, the root enable's next value. ``cfg_wdata`` is
+       taken only with ``cfg_we``, and one gate with the enable
+       ``write_enable || load`` clocks the staging copy, the active copy and
+       ``armed``. With ``scan_en`` low every port must match release 1.0 on
+       every cycle. We worked reset and the first cycles after it, a wake in
+       the cycle of a COMMIT and one cycle after it, back-to-back wakes, a
+       wake while busy, a delay change while the branch is stopped, a
+       staging write in the cycle of a load, readback in the cycle of a
+       write, a gate start within four decimated samples of the wake,
+       glitches on the gated clocks and scan shift. The branch takes a
+       sample one cycle after ``branch_next`` is high, which is exactly when
+       the pointer has moved, so no case changes a port once reset has
+       acted.
+
+       Reset does not act in every simulation. The configuration gate is
+       closed while ``rst_n`` is low, so its flops clear only on a falling
+       edge of ``rst_n``. From a random start the top's reset synchronizer
+       can hold the partition's ``rst_n`` low from the first cycle, and the
+       settings then keep random bits. The bench from random starts
+       (Verilator, ``+verilator+rand+reset+2``, seeds 1 to 6) fails
+       ``regs``, ``resets``, ``reset_traffic`` and ``conflicts`` in five of
+       the six seeds and ``workload`` in three, for example ``after
+       power-up: read 01c3 gave 00000027, expected 00000000``. Release 1.0
+       passes every one of these runs. Silicon is not affected, because the
+       clear acts on the level. But the configuration gate does not follow
+       the rule that the specification gives the root gates (open in reset,
+       so that the flops behind them clear from any power-up state), and
+       gatesim starts from random states.
+
+       A DELAY_DEPTH that is no multiple of 8 leaves its last rows behind a
+       group gate that does not exist, and they are never written. Depth 36
+       fails the lockstep, and 40, 64 and 96 pass. The partition is built at
+       32.
+     - medium
+     - Fixed. The configuration gate's enable also takes ``reset_open``, a
+       flop on the free-running clock that is set in reset and clears on the
+       first clock after it. The group count is rounded up, so a last group
+       may hold fewer than eight rows.
+     - ``make check-rx-lockstep`` against ``4d07b02`` (8 seeds of 5,000,000
+       cycles, every port on every cycle, random writes at every address,
+       COMMITs in and beside wake cycles, resets within pulses) passes, and
+       so do 32 more seeds of 5,000,000 cycles on the same build (2,170,122
+       waves, 11,518 resets within a pulse). It
+       fails on copies whose read enable comes from ``root_enable``, from
+       ``wake_in`` alone or without ``gate_busy``, whose group enable is off
+       by one group, whose rows take the next group's clock, whose
+       configuration gate lacks ``load`` or opens for a COMMIT write alone,
+       and which take ``cfg_wdata`` a cycle late. A configuration gate on
+       ``write_enable || wake`` passes, as it must. With
+       ``LOCKSTEP_RESET=level`` the lockstep fails in three of eight seeds
+       of 1,000,000 cycles. The bench in ``signoff`` (design and bench
+       only) passes on the changed RTL, from its zero start.
+
+       With the fix, the lockstep passes with the power-up reset on the
+       edge and on the level (8 seeds of 5,000,000 cycles each) and with
+       DELAY_DEPTH at 36, and the bench from random starts
+       (``+verilator+rand+reset+2``, seeds 1 to 6, runs ``workload``,
+       ``regs``, ``resets``, ``reset_traffic``, ``conflicts`` and
+       ``settings``) passes all 36 runs.
+
+       Not checked: synthesis, equivalence, gatesim, timing, power and
+       layout. The hold of the row gates' enables, whose clock now comes one
+       gate later, and of the configuration inputs into the gated copies is
+       left to sign-off's timing. Scan shift was worked by reading only, and
+       a copy of the lockstep with ``scan_en`` pulsed at random also matched.

@@ -105,6 +105,14 @@ clock. Everything from the sine and cosine stage onwards runs on a branch
 behind the partition's root clock gate, which opens on ``rx_wake`` and
 closes when the pulse's last wave has left the partition.
 
+The delay line's 32 rows are written in turn, eight to a group. A clock
+gate ahead of each group passes the clock only while one of its rows is
+written, and the samples reach only that group's rows. The read pointer
+moves only when the branch takes a sample in the next cycle, so the read
+multiplexer holds while the branch is stopped. Both copies of the settings
+and the arming flag sit behind one gate that opens on a configuration
+write, on the load and in reset.
+
 For sample n, with the settings active for sample n:
 
 1. Delay: x(n) = adc(n - D), a 16-bit signed value.
@@ -649,8 +657,8 @@ for each bank pair, for the engine and for the result register. Each root
 gate's enable is a flop placed beside the gate and computed one cycle early,
 because the gate sees the clock about 3 ns before the flops behind it.
 Every root gate is open while its domain is in reset, so that flops behind
-it clear from any power-up state. Synthesis adds fine-grained gates in the
-top.
+it clear from any power-up state. Synthesis adds fine-grained gates in both
+levels.
 
 ``reg_clk`` is asynchronous to ``clk``. The only crossings are the register
 port's request and acknowledge levels through ``prx_sync2``, the held
@@ -690,3 +698,20 @@ commit ``f5e575a`` (``make check-engine-lockstep``), a formal equivalence
 of the adder (``make check-adder-equiv``) and an exact-product check of the
 multiplier (``make check-multiplier``). Its record is
 ``runs/prx_top_engine_retiming.rst``.
+
+The second is the receiver partition's clock gating after release 1.0,
+whose idle power missed the 15% of full load in ``u_rx_a2`` (P11). The
+power report put the partition's idle power in the tree ahead of its
+gates, the delay line's row flops and its read multiplexer. With
+``scan_en`` low, every partition port behaves as in release 1.0 on every
+cycle:
+
+- a clock gate ahead of each group of eight delay-line rows, and the
+  samples passed only to the group being written;
+- the read pointer held while the branch is stopped;
+- the settings and the arming flag behind one gate opened by a write, the
+  load and reset, and the write data taken only with ``cfg_we``.
+
+It is covered by design review P1, the bench and the partition lockstep
+against commit ``4d07b02`` (``make check-rx-lockstep``). Its record is
+``runs/prx_rx_idle_power.rst``.

@@ -152,6 +152,16 @@ proc grow_tree {net name {keep {}}} {
     }
 }
 
+proc next_net {inst} {
+    foreach output {GCLK X} {
+        set iterm [$inst findITerm $output]
+        if {$iterm ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
 # GATED BRANCHES
 # A clock gate drives one buffer beside it, which takes the whole branch,
 # since the gate cell is too weak for more. The gates behind the root gate
@@ -186,14 +196,116 @@ foreach iterm [$branch_net getITerms] {
 grow_tree $branch_net clkbuf_branch $inner_gates
 
 # UNGATED TREE
-# The port's buffer drives the root gate directly.
+# The port's buffer drives the clock gates directly. The free-running
+# registers hang from a subtree of their own, so that the delay that brings
+# them level with the gated branches is inserted once, at its top.
 set pins {}
 foreach load [clock_loads [[$block findBTerm clk] getNet]] {
     lappend pins [lindex $load 0]
 }
 set location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 5}]]
 set root_net [drive_loads [[$block findBTerm clk] getNet] $pins $location clkbuf_root]
+
+set register_pins {}
+set x 0.0
+set y 0.0
+foreach load [clock_loads $root_net] {
+    set inst [sta::sta_to_db_inst [[lindex $load 0] instance]]
+    if {[$inst findITerm GCLK] eq "NULL"} {
+        lappend register_pins $load
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+    }
+}
+if {[llength $register_pins]} {
+    set count [llength $register_pins]
+    set free_net [drive_loads $root_net [lmap load $register_pins {lindex $load 0}] \
+        [list [expr {$x / $count}] [expr {$y / $count}]] clkbuf_free]
+    grow_tree $free_net clkbuf_free
+}
 grow_tree $root_net clkbuf_root [list [$root_gate getName]/CLK]
+
+# BUFFER SIZES
+# Each tree buffer takes the smallest size that drives its net within
+# RX_CTS_EFFORT times its own input capacitance, leaves first, so that a
+# buffer sees the sizes below it. The wire is estimated from the net's box.
+proc input_capacitance {iterm} {
+    global input_caps
+    set master [[[$iterm getInst] getMaster] getName]
+    set name $master/[[$iterm getMTerm] getName]
+    if {![dict exists $input_caps $name]} {
+        set pin [lindex [get_lib_pins -quiet $name] 0]
+        dict set input_caps $name [expr {$pin eq "" ? 0.0 : [get_property $pin capacitance]}]
+    }
+    return [dict get $input_caps $name]
+}
+
+proc net_load {net} {
+    global dbu
+    set load 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isInputSignal]} {
+            set load [expr {$load + [input_capacitance $iterm]}]
+        }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    return [expr {$load + $::env(RX_CTS_WIRE_FACTOR) * $span * $::env(RX_CTS_WIRE_CAP)}]
+}
+
+proc tree_depths {} {
+    global block
+    set depths {}
+    set walk [list [list [[$block findBTerm clk] getNet] 0]]
+    while {[llength $walk]} {
+        set walk [lassign $walk item]
+        lassign $item net depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [next_net $inst]
+            if {$output eq "NULL"} {
+                continue
+            }
+            if {[regexp {^clk(buf|pad)} [$inst getName]]} {
+                dict set depths $inst $depth
+            }
+            lappend walk [list $output [expr {$depth + 1}]]
+        }
+    }
+    return $depths
+}
+
+proc size_tree {} {
+    set resized 0
+    set depths [tree_depths]
+    foreach inst [lsort -command [list apply {{depths a b} {
+            expr {[dict get $depths $b] - [dict get $depths $a]}}} $depths] [dict keys $depths]] {
+        set load [net_load [[$inst findITerm X] getNet]]
+        set chosen [lindex $::env(RX_CTS_SIZES) end]
+        foreach size $::env(RX_CTS_SIZES) {
+            if {$load <= $::env(RX_CTS_EFFORT) * [get_property [lindex [get_lib_pins $size/A] 0] capacitance]} {
+                set chosen $size
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] ne $chosen} {
+            replace_cell [get_cells [$inst getName]] $chosen
+            incr resized
+        }
+    }
+    return $resized
+}
+
+set input_caps {}
+puts "tree buffers resized: [size_tree]"
 
 # BALANCING
 # Arrivals are sign-off's own measure, midway between early and late, from the
@@ -203,23 +315,14 @@ grow_tree $root_net clkbuf_root [list [$root_gate getName]/CLK]
 # window. They go as high up the tree as the subtree's own latest register
 # allows, but never ahead of a clock gate, so that they stop with the gated
 # branch between pulses. Padding frees load from the driver above, so a few
-# rounds settle it.
+# rounds settle it. Each round is legalized before it is measured, because a
+# chain of pads starts on one spot and its wires only show once spread.
 proc register_arrivals {corner} {
     set arrivals {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
         dict set arrivals [get_full_name $pin] [expr {1e9 * [dict get $corners $corner]}]
     }
     return $arrivals
-}
-
-proc next_net {inst} {
-    foreach output {GCLK X} {
-        set iterm [$inst findITerm $output]
-        if {$iterm ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
 }
 
 proc arrival_range {iterm} {
@@ -280,7 +383,7 @@ proc pad_net {net} {
             set y [expr {$y + double($iy) / $dbu / [llength $iterms]}]
         }
         for {set stage 0} {$stage < $stages} {incr stage} {
-            set inst [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $buffer \
+            set inst [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(RX_CTS_PAD_BUFFER) \
                 -location [list $x $y] -buffer_name clkpad -net_name clkpad_net]
             set pins [get_pins [get_full_name $inst]/A]
             incr padding
@@ -298,9 +401,11 @@ for {set round 1} {$round <= 6} {incr round} {
     set ranges {}
     set padding 0
     pad_net [[$block findBTerm clk] getNet]
+    set resized [size_tree]
+    detailed_placement
     estimate_parasitics -placement
     set arrivals [register_arrivals slow]
-    puts [format "balancing round %d: %d buffers, slow arrivals %.3f to %.3f ns" $round $padding \
+    puts [format "balancing round %d: %d buffers, %d resized, slow arrivals %.3f to %.3f ns" $round $padding $resized \
         [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
     if {$padding == 0} {
         break
@@ -409,7 +514,11 @@ foreach corner {slow fast} {
         lappend failures [format "skew %.3f ns at %s over %s ns" [expr {$late - $early}] $corner $::env(RX_CTS_MAX_SKEW)]
     }
 }
-lappend lines "clock tree cells: [llength [get_cells -quiet {clkbuf_* clkpad*}]] $buffer"
+set sizes {}
+foreach cell [get_cells -quiet {clkbuf_* clkpad*}] {
+    dict incr sizes [[[sta::sta_to_db_inst $cell] getMaster] getName]
+}
+lappend lines "clock tree cells: [llength [get_cells -quiet {clkbuf_* clkpad*}]] ([join [lmap {size count} $sizes {format "%d %s" $count $size}] {, }])"
 set report [open $reports/4_clock_tree.rpt w]
 puts $report [join $lines \n]
 close $report

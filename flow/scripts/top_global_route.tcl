@@ -15,9 +15,9 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
 }
 
 # PARTITION EDGE DIODES
-# The partition's abstract has no antenna values, so the router cannot see the gates behind its inputs, nor
-# that its outputs reach their loads only through upper metal. A diode goes beside every partition input
-# and beside every gate that a partition drives.
+# The partition's abstract gives the gate and diffusion area behind each pin, but the check at global
+# route leaves out some partition inputs, and an output reaches its loads only through upper metal. A
+# diode goes beside every partition input and beside every gate that a partition drives.
 set diode_master [[ord::get_db] findMaster $::env(TOP_DIODE)]
 set diodes 0
 proc add_diode {net x y} {

@@ -50,9 +50,12 @@ module prx_rx #(
     logic [7:0]  cfg_wdata_in;
     logic [7:0]  cfg_read_data;
 
+    // The write data is only read with cfg_we_in, so it is taken only then.
     always_ff @(posedge clk) begin
         adc_sample <= adc_data;
-        cfg_wdata_in <= cfg_wdata;
+        if (cfg_we) begin
+            cfg_wdata_in <= cfg_wdata;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -86,6 +89,7 @@ module prx_rx #(
     prx_rx_config u_config (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .scan_en               (scan_en),
         .write_enable          (cfg_we_in),
         .address               (cfg_addr_in),
         .write_data            (cfg_wdata_in),
@@ -101,16 +105,18 @@ module prx_rx #(
 
     // DELAY LINE
     logic [15:0] delayed_sample;
+    logic        branch_next;
 
     prx_rx_delay_line #(
         .DELAY_DEPTH (DELAY_DEPTH)
     ) u_delay_line (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .write_data (adc_sample),
-        .delay      (sample_delay),
-        .read_data  (delayed_sample)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .write_data  (adc_sample),
+        .delay       (sample_delay),
+        .read_enable (branch_next),
+        .read_data   (delayed_sample)
     );
 
     // NCO
@@ -133,12 +139,14 @@ module prx_rx #(
     logic [5:0] wake_hold;
     logic       gate_busy;
 
+    assign branch_next = wake_in || wake_hold != 6'd0 || gate_busy;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             root_enable <= 1'b1;
             wake_hold <= '0;
         end else begin
-            root_enable <= wake_in || wake_hold != 6'd0 || gate_busy;
+            root_enable <= branch_next;
             if (wake_in) begin
                 wake_hold <= WAKE_HOLD;
             end else if (wake_hold != 6'd0) begin

@@ -2,6 +2,7 @@
 module prx_rx_config (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        write_enable,
     input  logic [5:0]  address,
     input  logic [7:0]  write_data,
@@ -36,9 +37,31 @@ module prx_rx_config (
 
     logic armed;
     logic load;
+    logic config_clk;
+
+    // CLOCK GATE
+    // Every setting and the armed flag change only on a write or a load. The
+    // gate also stays open through reset, so that a simulation in which
+    // rst_n never falls still clears the settings, as the root gate does.
+    logic reset_open;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_open <= 1'b1;
+        end else begin
+            reset_open <= 1'b0;
+        end
+    end
+
+    prx_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (write_enable || load || reset_open),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
 
     // STAGING COPY
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_frequency <= '0;
             stage_offset <= '0;
@@ -71,7 +94,7 @@ module prx_rx_config (
     // COMMIT AND LOAD
     assign load = wake && armed;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
         end else begin
@@ -80,7 +103,7 @@ module prx_rx_config (
     end
 
     // ACTIVE COPY
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             active_frequency <= '0;
             active_offset <= '0;
