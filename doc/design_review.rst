@@ -258,8 +258,9 @@ gating for idle power in the same way, against the partition of release 1.0
    * - P1
      - For idle power the delay line gained a clock gate per group of eight
        rows ahead of the row gates, and its read pointer now moves only
-       with ``branch_next``, the root enable's next value. ``cfg_wdata`` is
-       taken only with ``cfg_we``, and one gate with the enable
+       with ``branch_next``, the root enable's next value. ``cfg_wdata`` was
+       taken only with ``cfg_we`` (later dropped, see below), and one gate
+       with the enable
        ``write_enable || load`` clocks the staging copy, the active copy and
        ``armed``. With ``scan_en`` low every port must match release 1.0 on
        every cycle. We worked reset and the first cycles after it, a wake in
@@ -317,6 +318,11 @@ gating for idle power in the same way, against the partition of release 1.0
        (``+verilator+rand+reset+2``, seeds 1 to 6, runs ``workload``,
        ``regs``, ``resets``, ``reset_traffic``, ``conflicts`` and
        ``settings``) passes all 36 runs.
+
+       The enable on ``cfg_wdata`` was then dropped again, because its
+       inferred gate gave eight flops a branch of their own that came out
+       0.13 ns late after routing (R49), and the lockstep and the bench pass
+       on the RTL without it.
 
        Not checked: synthesis, equivalence, gatesim, timing, power and
        layout. The hold of the row gates' enables, whose clock now comes one

@@ -710,7 +710,7 @@ cycle:
   samples passed only to the group being written;
 - the read pointer held while the branch is stopped;
 - the settings and the arming flag behind one gate opened by a write, the
-  load and reset, and the write data taken only with ``cfg_we``.
+  load and reset.
 
 It is covered by design review P1, the bench and the partition lockstep
 against commit ``4d07b02`` (``make check-rx-lockstep``). Its record is

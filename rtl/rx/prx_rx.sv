@@ -50,12 +50,9 @@ module prx_rx #(
     logic [7:0]  cfg_wdata_in;
     logic [7:0]  cfg_read_data;
 
-    // The write data is only read with cfg_we_in, so it is taken only then.
     always_ff @(posedge clk) begin
         adc_sample <= adc_data;
-        if (cfg_we) begin
-            cfg_wdata_in <= cfg_wdata;
-        end
+        cfg_wdata_in <= cfg_wdata;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
