@@ -171,4 +171,5 @@ rm -f "$out"/*.vcd
 echo "run time $(( (SECONDS - start_seconds) / 60 )) min $(( (SECONDS - start_seconds) % 60 )) s"
 
 cat "$out/power_rx.log" "$out/power_top.log" | grep -E '^(POWER|GROUP|PARASITICS) ' > "$out/power.txt"
+cat "$out/power_rx.log" "$out/power_top.log" | grep '^DETAIL ' > "$out/power_detail.txt"
 python3 checks/power_summary.py "$out/power.txt" "$limit_pct" "$annotated_min_pct"

@@ -270,6 +270,25 @@ foreach inst $cells {
     lappend cell_groups [cell_group [sta::sta_to_db_inst $inst]]
 }
 
+# CELL KINDS
+# Tree cells by size, and the rest as gates, flops and logic, for the
+# breakdown that the log prints beside each group.
+set cell_kinds {}
+foreach inst $cells group $cell_groups {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    if {[string match clock_tree* $group]} {
+        set kind $master
+    } elseif {[$db_inst findITerm GCLK] ne "NULL"} {
+        set kind gate
+    } elseif {[regexp {dff|sdf|dfr|dll|dlh} $master]} {
+        set kind flop
+    } else {
+        set kind logic
+    }
+    lappend cell_kinds $group:$kind
+}
+
 # ACTIVITY AND POWER
 foreach {window vcd} $::env(POWER_VCDS) {
     foreach scope $::env(POWER_SCOPES) {
@@ -302,8 +321,12 @@ foreach {window vcd} $::env(POWER_VCDS) {
         set total 0.0
         set group_power {}
         set group_cells {}
-        foreach inst $cells group $cell_groups {
+        set kind_power {}
+        set kind_cells {}
+        foreach inst $cells group $cell_groups kind $cell_kinds {
             set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+            dict set kind_power $kind [expr {$power + ([dict exists $kind_power $kind] ? [dict get $kind_power $kind] : 0.0)}]
+            dict incr kind_cells $kind
             set total [expr {$total + $power}]
             if {[dict exists $group_power $group]} {
                 set power [expr {$power + [dict get $group_power $group]}]
@@ -315,6 +338,10 @@ foreach {window vcd} $::env(POWER_VCDS) {
         puts [format "POWER %s %s %s stdcell_mw %.4f pins %d simulated %d free_clock %d gated_default %d other %d cells %d" \
             $level $instance $window [expr {$total * 1e3}] [llength $pins] $simulated $free_clock $gated_default \
             $other [llength $cells]]
+        dict for {kind power} $kind_power {
+            puts [format "DETAIL %s %s %s %s mw %.4f cells %d" $level $instance $window $kind [expr {$power * 1e3}] \
+                [dict get $kind_cells $kind]]
+        }
         dict for {group power} $group_power {
             puts [format "GROUP %s %s %s %s mw %.4f cells %d" $level $instance $window $group [expr {$power * 1e3}] \
                 [dict get $group_cells $group]]

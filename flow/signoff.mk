@@ -15,3 +15,19 @@ signoff:
 
 top-signoff: $(PRX_TOP_BUILD)/final/prx_top.gds
 	signoff run signoff/prx_top.toml -j 12 --out build/signoff/prx_top
+
+# WORST SETUP PATHS
+# Ten a mode and corner on the top that sign-off read, named by class, for the run records.
+.PHONY: top-worst-paths
+top-worst-paths:
+	mkdir -p build/reports
+	rm -f build/reports/top_paths_*
+	for mode in func shift; do for corner in slow typ fast; do \
+	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_REPORT=build/reports/top_paths_$${mode}_$$corner.txt \
+	    TOP_SIGNOFF=build/signoff/prx_top RX_VIEWS=$(RX_BUILD)/views TOP_SDC=constraints/prx_top.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	    sta -no_init -exit flow/scripts/top_worst_paths.tcl > build/reports/top_paths_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	for mode in func shift; do for corner in slow typ fast; do \
+	    test -s build/reports/top_paths_$${mode}_$$corner.txt || { echo "no paths for $$mode $$corner"; exit 1; }; \
+	    cat build/reports/top_paths_$${mode}_$$corner.txt; done; done

@@ -495,6 +495,26 @@ name S-parameters.
      - 0 router violations after each round; 0 antenna nets
      - not read
      - prx_top_engine_retiming.rst
+   * - R48
+     - prx_rx, the partition's clock-gating change (group gates, held read pointer, configuration gate, write data taken with ``cfg_we``) and the tree rebuilt for power (free-running subtree, buffers cut to their load), 4 threads, in a build folder of its own
+     - views and GDS
+     - +0.114 ns (ECO stage); +0.648 ns in sign-off S27
+     - 0
+     - +0.062 ns (S27)
+     - not read
+     - 0 (S27)
+     - 373,430 um2 cells (S27)
+     - prx_rx_idle_power.rst
+   * - R49
+     - prx_rx, R48 with the configuration gate open in reset and the samples passed only to the group being written (``29e064e``), 4 threads; the tree stage stopped twice on skew before its pad step and per-round legalization were fixed
+     - views and GDS
+     - +0.670 ns (S28)
+     - 0
+     - +0.053 ns (S28)
+     - not read
+     - 0 (S28)
+     - 373,240 um2 cells (S28)
+     - prx_rx_idle_power.rst
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -751,3 +771,33 @@ name S-parameters.
    * - H3
      - ``make handoff`` in W3's clone after ``make signoff`` (the SDCs written and read back during W3's budget check)
      - 23 views written and checked against the checksums that S20 and S24 recorded; every SDC read back in OpenSTA without a warning; both verdicts PASS; both SDCs the ones sign-off read
+   * - W4
+     - ``make signoff`` in a clean clone of ``29e6199`` (release 1.0 with the port diodes, the budgets of B4 and the conflicts run), started at 10:24 and stopped during the top's main routing pass at 11:56 to free the cores for W5
+     - partition built and signed off (S26); the top's synthesized netlist served P12 to P14 and its tree database the abstract trial A4
+   * - S26
+     - prx_rx, every check, in W4 (signoff run, 4 jobs)
+     - SIGNOFF FAIL on the record alone: power_mw 7.424 against the 7.112 of S20's row (within 0.142); setup +0.664 ns, hold +0.040 ns; the row predated the port diodes and budgets
+   * - S27
+     - prx_rx, every check, on R48 (a copy of the configuration naming its build folder)
+     - SIGNOFF FAIL on the record alone (no row for the copy's name): 28 passed, gatesim and equivalence among them; setup +0.648 ns, hold +0.062 ns, power_mw 4.229
+   * - S28
+     - prx_rx, every check, on R49 with ``--record`` (a copy of the configuration named prx_rx that names R49's build folder, 4 jobs)
+     - SIGNOFF PASS: 28 passed (record written to runs/signoff.csv, 19 figures); setup +0.670 ns, hold +0.053 ns, clock skew 0.265 ns (sign-off's figure), power_mw 4.220
+   * - P12
+     - the power check's script on W4's partition (S26) with W4's synthesized top, partition only (see the record)
+     - idle 5.87 to 6.07 mW, full 37.3 to 38.5 mW, 15.4% to 16.3% (u_rx_a2); tree ahead of the gates 2.57 mW of u_rx_a2's 6.07 mW idle
+   * - P13
+     - as P12 on R48
+     - idle 2.81 to 3.01 mW, full 31.7 to 32.9 mW, at most 9.5% (u_rx_a2)
+   * - P14
+     - as P12 on R49
+     - idle 2.02 to 2.08 mW, full 30.8 to 32.0 mW, at most 6.8% (u_rx_a2); the four partitions 8.22 mW idle against 23.86 mW in P12
+   * - L1
+     - ``make check-rx-lockstep`` (R49's RTL against ``4d07b02``, 8 seeds of 5,000,000 cycles), again with the power-up reset on the level and with DELAY_DEPTH 36; the bench from random starts (``+verilator+rand+reset+2``, seeds 1 to 6, six runs each)
+     - LOCKSTEP PASS in all three; the bench 36 of 36 PASS (before the reset fix 5 of 6 seeds failed); on one-line mutants of the change the lockstep failed 8 of 10 (the other two change no port), and it caught the row-15 gate mutant that the bench misses
+   * - M4
+     - lock, design, bench, coverage and mutants of prx_top on the RTL of ``29e064e``
+     - PASS; mutants 26 of 30, 16 of 20 in control logic; three new survivors listed in doc/verification.rst
+   * - A4
+     - the partition abstract with antenna data (``flow/scripts/rx_abstract.tcl``) on W4's partition, and the top's global route stage on W4's tree database with it (4 threads, 14 minutes), against W4's own stage
+     - 112 signal pins written (41 inputs with a diode, largest gate area 1.451 um2 at ``clk``); the top's checker reads the partition pins as gates (164 on the detailed routes, 123 on the global routes); antenna nets before repair 253 with either abstract, every report of the stage identical
