@@ -3,6 +3,8 @@ set -uo pipefail
 
 harness=$1
 out=$2
+shift 2
+run_seconds=${LATENCY_RUN_SECONDS:-120}
 mkdir -p "$out"
 
 if [[ ! -x $harness ]]; then
@@ -11,12 +13,17 @@ if [[ ! -x $harness ]]; then
 fi
 
 # RUNS
-# Every run of the bench, as listed in design.json, with the first clock's period.
+# Every run of the bench, as listed in design.json, or the runs given after
+# the output folder, with the first clock's period.
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || {
     echo "LATENCY FAIL: cannot read the clock period from design.json"
     exit 1
 }
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [[ $# -gt 0 ]]; then
+    runs=("$@")
+else
+    mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
 if [[ ${#runs[@]} -eq 0 ]]; then
     echo "LATENCY FAIL: design.json lists no bench runs"
     exit 1
@@ -36,7 +43,7 @@ for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     log=$out/$name.log
     # shellcheck disable=SC2086
-    timeout 120 "$harness" $run +period_ns="$period" > "$log" 2>&1
+    timeout "$run_seconds" "$harness" $run +period_ns="$period" > "$log" 2>&1
     code=$?
 
     accumulate=$(awk '/^LATENCY accumulate/ { print $4, $6 }' "$log")

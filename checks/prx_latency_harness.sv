@@ -55,7 +55,54 @@ module prx_latency_harness;
     logic [23:0] wave_i [4];
     logic [23:0] wave_q [4];
 
+    // SEQUENCER, ENGINE AND MACRO PROBES
+    // The flat top netlist has no u_engine or u_sequencer, so there these
+    // signals are taken from the register outputs, nets and macro pins that
+    // checks/latency_probes.py finds by their RTL names.
+    logic [9:0]   gate_delay;
+    logic [3:0]   rate_m1;
+    logic         rd_req;
+    logic         rd_dir;
+    logic [8:0]   rd_pos;
+    logic         rd_valid;
+    logic [127:0] rd_i;
+    logic [127:0] rd_q;
+    logic [7:0]   port_b_clk;           // I macro of each bank
+    logic [7:0]   port_b_men_i;
+    logic [7:0]   port_b_wen_i;
+    logic [7:0]   port_b_men_q;
+    logic [7:0]   port_b_wen_q;
+    logic [8:0]   port_b_addr_i [8];
+    logic [8:0]   port_b_addr_q [8];
+    logic [31:0]  port_b_din_i [8];
+    logic [31:0]  port_b_din_q [8];
+
+`ifdef NETLIST
+    `include "latency_probes.svh"
+`else
     assign rst_sync_n = tb.dut.rst_sync_n;
+    assign gate_delay = tb.dut.u_sequencer.gate_delay;
+    assign rate_m1 = tb.dut.u_sequencer.rate_m1;
+    assign rd_req = tb.dut.u_engine.rd_req;
+    assign rd_dir = tb.dut.u_engine.rd_dir;
+    assign rd_pos = tb.dut.u_engine.rd_pos;
+    assign rd_valid = tb.dut.u_engine.rd_valid;
+    assign rd_i = tb.dut.u_engine.rd_i;
+    assign rd_q = tb.dut.u_engine.rd_q;
+
+    for (genvar bank = 0; bank < 8; bank++) begin : g_port_b
+        assign port_b_clk[bank] = tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_CLK;
+        assign port_b_men_i[bank] = tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_MEN;
+        assign port_b_wen_i[bank] = tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_WEN;
+        assign port_b_men_q[bank] = tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_MEN;
+        assign port_b_wen_q[bank] = tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_WEN;
+        assign port_b_addr_i[bank] = tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_ADDR;
+        assign port_b_addr_q[bank] = tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_ADDR;
+        assign port_b_din_i[bank] = tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_DIN;
+        assign port_b_din_q[bank] = tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_DIN;
+    end
+`endif
+
     assign sync_pulse = tb.sync_pulse;
     assign sync_dir = tb.sync_dir;
     assign rx_wake = {tb.dut.u_rx_b2.rx_wake, tb.dut.u_rx_a2.rx_wake, tb.dut.u_rx_b1.rx_wake, tb.dut.u_rx_a1.rx_wake};
@@ -137,7 +184,7 @@ module prx_latency_harness;
             end
             if (rx_wake == 4'b1111) begin
                 wake_count++;
-                gate_due <= cycle + longint'(tb.dut.u_sequencer.gate_delay) * (longint'(tb.dut.u_sequencer.rate_m1) + 1);
+                gate_due <= cycle + longint'(gate_delay) * (longint'(rate_m1) + 1);
             end
         end
     end
@@ -210,14 +257,11 @@ module prx_latency_harness;
     // Port B is watched on the macro's own clock, so a write lost to a closed
     // clock gate is not counted.
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-        always @(posedge tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_CLK) begin
-            if (tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_MEN && tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_WEN) begin
-                if (!(tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_MEN && tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_WEN)
-                    || tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_ADDR != tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_ADDR)
+        always @(posedge port_b_clk[bank]) begin
+            if (port_b_men_i[bank] && port_b_wen_i[bank]) begin
+                if (!(port_b_men_q[bank] && port_b_wen_q[bank]) || port_b_addr_q[bank] != port_b_addr_i[bank])
                     monitor_error($sformatf("bank %0d I and Q macros disagree on a write", bank));
-                bank_write(bank, tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_ADDR,
-                           tb.dut.g_bank[bank].u_bank.u_ram_i.u_macro.B_DIN,
-                           tb.dut.g_bank[bank].u_bank.u_ram_q.u_macro.B_DIN);
+                bank_write(bank, port_b_addr_i[bank], port_b_din_i[bank], port_b_din_q[bank]);
             end
         end
     end
@@ -230,7 +274,7 @@ module prx_latency_harness;
             read_dropped += pending_read.size();
             pending_read.delete();
         end else begin
-            if (tb.dut.u_engine.rd_valid) begin
+            if (rd_valid) begin
                 if (pending_read.size() == 0) begin
                     monitor_error("read data arrived at the engine with no read pending");
                 end else begin
@@ -247,10 +291,10 @@ module prx_latency_harness;
                         bank = 4 * int'(request.dir) + ((rx + int'(request.pos)) % 4);
                         if (shadow_valid[bank][request.pos]) begin
                             read_checked++;
-                            if (tb.dut.u_engine.rd_i[32 * rx +: 32] != shadow_i[bank][request.pos]
-                                || tb.dut.u_engine.rd_q[32 * rx +: 32] != shadow_q[bank][request.pos])
+                            if (rd_i[32 * rx +: 32] != shadow_i[bank][request.pos]
+                                || rd_q[32 * rx +: 32] != shadow_q[bank][request.pos])
                                 monitor_error($sformatf("engine lane %0d got %h %h for position %0d, bank %0d holds %h %h",
-                                                        rx, tb.dut.u_engine.rd_i[32 * rx +: 32], tb.dut.u_engine.rd_q[32 * rx +: 32],
+                                                        rx, rd_i[32 * rx +: 32], rd_q[32 * rx +: 32],
                                                         request.pos, bank, shadow_i[bank][request.pos], shadow_q[bank][request.pos]));
                         end
                     end
@@ -260,11 +304,11 @@ module prx_latency_harness;
                 monitor_error($sformatf("read of position %0d from cycle %0d never arrived", pending_read[0].pos, pending_read[0].cycle));
                 void'(pending_read.pop_front());
             end
-            if (tb.dut.u_engine.rd_req) begin
+            if (rd_req) begin
                 read_t request;
                 request.cycle = cycle;
-                request.dir = tb.dut.u_engine.rd_dir;
-                request.pos = tb.dut.u_engine.rd_pos;
+                request.dir = rd_dir;
+                request.pos = rd_pos;
                 pending_read.push_back(request);
             end
         end

@@ -16,6 +16,11 @@ and also when a tool, file or report line it needs is missing.
      - accumulate and engine read latency, every bench run
      - 6 and 7 cycles
      - under 1 minute, plus about 5 minutes to build
+   * - ``make check-latency-netlist``
+     - the same latencies in the workload run on the final netlists of both
+       levels
+     - 6 and 7 cycles
+     - about 15 minutes to build, seconds to run
    * - ``make check-four-state``
      - unknown control outputs after reset, four-state
      - none
@@ -77,11 +82,56 @@ cut short by ``rst_n`` are counted apart and are not latencies.
 We measured a maximum of 4 cycles over 38,040 updates and 3 cycles over
 2,392 reads, which equals the pipeline in the specification.
 
-The monitor runs on the RTL only. It has not been run on the final top
-netlist, because the engine's request and valid signals that it watches
-are flattened there; the latency is set by the same registers, and
-sign-off's gate-level simulation runs the bench on the synthesized netlist
-(S24, ``gatesim``), but no latency has been measured on a netlist.
+Latency on the final netlists
+-----------------------------
+
+``checks/check_latency_netlist.sh`` builds the same harness around the final
+top netlist (``build/prx_top/final/prx_top.v``) and the partition's final
+netlist (``build/prx_rx/final/prx_rx.v``) for all four instances, and runs
+the bench's workload run with the plusargs of ``design.json``. It then
+judges the run exactly as ``check_latency.sh`` judges the RTL runs.
+
+Partition pins and SRAM pins keep their names in the top netlist, but the
+engine and the sequencer are flattened. ``checks/latency_probes.py``
+therefore finds each signal that the monitor reads there by its RTL name
+and writes the probes that the harness includes when ``NETLIST`` is
+defined:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - found in the flat netlist as
+   * - ``gate_delay``, ``rate_m1``
+     - the Q nets of the flops ``u_sequencer/gate_delay[N]$_*`` and
+       ``u_sequencer/rate_m1[N]$_*``
+   * - ``rd_req``, ``rd_dir``, ``rd_pos``
+     - the Q nets of the flops ``u_engine/rd_req$_*`` and so on
+   * - ``rd_valid``, ``rd_i``, ``rd_q``
+     - the top-level nets ``engine_rd_valid``, ``lane_i`` and ``lane_q``
+   * - ``rst_sync_n``
+     - the top-level net ``rst_sync_n``
+   * - port B of each bank
+     - the pins of ``g_bank[N].u_bank/u_ram_i/u_macro`` and ``u_ram_q``
+
+Bit 2 of ``gate_delay`` resets to 1. The kit's flops in use have only a
+reset, so synthesis holds that bit inverted, and the probe inverts it back.
+A keep attribute on ``gate_delay`` would have given the bit a net of its
+own, but it changed the sequencer's mapping from 576 to 586 cells, so it
+is not used. The check fails when a signal is missing, is matched twice,
+or is an inverted flop that is not a plain reset flop.
+
+The cells are modelled from the kit's typical Liberty by Yosys
+(``read_liberty``), and the clock gate comes from ``tb/cells``. The kit's
+Verilog models do not serve Verilator, because their flops read copies of
+their inputs that only specify blocks drive. With those copies tied to the
+pins and 10 ps on flop outputs, as in the power check, the same run gave
+the same figures but took 21 minutes instead of about one second.
+
+The check was seen to fail on three bad inputs: a top netlist with five
+more flops between the read crossbar and ``engine_rd_valid`` (read latency
+8 cycles), a top netlist in which the flop ``u_engine/rd_req`` was renamed,
+and a run cut off by its time limit.
 
 Four-state reset check
 ----------------------
@@ -147,7 +197,10 @@ standard-cell pins carry simulated activity.
 
 The ratio is also split by group of cells (delay line, NCO, pin
 registers, clock tree ahead of the root gates, and so on), so that a miss
-shows where the idle power goes. Run P4 measured the partition of R26
+shows where the idle power goes. The log also splits each group by kind
+(tree cells by size, and gates, flops and logic elsewhere), which
+``power_detail.txt`` collects. The groups of the partition's rebuild after
+release 1.0 are in ``runs/prx_rx_idle_power.rst``. Run P4 measured the partition of R26
 beside the routed top of R16, an older and dirty layout:
 
 .. list-table::

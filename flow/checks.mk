@@ -1,4 +1,4 @@
-.PHONY: checks check-latency check-four-state check-power check-top-placed
+.PHONY: checks check-latency check-latency-netlist check-four-state check-power check-top-placed
 
 CHECKS_BUILD := build/checks
 CHECKS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -8,7 +8,7 @@ CHECKS_HARNESS := $(CHECKS_BUILD)/latency/Vharness
 CHECKS_TOP_NETLIST := build/prx_top/synth/prx_top.v
 
 # check-budgets comes from flow/handoff.mk and reads the hand-off's resolved SDCs.
-checks: check-latency check-four-state check-power check-flat check-topmetal2 check-budgets check-top-placed
+checks: check-latency check-latency-netlist check-four-state check-power check-flat check-topmetal2 check-budgets check-top-placed
 
 # LATENCY MONITOR
 # The bench, built with our monitor around it. Splitting the C++ and -O1 keep
@@ -24,6 +24,15 @@ $(CHECKS_HARNESS): $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v checks/p
 
 check-latency: $(CHECKS_HARNESS)
 	checks/check_latency.sh $< $(CHECKS_BUILD)/latency_runs
+
+# The same monitor on the final netlists of both levels, in the workload run.
+# Like the power check, it reads what the flow left and rebuilds neither level.
+LATENCY_TOP_NETLIST ?= build/prx_top/final/prx_top.v
+LATENCY_RX_NETLIST ?= $(RX_BUILD)/final/prx_rx.v
+
+check-latency-netlist:
+	THREADS=$(THREADS) checks/check_latency_netlist.sh $(LATENCY_TOP_NETLIST) $(LATENCY_RX_NETLIST) \
+	    $(CHECKS_BUILD)/latency_netlist
 
 # FOUR-STATE RESET
 check-four-state: $(CHECKS_TOP_NETLIST) $(RX_NETLIST) checks/prx_four_state_tb.sv
@@ -66,6 +75,16 @@ LOCKSTEP_BUILD ?= $(CHECKS_BUILD)/engine_lockstep
 
 check-engine-lockstep: checks/engine_lockstep.sh checks/engine_lockstep_tb.sv
 	THREADS=$(THREADS) checks/engine_lockstep.sh $(LOCKSTEP_BUILD) $(LOCKSTEP_REFERENCE)
+
+# PARTITION LOCKSTEP
+# The receiver partition of release 1.0 against the work tree's, in the same way. It checks
+# the partition's clock gating for idle power and is kept out of checks as well.
+.PHONY: check-rx-lockstep
+RX_LOCKSTEP_REFERENCE ?= 4d07b02
+RX_LOCKSTEP_BUILD ?= $(CHECKS_BUILD)/rx_lockstep
+
+check-rx-lockstep: checks/rx_lockstep.sh checks/rx_lockstep_tb.sv
+	THREADS=$(THREADS) checks/rx_lockstep.sh $(RX_LOCKSTEP_BUILD) $(RX_LOCKSTEP_REFERENCE)
 
 # ENGINE ARITHMETIC
 # The retimed adder against the frozen one (formal), and the carry-save multiplier against the
