@@ -6,18 +6,18 @@ prx_rx,bench_full_start_ns,28086.6
 prx_rx,bench_idle_end_ns,34315.8
 prx_rx,bench_idle_start_ns,32706.3
 prx_rx,bench_updates_per_cycle,4
-prx_rx,cell_area_um2,373244
-prx_rx,core_area_um2,565790
-prx_rx,die_area_um2,602424
+prx_rx,cell_area_um2,373451
+prx_rx,core_area_um2,571536
+prx_rx,die_area_um2,607651
 prx_rx,excepted_endpoints,0
 prx_rx,exceptions,2
-prx_rx,hold_slack_ns,0.053061
+prx_rx,hold_slack_ns,0.084201
 prx_rx,period_ns,8.7
-prx_rx,power_mw,4.22002
-prx_rx,setup_slack_ns,0.670437
-prx_rx,synth_cells,20309
-prx_rx,timed_endpoints,13570
-prx_rx,wire_length_um,753894
+prx_rx,power_mw,4.17255
+prx_rx,setup_slack_ns,0.419133
+prx_rx,synth_cells,20550
+prx_rx,timed_endpoints,13568
+prx_rx,wire_length_um,730669
 prx_top,bench_correction_cycles_per_position,69.03
 prx_top,bench_cycles,50908
 prx_top,bench_full_end_ns,32575.8
