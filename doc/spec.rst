@@ -630,11 +630,14 @@ Clocking
 and skew at most 0.8 ns through both levels.
 
 - The partition builds its own tree first (``flow/scripts/rx_cts.tcl``).
-  The root gate and its enable flop sit beside the clock pin, every net
-  of the tree has at most 8 loads, and early branches are padded high in
-  the tree until every register lies within 0.08 ns of the latest. Its
-  views give 1.265 to 1.435 ns at the slow corner and 0.568 to 0.654 ns
-  at the fast corner (R26).
+  The root gate and its enable flop sit beside the clock pin, and the
+  free-running registers hang from a subtree of their own. Every net of
+  the tree has at most 8 loads, early branches are padded high in the
+  tree until every register lies within 0.08 ns of the latest, and each
+  buffer is then cut to the smallest size that drives its net. The tree
+  stage gives 1.427 to 1.559 ns at the slow corner and 0.648 to 0.797 ns
+  at the fast corner, and sign-off reads a mean of 1.444 ns and a skew of
+  0.247 ns at the slow corner (W5, ``00a0bae``).
 - The top's tree (``flow/scripts/top_cts.tcl``) starts with a trunk from
   the pin along the south band, splits on the centre line and climbs both
   side gaps to the corners of the engine band, with a buffer every 350 um

@@ -44,20 +44,36 @@ four-state reset, flat timing through both levels, TopMetal2 spacing,
 the placed top's floorplan and scan, scan shift). The hand-off views of
 W3 were built from its signed-off databases by `make handoff` (H3).
 
-Since the release, the main branch carries three changes that no whole
-run has built yet:
+Since the release, the main branch carries these changes, aimed at
+release 1.1:
 
+- the receiver partition's idle power cut at its cause: a clock gate per
+  group of eight delay-line rows with the samples passed only to that
+  group, the read pointer held while the branch is stopped, the settings
+  behind one gate, and the partition's tree rebuilt with its
+  free-running registers on a subtree of their own and every buffer cut
+  to its load. Partition `u_rx_a2` idles at 2.08 mW (6.8% of full load)
+  against 6.07 mW (16.3%) before, with the same windows and corner as
+  the power check but a synthesized top (P12 to P14,
+  `runs/prx_rx_idle_power.rst`). Every partition port behaves as in
+  release 1.0 on every cycle (design review P1, the partition lockstep
+  L1, the locked bench);
+- antenna data on every pin of the partition's abstract, which the top's
+  antenna checker reads (A4, `runs/prx_rx_abstract_antenna.rst`);
+- the latency monitor on the final netlists (`make check-latency-netlist`);
 - partition budgets derived again from the routed top (lane 5.30 ns with
-  a minimum of -0.15 ns, wave 6.70 ns, scan 6.05 and 6.55 ns); the
-  partition rebuilt under them passes every sign-off check but the record
-  of its side configuration, and R47s's top meets
-  them in every placement (B4, X10, `runs/prx_rx_budgets.rst`);
-- a diode on every partition input, inside the partition, after a strict
-  copy of the kit's antenna deck found nine partition input gates at
-  antenna ratios of 302 to 1,131 behind the top's wiring, which sign-off
-  and the kit's deck pass (A1, D1, A2, `runs/prx_rx_port_diodes.rst`);
+  a minimum of -0.15 ns, wave 6.70 ns, scan 6.05 and 6.55 ns; B4, X10,
+  `runs/prx_rx_budgets.rst`);
+- a diode on every partition input, inside the partition (A1, D1, A2,
+  `runs/prx_rx_port_diodes.rst`);
 - a directed testbench run `conflicts` that covers 25 of the 28
   conflict cases of `doc/interface.rst` that no run covered.
+
+The whole run W5 (`make signoff` in a clean clone of `00a0bae`, which
+holds all of these but the netlist latency check) was started at 11:56.
+Its partition passes every sign-off check; its first sign-off failed on
+the record of the earlier rebuild alone, and the record was renewed from
+it (`7c876fe`). The top had not finished when this was written.
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 Any later RTL change needs a reason from a report, a review or a failing
@@ -175,11 +191,11 @@ and the own checks F3, P11, X11, B5 and X12 of the same run.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Idle power per partition: `u_rx_a2` idles at 15.4% of its full load
-  against the check's 15% per partition (P11); the design as a whole is
-  at 14.2%. The partition's idle power lies in its tree ahead of the root
-  gate (31.5% of idle) and its delay line (29.7%). Three attempts (P2,
-  R32, R35 and R37) did not bring it under 15%.
+- Idle power per partition: in release 1.0 `u_rx_a2` idles at 15.4% of
+  its full load against the check's 15% per partition (P11). The
+  partition rebuilt on the main branch idles at 6.8% (P14, a partition
+  measurement with a synthesized top); the check itself has not yet run
+  on a whole run with it (W5), so the row stays.
 - Partition budgets: the top of W3 misses the budgets it was built with
   (B5). The budgets derived again since (B4) hold on R47s's top with a
   rebuilt partition, but no whole run has built them.
@@ -193,8 +209,10 @@ Every open item stands in `signoff/pending` with its figure.
   (A1, A3); sign-off and the kit's deck pass them. The port
   diodes on the main branch remove them (A2), but release 1.0 does not
   have them. Four SRAM input gates read 229 to 270 in the same deck.
-- The latency monitor runs on the RTL only (F3, `netlist_latency`); it has not been run on
-  the final top netlist.
+- The latency monitor on the final netlists (`make check-latency-netlist`)
+  passed on W4's routed top before its ECO round (accumulate at most 4
+  cycles, engine read at most 3), but not yet on a final top netlist, so
+  `netlist_latency` stays.
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
   not the top's copy. `doc/interface.rst` forbids it. Three conflict
