@@ -20,7 +20,7 @@ and also when a tool, file or report line it needs is missing.
      - the same latencies in the workload run on the final netlists of both
        levels
      - 6 and 7 cycles
-     - about 15 minutes to build, seconds to run
+     - about 12 minutes to build, seconds to run
    * - ``make check-four-state``
      - unknown control outputs after reset, four-state
      - none
@@ -89,7 +89,7 @@ Latency on the final netlists
 top netlist (``build/prx_top/final/prx_top.v``) and the partition's final
 netlist (``build/prx_rx/final/prx_rx.v``) for all four instances, and runs
 the bench's workload run with the plusargs of ``design.json``. It then
-judges the run exactly as ``check_latency.sh`` judges the RTL runs.
+judges the run in the same way as ``check_latency.sh`` judges the RTL runs.
 
 Partition pins and SRAM pins keep their names in the top netlist, but the
 engine and the sequencer are flattened. ``checks/latency_probes.py``
@@ -126,7 +126,15 @@ The cells are modelled from the kit's typical Liberty by Yosys
 Verilog models do not serve Verilator, because their flops read copies of
 their inputs that only specify blocks drive. With those copies tied to the
 pins and 10 ps on flop outputs, as in the power check, the same run gave
-the same figures but took 21 minutes instead of about one second.
+the same figures but took about 20 minutes instead of about one second.
+
+We ran the check on the routed top netlists (``final_routed.v``, ahead of
+the ECO stage) of the whole runs W4 and W5, each with the final partition
+netlist of its own run. Both gave the RTL's figures for the workload:
+16,384 updates, at most 4 cycles after W0, and 1,024 engine reads, at most
+3 cycles after the request, with every word and lane equal to the bank
+shadow and 8 strobes of each kind. The build took 11 to 12 minutes and the
+run about one second. The check has not yet run on a final top netlist.
 
 The check was seen to fail on three bad inputs: a top netlist with five
 more flops between the read crossbar and ``engine_rd_valid`` (read latency
