@@ -515,6 +515,26 @@ name S-parameters.
      - 0 (S28)
      - 373,240 um2 cells (S28)
      - prx_rx_idle_power.rst
+   * - R50
+     - prx_rx in the whole run W5 (``00a0bae``: R49 with the configuration write data taken every cycle again), 4 threads
+     - views and GDS
+     - +0.419 ns (S29)
+     - 0
+     - +0.084 ns (S29)
+     - not read
+     - 0 (S29)
+     - 373,451 um2 cells (S29)
+     - whole_run_w5.rst
+   * - R51
+     - prx_top in the whole run W5, on R50's views and abstract with antenna data, 4 threads with routing at 12
+     - final layout and GDS (155 minutes)
+     - -0.175 ns after repair (global route); -0.392 ns before the ECO round, +0.059 ns after it; +0.0528 ns in sign-off S30
+     - 0 (S30)
+     - +0.084 ns (S30)
+     - 184 global route (Metal5 127, Metal3 37, Metal4 16, Metal2 4)
+     - 6 router violations after the main pass, 0 after the ECO round; antenna rounds 62, 5, 3, 1 nets; DRC clean (S30)
+     - 940,541 um2 cells (S30)
+     - whole_run_w5.rst
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -801,3 +821,36 @@ name S-parameters.
    * - A4
      - the partition abstract with antenna data (``flow/scripts/rx_abstract.tcl``) on W4's partition, and the top's global route stage on W4's tree database with it (4 threads, 14 minutes), against W4's own stage
      - 112 signal pins written (41 inputs with a diode, largest gate area 1.451 um2 at ``clk``); the top's checker reads the partition pins as gates (164 on the detailed routes, 123 on the global routes); antenna nets before repair 253 with either abstract, every report of the stage identical
+   * - W5
+     - ``make signoff`` in a clean clone of ``00a0bae``, 11:56 to 15:42 (226 minutes)
+     - both levels built and signed off; both sign-offs failed on their records alone (S29, S30), the budgets on three shares (B6); every other own check passed
+   * - S29
+     - prx_rx, every check, in W5 (beside the top's flow, 4 jobs)
+     - SIGNOFF FAIL on the record alone (R49's row: setup 0.419 against 0.670 ns, wire length); setup +0.419 ns, hold +0.084 ns, clock skew 0.247 ns, power_mw 4.173
+   * - S30
+     - prx_top, every check, in W5 (12 jobs, DRC deck 34 minutes)
+     - SIGNOFF FAIL on the record alone (power_mw 59.347 against 71.19); 30 passed; setup +0.0528 ns, hold +0.084 ns; antenna check clean with the partition's antenna data in the database
+   * - S31
+     - prx_rx, every check, with ``--record`` on R50 in W5's clone
+     - SIGNOFF PASS: 28 passed (record written); the same figures as S29
+   * - S32
+     - prx_top, ``--only power --record`` on R51 in W5's clone
+     - power_mw 59.347 written to runs/signoff.csv
+   * - P15
+     - ``make check-power`` in W5 (S29 and S30 databases and parasitics)
+     - POWER PASS: design 8.0% (175.442 mW full, 14.059 mW idle), top 11.9%, partitions 6.3% to 6.7% (u_rx_a2 6.7%)
+   * - X13
+     - ``make check-flat`` in W5
+     - FLAT PASS: setup +0.053 ns slow func; clk insertion 3.693 to 4.043 ns slow, 1.596 to 1.765 ns fast, skew 0.350 and 0.169 ns; strobes PASS
+   * - B6
+     - ``make check-budgets`` in W5 (B4's budgets)
+     - BUDGETS FAIL: lane, wave and scan met in every placement; strobes 2.612 ns (u_rx_a1) and 2.565 ns (u_rx_b1) against 2.50 ns, cfg_rdata 3.536 ns (u_rx_a1) against 3.50 ns, slow corner, functional mode
+   * - L2
+     - ``make check-latency-netlist`` in main on W5's final top and partition netlists; ``make check-latency`` and ``check-four-state`` in W5
+     - LATENCY PASS on the netlists (16,384 updates at most 4 cycles, 1,024 reads at most 3) and on the RTL (60,952 and 2,668); FOUR-STATE PASS
+   * - X14
+     - the rest of W5's own checks (TopMetal2, top floorplan, scan shift)
+     - PASS: 86 wide lines; floorplan; prx_rx 4 chains in 3,136 cycles, prx_top 24 chains in 3,384 cycles
+   * - A5
+     - the strict antenna deck of A1 on W5's GDS (13 minutes, one core)
+     - no gate inside a partition; bank column only: 269.0, 256.9, 242.8, 232.9 and 222.0, then ten at 200.2 to 217.7

@@ -33,7 +33,7 @@ prx_top,exceptions,9
 prx_top,hold_slack_ns,0.073233
 prx_top,max_delays_ns,8.7
 prx_top,period_ns,8.7
-prx_top,power_mw,71.1898
+prx_top,power_mw,59.3474
 prx_top,setup_slack_ns,0.000799
 prx_top,synth_cells,30073
 prx_top,timed_endpoints,26575

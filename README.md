@@ -69,11 +69,17 @@ release 1.1:
 - a directed testbench run `conflicts` that covers 25 of the 28
   conflict cases of `doc/interface.rst` that no run covered.
 
-The whole run W5 (`make signoff` in a clean clone of `00a0bae`, which
-holds all of these but the netlist latency check) was started at 11:56.
-Its partition passes every sign-off check; its first sign-off failed on
-the record of the earlier rebuild alone, and the record was renewed from
-it (`7c876fe`). The top had not finished when this was written.
+The whole run W5 (`make signoff` in a clean clone of `00a0bae`, 226
+minutes, `runs/whole_run_w5.rst`) built both levels with all of these but
+the netlist latency check. Every sign-off check passed on both levels
+except the records, which were those of earlier layouts (S29, S30): the
+top meets setup by +0.053 ns and hold by +0.084 ns. The records were
+renewed from W5's own layouts (S31, S32). Its own checks all passed but
+the partition budgets: idle power 8.0% for the design and at most 6.7% per
+partition (P15, the check as P11 ran it), flat timing, latency on the RTL
+and on W5's final netlists (L2), four-state, TopMetal2, floorplan and scan.
+W5 is not a release: release 1.1 needs one whole run of the commit that
+holds the renewed records, then `make handoff` and `signoff run --release`.
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 Any later RTL change needs a reason from a report, a review or a failing
@@ -191,28 +197,28 @@ and the own checks F3, P11, X11, B5 and X12 of the same run.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Idle power per partition: in release 1.0 `u_rx_a2` idles at 15.4% of
-  its full load against the check's 15% per partition (P11). The
-  partition rebuilt on the main branch idles at 6.8% (P14, a partition
-  measurement with a synthesized top); the check itself has not yet run
-  on a whole run with it (W5), so the row stays.
-- Partition budgets: the top of W3 misses the budgets it was built with
-  (B5). The budgets derived again since (B4) hold on R47s's top with a
-  rebuilt partition, but no whole run has built them.
-- Setup at the top holds by 2 ps (S24). The flow is deterministic at its
-  pinned thread counts (W3 repeated R47 stage for stage), but any change
-  of its inputs, such as the partition rebuilt for the new budgets and
-  port diodes, routes the top anew and can miss.
+- Idle power: release 1.0 misses the check's 15% per partition (P11,
+  `u_rx_a2` 15.4%). The main branch meets it (P15: 6.3% to 6.7%, design
+  8.0%), so the row is gone from `signoff/pending`.
+- Partition budgets: W5's top meets B4's budgets for lane, wave and scan
+  in every placement, but misses three shares at the slow corner by up to
+  0.112 ns: strobes at `u_rx_a1` and `u_rx_b1` (2.612 and 2.565 ns against
+  2.50 ns) and `cfg_rdata` at `u_rx_a1` (3.536 against 3.50 ns) (B6). Three
+  attempts are recorded; the row stays.
+- Setup at the top holds by 2 ps in release 1.0 (S24) and by 53 ps on
+  the main branch (S30). The flow is deterministic at its pinned thread
+  counts, but any change of its inputs routes the top anew.
 - Antennas behind the partition's inputs: a stricter copy of the kit's
   antenna deck (only a diode protects) found nine gates inside the
   partitions at ratios of 302 to 1,131 on R47s and again on release 1.0
   (A1, A3); sign-off and the kit's deck pass them. The port
-  diodes on the main branch remove them (A2), but release 1.0 does not
-  have them. Four SRAM input gates read 229 to 270 in the same deck.
+  diodes on the main branch remove them (A2, and W5's whole top in A5),
+  but release 1.0 does not have them. In the bank column the same deck
+  reads 269.0, 256.9, 242.8, 232.9 and 222.0 at SRAM inputs and flops
+  beside them on W5 (A5), against 200 with up to 220 allowed to stand.
 - The latency monitor on the final netlists (`make check-latency-netlist`)
-  passed on W4's routed top before its ECO round (accumulate at most 4
-  cycles, engine read at most 3), but not yet on a final top netlist, so
-  `netlist_latency` stays.
+  passed on W5's final top and partition netlists (L2), so the
+  `netlist_latency` row is gone; release 1.0 was not measured this way.
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
   not the top's copy. `doc/interface.rst` forbids it. Three conflict
