@@ -115,6 +115,12 @@ as ``make top-worst-paths`` runs it, on S30's netlist and parasitics) are in
 The engine paths are those that the retiming (E1) and the ECO round's late
 clock for the adder's shift counts were made for; they hold by 53 ps.
 
+.. image:: pictures/prx_top_w5_layout.png
+   :width: 500
+
+W5's routed top, rendered from its GDS with the partitions and SRAMs
+merged in (``flow/scripts/layout_render.py``).
+
 A5: the strict antenna deck
 ---------------------------
 
