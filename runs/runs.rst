@@ -854,3 +854,12 @@ name S-parameters.
    * - A5
      - the strict antenna deck of A1 on W5's GDS (13 minutes, one core)
      - no gate inside a partition; bank column only: 269.0, 256.9, 242.8, 232.9 and 222.0, then ten at 200.2 to 217.7
+   * - S33
+     - prx_rx, ``signoff run --release`` on R50 in W5's clone at ``d077743`` (renewed records)
+     - SIGNOFF PASS: 29 passed, record within bounds
+   * - S34
+     - prx_top, ``signoff run --release`` on R51 in W5's clone at ``d077743`` (8 jobs)
+     - SIGNOFF PASS: 31 passed, record within bounds; setup +0.0528 ns, hold +0.084 ns
+   * - H4
+     - ``make handoff`` in W5's clone after S33 and S34
+     - 23 views written with their checksums, every SDC read back without a warning; the verdicts it copies are S29's and S30's (FAIL on the old records), so it is no release hand-off

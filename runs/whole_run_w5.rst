@@ -131,10 +131,24 @@ inputs and a few flops beside them: 269.0, 256.9, 242.8, 232.9 and 222.0,
 then ten gates at 200.2 to 217.7, against the limit of 200 (up to 220 may
 stand). A3 had four SRAM inputs at 229 to 270 and a flop at 201.4.
 
+The pin order written from W5's final database by the command of ``make
+pin-order`` equals ``doc/pin_order.csv`` in all 254 pins (only the
+generator's note of the database path differed, since it was run from
+outside the clone).
+
+With the renewed records (the clone brought to ``d077743``, whose flow
+inputs equal ``00a0bae``'s), ``signoff run --release`` passed on W5's
+layouts: SIGNOFF PASS for prx_rx (S33, 29 passed, record within bounds)
+and for prx_top (S34, 31 passed, 8 jobs, DRC 11 minutes without the
+deck's extra rules). ``make handoff`` in the clone then wrote the 23 views
+and their checksums (H4), but it copies the verdicts of S29 and S30, which
+failed on the old records, so H4 is no release hand-off.
+
 Not done
 --------
 
-- No ``make handoff`` and no ``signoff run --release`` on W5: it is not a
-  release run. Release 1.1 needs a whole run from the commit that holds
-  the renewed records.
+- W5 is not a release run. Release 1.1 needs one ``make signoff`` of a
+  commit that holds the renewed records, in a clean clone; since no flow
+  input has changed since ``00a0bae`` and the flow is deterministic at its
+  pinned thread counts, it should repeat W5 and pass the records.
 - The budget misses of B6 stand in signoff/pending.
