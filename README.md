@@ -78,8 +78,12 @@ renewed from W5's own layouts (S31, S32). Its own checks all passed but
 the partition budgets: idle power 8.0% for the design and at most 6.7% per
 partition (P15, the check as P11 ran it), flat timing, latency on the RTL
 and on W5's final netlists (L2), four-state, TopMetal2, floorplan and scan.
-W5 is not a release: release 1.1 needs one whole run of the commit that
-holds the renewed records, then `make handoff` and `signoff run --release`.
+With the renewed records, `signoff run --release` passes on W5's layouts
+at both levels (S33, S34). W5 is still not a release: release 1.1 needs
+one whole run of a commit that holds the renewed records, then `make
+handoff` and `signoff run --release`. No flow input has changed since
+`00a0bae`, so that run should repeat W5. The integration notes still give
+release 1.0's figures.
 
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 Any later RTL change needs a reason from a report, a review or a failing
