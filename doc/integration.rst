@@ -21,9 +21,16 @@ and ``signoff/pending`` lists both, so the design is not signed off as a
 whole.
 
 Every figure below names its run as in ``runs/runs.rst``. A figure from an
-earlier run is kept only where W3 did not measure it. The port diodes of
-the partition, its new budgets and the testbench run ``conflicts`` came
-after release 1.0 and are in no whole run yet.
+earlier run is kept only where W3 did not measure it.
+
+The main branch after release 1.0 (port diodes, new budgets, the
+partition's clock gating for idle power, antenna data in its abstract) was
+built by the whole run W5 (``runs/whole_run_w5.rst``). Its boundary
+differs from release 1.0 in the partition's clock latency (mean 1.444 ns
+at the slow corner, S29, against 1.389 ns in S20), the top's power (59.35 mW at
+the typical corner, S30, with each partition at 4.173 mW), the top's setup
+margin (+0.053 ns) and the abstract's antenna data. These notes move to
+release 1.1 once one whole run of that branch is its release run.
 
 Clocks
 ------
