@@ -2,6 +2,7 @@
 set -uo pipefail
 
 # BUDGET_SCALE scales every maximum delay of the budgets, and BUDGET_JOBS sets how many sessions run at once.
+# Each session also writes the worst setup path of each missed group to CORNER_MODE_paths.txt.
 out=$1
 mkdir -p "$out"
 export TOP_SIGNOFF=${TOP_SIGNOFF:-build/signoff/prx_top}
@@ -22,8 +23,9 @@ for corner in slow fast; do
         while (( $(jobs -rp | wc -l) >= parallel )); do
             wait -n
         done
-        rm -f "$out/${corner}_$mode.txt"
+        rm -f "$out/${corner}_$mode.txt" "$out/${corner}_${mode}_paths.txt"
         BUDGET_CORNER=$corner BUDGET_MODE=$mode BUDGET_REPORT=$out/${corner}_$mode.txt \
+            BUDGET_PATHS=$out/${corner}_${mode}_paths.txt \
             sta -no_init -exit checks/partition_budgets.tcl > "$out/${corner}_$mode.log" 2>&1 &
     done
 done

@@ -227,6 +227,7 @@ set out [open $::env(BUDGET_REPORT) w]
 puts $out [format "clk mean arrival %s" [join [lmap owner [concat $placements top] {
     format "%s %.3f" $owner [dict get $mean $owner] }]]]
 set failed 0
+set missed {}
 foreach placement $placements {
     foreach {group patterns} $groups {
         set worst_setup ""
@@ -266,8 +267,28 @@ foreach placement $placements {
         }
         if {$verdict eq "MISS"} {
             set failed 1
+            if {$worst_setup ne "" && $setup_margin < 0.0} {
+                lappend missed [list $placement $group $setup_port]
+            }
         }
     }
 }
 puts $out [expr {$failed ? "FAIL" : "PASS"}]
 close $out
+
+# PATHS
+# With BUDGET_PATHS set, the worst setup path through the pin nearest its budget in each missed group is
+# written there with its clock paths expanded. This only reports: the verdict above is already written.
+if {[info exists ::env(BUDGET_PATHS)] && $::env(BUDGET_PATHS) ne ""} {
+    set paths [open $::env(BUDGET_PATHS) w]
+    puts $paths "$mode $corner: worst setup path of each missed group"
+    close $paths
+    foreach row $missed {
+        lassign $row placement group port
+        set paths [open $::env(BUDGET_PATHS) a]
+        puts $paths "\n$placement $group $port"
+        close $paths
+        report_checks -path_delay max -through [get_pins $placement/$port] -format full_clock_expanded \
+            -fields {fanout cap slew} -digits 3 >> $::env(BUDGET_PATHS)
+    }
+}
