@@ -237,3 +237,18 @@ $(PRX_TOP_BUILD)/final/prx_top.gds: $(PRX_TOP_BUILD)/final/prx_top.odb $(PRX_RX_
 	! grep -E 'ERROR|WARNING' $(PRX_TOP_BUILD)/logs/gds.log | grep -v "LEF Cell 'RM_IHPSG13_2P_BITKIT_"
 	grep -q 'No orphan cells in the final layout' $(PRX_TOP_BUILD)/logs/gds.log
 	test -s $@
+
+# STROBE AND READ-DATA PROBE
+# Arrivals and slacks at the partitions' strobe and read-data pins on one top stage database (see
+# flow/scripts/top_strobe_probe.tcl). It reads the database only.
+PROBE_ODB ?= $(PRX_TOP_BUILD)/cts.odb
+PROBE_REPORT ?= build/reports/strobe_probe.txt
+
+.PHONY: top-strobe-probe
+top-strobe-probe:
+	test -f $(PROBE_ODB) || { echo "no database $(PROBE_ODB)"; exit 1; }
+	mkdir -p $(dir $(PROBE_REPORT))
+	env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $(PROBE_ODB)) PROBE_REPORT=$(abspath $(PROBE_REPORT)) \
+	    $(PRX_TOP_OPENROAD) flow/scripts/top_strobe_probe.tcl > $(PROBE_REPORT:.txt=.log) 2>&1 \
+	    || { tail -20 $(PROBE_REPORT:.txt=.log); exit 1; }
+	cat $(PROBE_REPORT)
