@@ -34,6 +34,7 @@
       "rtl/top/prx_bank.sv",
       "rtl/top/prx_write_xbar.sv",
       "rtl/top/prx_read_xbar.sv",
+      "rtl/top/prx_strobe_stage.sv",
       "rtl/top/prx_sequencer.sv",
       "rtl/top/prx_engine_terms.sv",
       "rtl/top/prx_engine_program.sv",

@@ -11,7 +11,8 @@ same way the retiming of the engine that was made after RTL freeze to close
 setup. The retimed engine must match the engine of commit ``f5e575a`` at
 every port on every cycle. Row P1 reviews the receiver partition's clock
 gating for idle power in the same way, against the partition of release 1.0
-(commit ``4d07b02``).
+(commit ``4d07b02``). Row S1 reviews the per-partition strobe registers
+that followed the budget misses of B6.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,34 @@ gating for idle power in the same way, against the partition of release 1.0
        gate later, and of the configuration inputs into the gated copies is
        left to sign-off's timing. Scan shift was worked by reading only, and
        a copy of the lockstep with ``scan_en`` pulsed at random also matched.
+   * - S1
+     - The last strobe register moved from a four-bit register in
+       ``u_sequencer`` into ``prx_strobe_stage``, one instance per
+       partition, because synthesis merged the four equal bits into one
+       flop and the west partitions' strobes missed their budget (B6).
+       Every strobe must still pass four registers from the top's pins,
+       with the same asynchronous reset to 0, and reach the four
+       partitions on the same cycle. We worked the register count, reset
+       and its release, the ``strobes_aligned`` assertion, names that the
+       checks, constraints, flow and sign-off configurations use, and scan.
+       The partition's bench list ``designs/prx_rx.json`` lacked the new
+       file, so the partition's bench would not build.
+     - high (bench list), low (scan)
+     - The file is listed in ``designs/prx_rx.json`` and ``design.json``.
+       The top gains nine scan flops (twelve in place of three), so its
+       chains grow (chains 16 to 22 to 847 flops on R52's placement), and
+       in capture the four copies may differ. Functional mode is unchanged.
+     - ``make check-latency`` on the changed RTL: LATENCY PASS (accumulate
+       at most 4 cycles, engine read at most 3; 304 ``rx_wake``, 304
+       ``gate_start`` and 70 ``nco_reset`` at all four partitions together,
+       on the expected cycle); the four-state check on R52's synthesized top
+       with W6's partition netlist: FOUR-STATE PASS; sign-off's lock,
+       design, bench, coverage and mutants of the top and lock, design and
+       bench of the partition pass. Synthesis keeps four separate flops
+       per strobe (R52).
+
+       Not checked: sign-off, flat timing, the budget check, scan shift
+       and the netlist latency check, since no whole run has built it. On
+       R52's placement the floorplan's fence for ``u_sequencer`` keeps the
+       new flops in the engine band, 334 to 433 um from their partition
+       pins, against about 1.4 mm before.

@@ -718,3 +718,13 @@ cycle:
 It is covered by design review P1, the bench and the partition lockstep
 against commit ``4d07b02`` (``make check-rx-lockstep``). Its record is
 ``runs/prx_rx_idle_power.rst``.
+
+The third gives each partition its own last strobe register, after the
+budget check found the strobes to the west partitions late (B6). The top
+is synthesized with its hierarchy kept, and inside the sequencer the four
+equal bits of each strobe register had become one flop on the east side.
+Each partition's copy is now an instance of ``prx_strobe_stage``, so every
+strobe still passes four registers and arrives on the same cycle. It is
+covered by design review S1, the bench and the latency and strobe monitor.
+Its record is ``runs/prx_top_budget_causes.rst``, and no whole run has
+built it yet.

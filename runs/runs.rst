@@ -535,6 +535,26 @@ name S-parameters.
      - 6 router violations after the main pass, 0 after the ECO round; antenna rounds 62, 5, 3, 1 nets; DRC clean (S30)
      - 940,541 um2 cells (S30)
      - whole_run_w5.rst
+   * - R52
+     - prx_top on W6's partition views, with one strobe register per partition (``prx_strobe_stage``), 4 threads, to global route
+     - global route
+     - -0.814 ns after repair (global route); +0.046 ns at the tree stage
+     - -27.377 ns (global route)
+     - +0.098 ns (global route)
+     - 265 global route
+     - not run
+     - not read
+     - prx_top_budget_causes.rst
+   * - R53
+     - R52 with a strong buffer at each partition read-data pin, to the tree stage
+     - tree
+     - +0.046 ns (tree)
+     - 0 (tree)
+     - +0.089 ns (tree)
+     - not run
+     - not run
+     - not read
+     - prx_top_budget_causes.rst
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -190,9 +190,6 @@ module prx_sequencer (
             wake_north <= 1'b0;
             gate_north <= 1'b0;
             nco_north <= 1'b0;
-            rx_wake <= '0;
-            gate_start <= '0;
-            nco_reset <= '0;
         end else begin
             wake_decided <= accept;
             gate_decided <= gate_now;
@@ -200,10 +197,23 @@ module prx_sequencer (
             wake_north <= wake_decided;
             gate_north <= gate_decided;
             nco_north <= nco_decided;
-            rx_wake <= {4{wake_north}};
-            gate_start <= {4{gate_north}};
-            nco_reset <= {4{nco_north}};
         end
+    end
+
+    // PER-PARTITION STROBES
+    // Synthesis merges equal registers inside a module, so each partition's
+    // last strobe register is an instance of its own and is placed near it.
+    for (genvar k = 0; k < 4; k++) begin : g_strobe
+        prx_strobe_stage u_stage (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .wake       (wake_north),
+            .gate       (gate_north),
+            .nco        (nco_north),
+            .rx_wake    (rx_wake[k]),
+            .gate_start (gate_start[k]),
+            .nco_reset  (nco_reset[k])
+        );
     end
 
     // PULSE COUNTS
