@@ -3,7 +3,7 @@ Ellwangen-PRX integration notes
 
 ``prx_top`` is a hard block in IHP SG13G2, 3,302.14 um square (S24), on one
 supply pair (VDD at 1.2 V and VSS). It contains four placements of the
-receiver partition ``prx_rx`` (779.52 um square, S20), sixteen
+receiver partition ``prx_rx`` (779.52 um square, S35), sixteen
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros in a centre column, and the
 top's own logic. ``u_rx_a1`` and ``u_rx_b1`` sit on the west side in R0,
 ``u_rx_a2`` and ``u_rx_b2`` on the east side in MY. The ports, the register
@@ -88,8 +88,8 @@ mean arrival. The block presents this insertion delay:
      - 0.821 ns
 
 Inside the block, each partition's own tree puts its registers a mean of
-1.389 ns behind its ``clk`` pin at the slow corner and 0.599 ns at the fast
-corner, with 0.170 ns of skew (S20). The top's tree brings each partition
+1.444 ns behind its ``clk`` pin at the slow corner and 0.626 ns at the fast
+corner, with 0.247 ns of skew (S35). The top's tree brings each partition
 pin's arrival plus that latency to the mean of the top's own registers.
 The limits through both levels are 5.1 ns insertion delay and 0.8 ns skew.
 Flat timing over the 18,480 ``clk`` sinks of both levels reads 4.053 ns and
@@ -353,9 +353,9 @@ supply pins, so a drop outside the TopMetal2 pins is in neither figure.
      - run
    * - ``prx_rx``
      - 1%
-     - 0.052% (0.628 mV)
-     - 0.070% (0.836 mV)
-     - S20
+     - 0.039% (0.472 mV)
+     - 0.034% (0.404 mV)
+     - S35
    * - ``prx_top``
      - 2%
      - 0.076% (0.911 mV)
@@ -534,9 +534,9 @@ delay is 0 ns except the lane's.
      - 22.2 ns
 
 The lane, wave and scan budgets were derived again from the routed top of
-R47s after release 1.0. That release was built with the earlier set (lane
-4.30 ns with a minimum of 0, wave 4.00 ns, scan ports 5.55 ns in func and
-21.2 ns in shift), which its top misses.
+R47s (B4), and release 1.1 is the first release built with them. Release
+1.0 had the earlier set (lane 4.30 ns with a minimum of 0, wave 4.00 ns,
+scan ports 5.55 ns in func and 21.2 ns in shift), which its top missed.
 
 ``make check-budgets`` gives the top's share against these budgets. It
 times the assembled top in OpenSTA from the netlists and extracted

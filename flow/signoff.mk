@@ -31,3 +31,25 @@ top-worst-paths:
 	for mode in func shift; do for corner in slow typ fast; do \
 	    test -s build/reports/top_paths_$${mode}_$$corner.txt || { echo "no paths for $$mode $$corner"; exit 1; }; \
 	    cat build/reports/top_paths_$${mode}_$$corner.txt; done; done
+
+# PORT SLACK
+# Worst setup and hold slack at each group of the top's ports, for the integration notes. Each session
+# loads the whole top, so only the slow and fast sessions of one mode run together.
+TOP_SIGNOFF ?= build/signoff/prx_top
+RX_VIEWS ?= $(RX_BUILD)/views
+PORT_SLACK_DIR ?= build/reports/port_slack
+.PHONY: top-port-slack
+top-port-slack:
+	mkdir -p $(PORT_SLACK_DIR)
+	rm -f $(PORT_SLACK_DIR)/top_ports_*
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        PORTS_MODE=$$mode PORTS_CORNER=$$corner PORTS_REPORT=$(PORT_SLACK_DIR)/top_ports_$${mode}_$$corner.txt \
+	        TOP_SIGNOFF=$(TOP_SIGNOFF) RX_VIEWS=$(RX_VIEWS) TOP_SDC=constraints/prx_top.sdc \
+	        PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	        sta -no_init -exit flow/scripts/top_port_slack.tcl > $(PORT_SLACK_DIR)/top_ports_$${mode}_$$corner.log 2>&1 & \
+	    done; wait; \
+	done
+	for mode in func shift; do for corner in slow fast; do \
+	    test -s $(PORT_SLACK_DIR)/top_ports_$${mode}_$$corner.txt || { echo "no port slack for $$mode $$corner"; exit 1; }; \
+	    cat $(PORT_SLACK_DIR)/top_ports_$${mode}_$$corner.txt; done; done

@@ -121,7 +121,9 @@ Not done
 --------
 
 - Neither build was routed, extracted or run through the budget check, so
-  the 2.50 ns strobe budget is not yet shown met.
+  the 2.50 ns strobe budget is not yet shown met. R52's routing was started
+  at 4 threads beside W6 and stopped in its first pass to give W6 the
+  cores.
 - The read-data share still needs a fix. Two candidates are a stronger
   output driver on ``cfg_rdata`` inside the partition, which rebuilds the
   partition, or a register stage in the top close to each partition,
