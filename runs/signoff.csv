@@ -25,16 +25,16 @@ prx_top,bench_full_start_ns,28086.6
 prx_top,bench_idle_end_ns,34315.8
 prx_top,bench_idle_start_ns,32706.3
 prx_top,bench_updates_per_cycle,4
-prx_top,cell_area_um2,942104
+prx_top,cell_area_um2,940541
 prx_top,core_area_um2,1.06275e+07
 prx_top,die_area_um2,1.09041e+07
 prx_top,excepted_endpoints,1098
 prx_top,exceptions,9
-prx_top,hold_slack_ns,0.073233
+prx_top,hold_slack_ns,0.084389
 prx_top,max_delays_ns,8.7
 prx_top,period_ns,8.7
 prx_top,power_mw,59.3474
-prx_top,setup_slack_ns,0.000799
+prx_top,setup_slack_ns,0.05276
 prx_top,synth_cells,30073
 prx_top,timed_endpoints,26575
-prx_top,wire_length_um,6.32049e+06
+prx_top,wire_length_um,6.29139e+06
