@@ -1,7 +1,7 @@
 Ellwangen-PRX integration notes
 ===============================
 
-``prx_top`` is a hard block in IHP SG13G2, 3,302.14 um square (S24), on one
+``prx_top`` is a hard block in IHP SG13G2, 3,302.14 um square (S36), on one
 supply pair (VDD at 1.2 V and VSS). It contains four placements of the
 receiver partition ``prx_rx`` (779.52 um square, S35), sixteen
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros in a centre column, and the
@@ -11,26 +11,33 @@ map and the result format are specified in ``doc/interface.rst``. These
 notes cover what the chip around the block must provide and what the block
 presents at its boundary.
 
-Release 1.0 is the whole run W3, ``make signoff`` in a clean clone of
-``4d07b02`` in one go. Both levels pass sign-off: ``prx_rx`` in S20 (and
-S23 with ``--release``) and ``prx_top`` in S24, 31 checks (and S25 with
-``--release``). Of the project's own checks, flat timing (X11), latency
-and four-state reset (F3), TopMetal2 spacing, the top floorplan and scan
-shift (X12) pass. Idle power (P11) and the partition budgets (B5) fail,
-and ``signoff/pending`` lists both, so the design is not signed off as a
-whole.
+Release 1.1 is the whole run W6, ``make signoff`` in a clean clone of
+``0fb5f01`` in one go. Both levels pass sign-off: ``prx_rx`` in S35 (and
+S37 with ``--release``) and ``prx_top`` in S36, 31 checks (and S38 with
+``--release``). Of the project's own checks, idle power (P16), flat timing
+(X15), latency on the RTL and the final netlists with four-state reset
+(L3), TopMetal2 spacing, the top floorplan and scan shift (X16) pass. The
+partition budgets miss three shares (B7), and ``signoff/pending`` lists
+them, so the design is not signed off as a whole.
 
 Every figure below names its run as in ``runs/runs.rst``. A figure from an
-earlier run is kept only where W3 did not measure it.
+earlier run is kept only where W6 did not measure it.
 
-The main branch after release 1.0 (port diodes, new budgets, the
-partition's clock gating for idle power, antenna data in its abstract) was
-built by the whole run W5 (``runs/whole_run_w5.rst``). Its boundary
-differs from release 1.0 in the partition's clock latency (mean 1.444 ns
-at the slow corner, S29, against 1.389 ns in S20), the top's power (59.35 mW at
-the typical corner, S30, with each partition at 4.173 mW), the top's setup
-margin (+0.053 ns) and the abstract's antenna data. These notes move to
-release 1.1 once one whole run of that branch is its release run.
+At the boundary, release 1.1 differs from release 1.0 (W3, ``4d07b02``) in
+these points:
+
+- The partition gates its delay line by groups of rows for idle power,
+  and its tree was rebuilt. Its registers see ``clk`` a mean of 1.444 ns
+  after its pin at the slow corner (S35), against 1.389 ns (S20).
+- Each partition takes 4.173 mW at the typical corner in the workload
+  (S35) instead of 7.102 mW (S20), and the top draws 59.35 mW (S36)
+  instead of 71.19 mW (S24). The design idles at 8.0% of its full load
+  (P16) against 14.2% (P11).
+- The top meets setup by +0.053 ns (S36) against +0.002 ns (S24).
+- The partition abstract carries antenna data on every pin, so the top's
+  antenna check sees the gates behind the partition's inputs.
+- Every partition input but ``clk`` has a port diode.
+- The partition is built to the budgets of B4, given under "Port budgets".
 
 Clocks
 ------
@@ -39,7 +46,7 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - pin (S24)
+     - pin (S36)
      - period in func
      - period in shift
      - relation
@@ -71,31 +78,31 @@ mean arrival. The block presents this insertion delay:
    :header-rows: 1
 
    * - corner
-     - ``clk``, mean at the top's registers (S24)
-     - ``clk``, earliest and latest sink through both levels (X11)
-     - ``reg_clk``, mean at its registers (S24)
+     - ``clk``, mean at the top's registers (S36)
+     - ``clk``, earliest and latest sink through both levels (X15)
+     - ``reg_clk``, mean at its registers (S36)
    * - slow, 1.08 V, 125 C
-     - 3.934 ns
-     - 3.700 and 4.053 ns
-     - 1.765 ns
+     - 3.906 ns
+     - 3.693 and 4.043 ns
+     - 1.728 ns
    * - typical, 1.20 V, 25 C
-     - 2.506 ns
+     - 2.482 ns
      - not measured
-     - 1.163 ns
+     - 1.143 ns
    * - fast, 1.32 V, -40 C
-     - 1.726 ns
-     - 1.622 and 1.785 ns
-     - 0.821 ns
+     - 1.706 ns
+     - 1.596 and 1.765 ns
+     - 0.807 ns
 
 Inside the block, each partition's own tree puts its registers a mean of
 1.444 ns behind its ``clk`` pin at the slow corner and 0.626 ns at the fast
 corner, with 0.247 ns of skew (S35). The top's tree brings each partition
 pin's arrival plus that latency to the mean of the top's own registers.
 The limits through both levels are 5.1 ns insertion delay and 0.8 ns skew.
-Flat timing over the 18,480 ``clk`` sinks of both levels reads 4.053 ns and
-0.353 ns at the slow corner and 1.785 ns and 0.163 ns at the fast corner
-(X11). The 89 ``reg_clk`` sinks lie within 0.028 ns of each other at
-either corner.
+Flat timing over the 18,484 ``clk`` sinks of both levels reads 4.043 ns
+and 0.350 ns at the slow corner and 1.765 ns and 0.169 ns at the fast
+corner (X15). The 89 ``reg_clk`` sinks lie within 0.030 ns of each other
+at either corner.
 
 Resets
 ------
@@ -135,7 +142,7 @@ Resets
 
 The four-state simulation on the synthesized netlists holds ``rst_n`` for
 16 ``clk`` edges and ``reg_rst_n`` for 3 ``reg_clk`` edges, and finds no
-control output unknown after them (F3).
+control output unknown after them (L3).
 
 The outcome of a reset during a transfer is given case by case in
 ``doc/interface.rst``.
@@ -176,22 +183,23 @@ Data ports
   ``res_valid`` never depends on ``res_ready`` in the same cycle. Each
   position gives four beats, the corrected S11, S21, S12 and S22 in that
   order, and the engine needs 69.03 cycles per position with ``res_ready``
-  high against a limit of 96 (S24). The engine has no time-out, so a sink
+  high against a limit of 96 (S36). The engine has no time-out, so a sink
   that holds ``res_ready`` low stops the correction, and pulses are refused
   while the engine still has banks to read. ``res_ready`` drives the output
   stage's hold logic without a flop at its pin.
 
-In the sustained workload, the latency monitor on the RTL sees every wave
+In the sustained workload, the latency monitor sees every wave
 accumulated into its bank within 4 cycles (limit 6), every engine read
 return within 3 cycles (limit 7), and every strobe reach all four
-partitions in one cycle (F3).
+partitions in one cycle, on the RTL and in the gate-level run of W6's
+final top and partition netlists (L3).
 
 Scan and test
 -------------
 
 The block has full scan with 24 chains, on ``scan_in[23:0]`` and
 ``scan_out[23:0]`` at the north edge. No chain mixes clocks. The lengths
-below are those of W3's final databases (X12).
+below are those of W6's final databases (X16).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +211,7 @@ below are those of W3's final databases (X12).
    * - 0 to 15
      - ``clk``
      - partition k (a1 0, b1 1, a2 2, b2 3) holds chains 4k to 4k+3
-     - 783
+     - 783, and 784 in chain 4k+3
    * - 16 to 21
      - ``clk``
      - top
@@ -228,9 +236,9 @@ tester must hold these conditions for the whole load:
 
 ``scan_en`` opens every clock gate (``sg13g2_slgcp_1``, test enable on
 ``scan_en``) and holds both ports of every SRAM disabled. In the shift
-simulation on W3's routed top every chain passed over 3,384 cycles of
+simulation on W6's routed top every chain passed over 3,384 cycles of
 40 ns with two seeds, and all sixteen SRAMs' enables stayed low
-throughout. The partition alone passed over 3,132 cycles (X12).
+throughout. The partition alone passed over 3,136 cycles (X16).
 
 The SDC has a functional and a shift mode only. No capture mode is
 constrained, and no ATPG patterns or fault coverage exist. The chains are
@@ -332,12 +340,12 @@ are tied to VDD and ``VSS!`` to VSS, so the block has one supply domain.
      - 50 um
 
 The chip connects VDD and VSS to the TopMetal2 straps, 45 pin shapes of
-each net (S24). TopMetal2 lines wider than 5 um keep 5 um to every
+each net (S36). TopMetal2 lines wider than 5 um keep 5 um to every
 parallel line that runs beside them for over 50 um, and the rings at 5 um
 are not wider than that. ``make check-topmetal2`` found 86 such wide lines
-and no violation in W3's top GDS (X12). The workload draws 71.19 mW at the
-typical corner (S24), which counts each partition at the 7.102 mW of its
-own sign-off run (S20).
+and no violation in W6's top GDS (X16). The workload draws 59.35 mW at the
+typical corner (S36), which counts each partition at the 4.173 mW of its
+own sign-off run (S35).
 
 The 3% static drop of each rail is split between the levels, because
 their drops add. Each level is analysed with ideal supplies at its own
@@ -358,13 +366,13 @@ supply pins, so a drop outside the TopMetal2 pins is in neither figure.
      - S35
    * - ``prx_top``
      - 2%
-     - 0.076% (0.911 mV)
-     - 0.055% (0.665 mV)
-     - S24
+     - 0.070% (0.834 mV)
+     - 0.061% (0.732 mV)
+     - S36
    * - both levels added
      - 3%
-     - 0.128%
-     - 0.125%
+     - 0.109%
+     - 0.095%
      -
 
 Port budgets
@@ -431,13 +439,14 @@ Slack at each port group
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack in ns at each group of the top's own
-ports, against the budgets above. It was read with an ad hoc OpenSTA
-session, outside the repository, on S24's netlist and slow and fast
-parasitics, with W3's partition Liberty views, the kit's standard-cell and
-SRAM Liberty, and ``constraints/prx_top.sdc`` in each mode, so it is named
-S24. Over the whole design the session gives S24's worst slack (setup
-+0.002 ns at slow, hold +0.073 ns at fast). The partitions are timed by
-their Liberty views, so a lane path ends at the partition pin.
+ports, against the budgets above. ``make top-port-slack``
+(``flow/scripts/top_port_slack.tcl``) reads it on S36's netlist and slow and
+fast parasitics, with W6's partition Liberty views, the kit's standard-cell
+and SRAM Liberty, and ``constraints/prx_top.sdc`` in each mode, one corner
+and mode a session, so it is named S36. Over the whole design the sessions
+give a worst setup slack of +0.053 ns at slow and a worst hold slack of
++0.084 ns at fast. The partitions are timed by their Liberty views, so a
+lane path ends at the partition pin.
 
 .. list-table::
    :header-rows: 1
@@ -450,51 +459,51 @@ their Liberty views, so a lane path ends at the partition pin.
      - hold, fast
    * - converter lanes ``adc_*``
      - func
-     - 2.572
-     - 3.755
-     - 0.635
-     - 0.200
+     - 2.635
+     - 3.766
+     - 0.871
+     - 0.287
    * - pulse sync ``sync_*``
      - func
-     - 2.100
-     - 3.169
-     - 0.545
-     - 0.222
+     - 2.182
+     - 3.216
+     - 0.519
+     - 0.236
    * - result stream ``res_*``
      - func
-     - 2.343
-     - 3.854
-     - 0.575
-     - 0.199
+     - 2.345
+     - 3.868
+     - 0.600
+     - 0.216
    * - register port ``reg_*``
      - func
-     - 17.547
-     - 18.818
-     - 0.487
-     - 0.169
+     - 17.664
+     - 18.884
+     - 0.496
+     - 0.174
    * - scan and test
      - func
-     - 1.151
-     - 2.959
-     - 0.570
-     - 0.184
+     - 1.230
+     - 2.967
+     - 0.588
+     - 0.214
    * - scan and test
      - shift
-     - 16.801
-     - 18.609
-     - 0.570
-     - 0.184
+     - 16.880
+     - 18.617
+     - 0.588
+     - 0.214
    * - resets
      - func
-     - 7.467
-     - 8.147
+     - 7.187
+     - 7.982
      - not checked
      - not checked
 
 ``scan_en`` and ``test_mode`` are constants in both modes, so every figure
 of the scan and test rows comes from ``scan_in`` and ``scan_out``. The
-smallest, 1.151 ns in func, is the path from ``u_rx_b2`` to
-``scan_out[15]``. The reset figures are recovery slack under the 8.70 ns
+smallest, 1.230 ns in func, is the path from ``u_rx_b1`` to
+``scan_out[4]``. The reset figures are recovery slack under the 8.70 ns
 maximum delay, and in shift both resets are held at 1.
 
 Partition
@@ -545,79 +554,77 @@ the slow and fast corners in both modes. For every port group and each of
 the four placements it prints the share and the budget on the setup side
 (at most the maximum delay) and on the hold side (at least the minimum
 delay), and it fails on a miss, a missing input or a session that does not
-finish. In W3 it failed against the release's budgets (B5, the same figures
-as B3 on R47s). At the slow corner in func the share in ns, as maximum
-(minimum) delay, was:
+finish. In W6 it fails on three shares (B7). At the slow corner in func
+the share in ns, as maximum (minimum) delay, is:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - release budget
+     - budget
      - ``u_rx_a1``
      - ``u_rx_b1``
      - ``u_rx_a2``
      - ``u_rx_b2``
    * - lane
-     - 4.300 ns
-     - 4.992 (0.012) MISS
-     - 5.026 (0.036) MISS
-     - 4.886 (-0.098) MISS
-     - 4.914 (-0.078) MISS
+     - 5.300 (-0.150) ns
+     - 4.349 (0.001)
+     - 4.354 (-0.004)
+     - 4.279 (-0.068)
+     - 4.293 (-0.065)
    * - strobes
      - 2.500 ns
-     - 2.144 (0.899)
-     - 1.754 (1.111)
-     - 1.592 (0.794)
-     - 1.592 (0.687)
+     - 2.612 (1.085) MISS
+     - 2.565 (1.272) MISS
+     - 1.382 (0.720)
+     - 1.605 (0.716)
    * - cfg_in
      - 3.500 ns
-     - 2.443 (0.651)
-     - 2.087 (0.512)
-     - 1.619 (0.491)
-     - 1.215 (0.412)
+     - 2.426 (0.659)
+     - 1.996 (0.462)
+     - 1.679 (0.584)
+     - 1.277 (0.452)
    * - cfg_rdata
      - 3.500 ns
-     - 3.291 (2.337)
-     - 3.314 (2.283)
-     - 2.842 (2.110)
-     - 2.803 (2.086)
+     - 3.536 (2.457) MISS
+     - 3.483 (2.443)
+     - 3.094 (2.279)
+     - 3.001 (2.237)
    * - rst_n
      - 3.500 ns
-     - 2.891 (2.166)
-     - 3.068 (2.247)
-     - 2.625 (1.917)
-     - 3.068 (2.235)
+     - 2.495 (1.814)
+     - 3.066 (2.238)
+     - 2.853 (2.124)
+     - 3.091 (2.254)
    * - wave
-     - 4.000 ns
-     - 6.374 (1.089) MISS
-     - 5.329 (0.921) MISS
-     - 6.427 (1.291) MISS
-     - 5.693 (1.260) MISS
+     - 6.700 ns
+     - 6.585 (1.013)
+     - 5.151 (0.991)
+     - 6.098 (1.213)
+     - 6.677 (1.272)
    * - scan_in
-     - 5.550 ns
-     - 5.195 (0.305)
-     - 5.775 (0.568) MISS
-     - 5.127 (0.174)
-     - 5.655 (0.453) MISS
+     - 6.050 ns
+     - 5.179 (0.270)
+     - 5.762 (0.540)
+     - 5.176 (0.214)
+     - 5.676 (0.521)
    * - scan_out
-     - 5.550 ns
-     - 5.450 (0.992)
-     - 6.244 (1.632) MISS
-     - 5.554 (1.120) MISS
-     - 6.296 (1.702) MISS
+     - 6.550 ns
+     - 5.377 (0.505)
+     - 6.230 (0.798)
+     - 5.468 (0.655)
+     - 6.201 (0.978)
 
-At the fast corner in func the lane misses in every placement (4.334 to
-4.398 ns against 4.30 ns) and its minimum in a2 and b2 (-0.031 and
--0.021 ns). In shift the lane's minimum in a2 and b2, ``scan_in`` of b1 and
-b2 and ``scan_out`` of a2, b1 and b2 miss.
+The strobes reach the west partitions late because synthesis merged the
+four copies of each strobe register into one flop on the east side, and
+the read data of ``u_rx_a1`` runs 1.3 mm from an edge without rows to the
+register block (``runs/prx_top_budget_causes.rst``). W6's partition
+still meets these paths (flat timing X15: strobe setup slack at least
+4.839 ns), because its own part of each is shorter than its share of the
+period, but a partition that used its whole budget would not.
 
-Against the new budgets in the table above, B4 (``runs/prx_rx_budgets.rst``)
-passes in every placement, corner and mode on R47s's top, with the
-partition built again under those budgets and with its port diodes. The
-tightest are the lane's minimum in a2 (-0.123 ns against -0.15 ns) and the
-wave in a2 (6.471 ns against 6.70 ns). No top has been routed against that
-partition yet.
+At the fast corner in func and at both corners in shift every share is
+met (B7).
 
 Pin order
 ---------
@@ -630,7 +637,7 @@ on the south edge, 32 on the east edge and 53 on the north edge. Each row
 gives the position, edge, pin, direction, layer, pin centre in um, and the
 clock, maximum and minimum delay in each mode, with a note for the clocks,
 the resets and the test controls. Lane pins are on Metal3, 1.0 um by
-0.2 um, and north and south pins on Metal2, 0.2 um by 0.72 um (S24).
+0.2 um, and north and south pins on Metal2, 0.2 um by 0.72 um (S36).
 
 ``make pin-order`` writes the file from the final top database
 (``build/prx_top/final/prx_top.odb``) and ``constraints/prx_top.sdc``, first
@@ -639,10 +646,11 @@ into ``build/pins/``. ``make check-pin-order`` writes it again and fails if
 edge, if the order turns back, if two pins overlap on one layer, or if a
 row does not parse.
 
-The committed file comes from W3's final database, the one that S24
-judged, and ``checks/check_pin_order.py`` passes on it (X12). Its order,
-edges, layers and port delays are those of the earlier file from R37, but
-W3's die is 3.78 um wider, so 169 pin centres moved by up to 4.8 um.
+Every one of the 254 pins in W6's final DEF, the database that S36
+judged, has the layer and centre that the file gives it, so no pin moved
+between release 1.0 and release 1.1. The pin order written from W6's
+final database by the command of ``make pin-order`` equals the committed
+file byte for byte, and ``checks/check_pin_order.py`` passes on it (X16).
 
 Views and rebuilding
 --------------------
@@ -687,24 +695,23 @@ that sign-off read. It writes, for each of ``prx_rx`` and ``prx_top``:
   corners, and any warning fails the target.
 
 It also prints each level's sign-off verdict and whether its SDC has
-changed since that sign-off run. The hand-off H3 holds the 23 files of
-W3 with their checksums in ``build/handoff/``, each matching what S20 or
-S24 recorded. Both verdicts are PASS, both SDCs are the ones that sign-off
-read, and the four resolved SDCs read back in OpenSTA without a warning.
+changed since that sign-off run. Release 1.1's hand-off H5, written in
+W6's clone after S35 and S36, holds the 23 files with their checksums,
+each matching what S35 or S36 recorded, with both verdicts PASS and the
+four resolved SDCs read back in OpenSTA without a warning.
 
-The partition's abstract carries no antenna data, so S24 does not check
-antenna rules at the partition's inputs, and in W3 the nets into a
-partition are protected from the top's side only. The top's DRC and LVS
-treat ``prx_rx`` and the SRAMs as black boxes (the partition is checked in
-its own sign-off, the SRAMs are the kit's), and metal density was not
-checked (S24).
+The partition's abstract carries antenna data on every signal pin, with
+the area of the port diode behind each input, so S36 checks antenna rules
+on the nets into each partition with the partition's gates included.
+The top's DRC and LVS treat ``prx_rx`` and the SRAMs as black boxes (the
+partition is checked in its own sign-off, the SRAMs are the kit's), and
+metal density was not checked (S35, S36).
 
 Open items
 ----------
 
 Every row of ``signoff/pending`` is open, and the block is not signed off
-while any remains. Both rows are the project's own checks, and W3 repeats
-their figures:
+while any remains. The one row left is the project's own budget check:
 
 .. list-table::
    :header-rows: 1
@@ -712,33 +719,24 @@ their figures:
    * - item
      - figure
      - run
-   * - ``idle_power_ratio``
-     - 14.2% of full load for the design (201.146 mW full, 28.516 mW idle,
-       limit 15%). The check also holds each level to 15%, which
-       ``u_rx_a2`` misses at 15.4% (``u_rx_a1`` 14.6%, ``u_rx_b1`` 14.9%,
-       ``u_rx_b2`` 14.5%, top 12.1%). The partition's idle power lies in
-       its tree ahead of the root gate and in its delay line.
-     - P11
    * - ``partition_budgets``
-     - W3's top misses the release's budgets in every placement (wave
-       6.427 ns against 4.0 ns, lane 5.026 ns against 4.3 ns and minimum
-       -0.098 ns against 0, ``scan_in`` 5.775 ns and ``scan_out`` 6.296 ns
-       against 5.55 ns, at the slow corner). The new budgets hold on R47s's
-       top with the partition rebuilt under them (B4), but no whole run has
-       built that partition.
-     - B5
+     - Strobes 2.612 ns (``u_rx_a1``) and 2.565 ns (``u_rx_b1``) against
+       2.50 ns, ``cfg_rdata`` 3.536 ns (``u_rx_a1``) against 3.50 ns, at
+       the slow corner in func; every other share is met
+     - B7
 
 Beyond the pending list:
 
-- Setup at the top is met by 0.002 ns (S24). The partition of B4 has new
-  views, so the next whole run routes the top anew and can miss.
+- Setup at the top is met by +0.053 ns (S36). The flow is
+  deterministic at its pinned thread counts, but any change of its inputs
+  routes the top anew and can miss.
 - A strict copy of the kit's antenna deck, in which only a diode protects a
-  gate, found nine gates behind partition inputs at ratios of 302 to 1,131
-  on R47s (A1). The diodes on every partition input (D1) remove them (A2),
-  but W3's partition has none. Four SRAM input gates at 229 to 270 and one
-  flop at 201.4 remain with either partition. The strict deck is a probe,
-  not a project check, and these figures are from R47s, not W3. Sign-off
-  and the kit's deck pass all of these gates.
+  gate, finds no gate inside a partition on W6's layout (A6). Release 1.0
+  had nine such gates at ratios of 302 to 1,131 (A3). In the bank column
+  the deck reads 269.0, 256.9, 242.8, 232.9 and 222.0 at SRAM inputs and
+  flops beside them, then gates at 217.7 and below, against 200 with up to
+  220 allowed to stand (A6). The strict deck is a probe, not a project
+  check. Sign-off and the kit's deck pass all of these gates.
 - The top's ECO stage runs one timing round with sign-off's corner
   parasitics and then antenna and slew rounds in sessions of their own. A
   second timing round stops on RSZ-0074 (E13).
