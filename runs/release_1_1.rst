@@ -31,6 +31,8 @@ builds of the top (R52, R53) and a review's checks ran beside them.
                                                        19:51 to 23:25
    prx_top  sign-off, 12 jobs (S36)                    56 minutes, 54 of them in the DRC deck
    own checks, beside the make on W6's files          00:37 to 00:58
+   own checks in the make                              00:22 to 01:18; make ended after 343 minutes
+                                                       with exit 2 for the budgets (B7)
 
 Sign-off
 --------
@@ -84,9 +86,12 @@ figures sooner, the same scripts were also run from the clone on W6's
 files beside it (flat timing, idle power, budgets with the main branch's
 path report, TopMetal2, the placed top's check, scan shift, and the
 netlist latency from the main branch's make, which runs the same script).
-The figures above are those runs'. W6's make was still in its own
-netlist latency check when this record was written, so its exit status
-is not given here.
+The figures above are those runs'. W6's make then ran the same checks
+itself from 00:22 and ended at 01:18 (343 minutes) with exit status 2,
+from ``check-budgets`` alone: its budget report lists the same three
+misses, and every other check passed (latency on the RTL and the
+netlists, four-state, power, flat timing, TopMetal2 with 86 wide lines,
+the placed top's check and scan shift at both levels).
 
 P16 is the power check exactly as P11 ran it (same script, windows,
 activity sources and typical corner); its figures equal W5's P15. Every

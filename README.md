@@ -21,8 +21,8 @@ at the sides.
 ## Status: release 1.1
 
 Release 1.1 is commit `0fb5f01` (tag `v1.1`). Its whole run W6 (`make
-signoff` in a clean clone with an empty build link, in one go, started at
-19:35, `runs/release_1_1.rst`) built both levels from their sources to GDS
+signoff` in a clean clone with an empty build link, in one go, 19:35 to
+01:18, `runs/release_1_1.rst`) built both levels from their sources to GDS
 and gave **SIGNOFF PASS for `prx_rx` (S35) and for `prx_top` (S36)**, and
 `signoff run --release` passed on both (S37, S38). The top meets setup by
 +0.053 ns and hold by +0.084 ns at 8.70 ns. `make handoff` wrote the
@@ -112,8 +112,8 @@ The partition's sign-off runs beside the top's flow. In W6 the partition
 took 15 minutes from synthesis to its views; the top took 214 minutes to
 its GDS (placement 4, tree 8, global route 17, main routing pass 76 and
 the ECO round 53 on 12 threads, antenna and slew rounds 56) and 56 for its
-sign-off at `-j 12`, 54 of them in the DRC deck. The own checks, run on
-W6's files beside the make, took about 20 minutes. Side builds ran beside W6's routing, which W5 (the same
+sign-off at `-j 12`, 54 of them in the DRC deck. The own checks took 56 minutes
+in the make, and about 20 when run beside it on W6's files. Side builds ran beside W6's routing, which W5 (the same
 flow inputs) did in 58, 32 and 42 minutes. `signoff run
 signoff/NAME.toml --release` then took 15 minutes for the partition and
 33 for the top (a release leaves out the deck's extra rules above 10,000
