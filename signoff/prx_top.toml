@@ -60,7 +60,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_clk_reset_seen_sync.stage1", "u_clk_reset_seen_sync.stage2", "u_rst_sync.stage1", "u_rst_sync.stage2"]
-reason = "asynchronous assertion, release through the clk reset synchronizer and the reset-seen synchronizer"
+reason = "asynchronous assertion, release through the clk reset synchronizer and the reset-seen synchronizer; on reg_clk the reset-seen output only blocks the acknowledge and holds reg_ack in reset while reg_ack is low"
 
 # No entry for the shift mode: sign-off takes it as a mode that only shifts the scan chains and does not
 # search it, so an entry there matched no crossing and failed (S8). test_mode bypasses the reset

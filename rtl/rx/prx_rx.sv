@@ -39,6 +39,7 @@ module prx_rx #(
     localparam int PAD_STAGES = CIC_STAGE - PRODUCT_STAGE;
     localparam int MARKER_STAGES = CIC_STAGE - 2;
     localparam logic [5:0] WAKE_HOLD = 6'(LATENCY);
+    localparam logic [5:0] DROP_LAST = 6'd4;           // wake_hold in the last cycle before the marker reaches the gate
 
     // PIN REGISTERS
     logic [15:0] adc_sample;
@@ -136,7 +137,10 @@ module prx_rx #(
     logic [5:0] wake_hold;
     logic       gate_busy;
 
+    logic       wave_drop;
+
     assign branch_next = wake_in || wake_hold != 6'd0 || gate_busy;
+    assign wave_drop = wake_hold >= DROP_LAST;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -269,6 +273,7 @@ module prx_rx #(
         .next_wake             (next_wake),
         .gate_length_minus_one (gate_length_minus_one),
         .positions_minus_one   (positions_minus_one),
+        .drop                  (wave_drop),
         .busy                  (gate_busy),
         .wave_valid            (wave_valid),
         .wave_pos              (wave_pos),

@@ -10,6 +10,7 @@ module prx_rx_gate (
     input  logic               next_wake,
     input  logic [5:0]         gate_length_minus_one,
     input  logic [8:0]         positions_minus_one,
+    input  logic               drop,                    // a wake marker is on its way
     output logic               busy,
     output logic               wave_valid,
     output logic [8:0]         wave_pos,
@@ -85,12 +86,14 @@ module prx_rx_gate (
     end
 
     // WAVE REGISTERS
+    // A wake may load new settings before the samples of the pulse it
+    // interrupts have left the CIC and the gate, so those waves are dropped.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wave_valid <= 1'b0;
             wave_pos <= '0;
         end else begin
-            wave_valid <= position_end;
+            wave_valid <= position_end && !drop;
             if (position_end) begin
                 wave_pos <= position_now;
             end

@@ -1,7 +1,7 @@
 // Averaging bank: I and Q macros with their read-add-write pipeline.
 module prx_bank (
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        rst_n,              // synchronous, asserted at a clk edge
     input  logic        scan_en,
 
     input  logic        update_valid,
@@ -19,6 +19,9 @@ module prx_bank (
     output logic        active
 );
 
+    // The valid flops take their reset at a clk edge, because they drive the
+    // macro enables, which must not change between edges when rst_n falls.
+
     // W1 CROSSBAR CAPTURE
     logic        w1_valid;
     logic        w1_first;
@@ -26,7 +29,7 @@ module prx_bank (
     logic [23:0] w1_i;
     logic [23:0] w1_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             w1_valid <= 1'b0;
         end else begin
@@ -45,7 +48,7 @@ module prx_bank (
     logic       r1_valid;
     logic [8:0] r1_addr;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             r1_valid <= 1'b0;
         end else begin
@@ -79,7 +82,7 @@ module prx_bank (
     logic [23:0] w3_q;
     logic        r2_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             w2_valid <= 1'b0;
             w3_valid <= 1'b0;
@@ -126,7 +129,7 @@ module prx_bank (
     logic [31:0] w4_i;
     logic [31:0] w4_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             w4_valid <= 1'b0;
         end else begin

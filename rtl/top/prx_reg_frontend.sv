@@ -2,7 +2,7 @@
 module prx_reg_frontend (
     input  logic        reg_clk,
     input  logic        reg_rst_n,
-    input  logic        clk_reset_seen_n,   // rst_n released on reg_clk
+    input  logic        clk_reset_seen_n,   // rst_n, released on reg_clk
 
     input  logic        reg_req,
     input  logic        reg_we,
@@ -28,32 +28,39 @@ module prx_reg_frontend (
     logic pending;
 
     // REG_CLK SIDE
-    logic ack_sync_rst_n;
     logic take_request;
     logic take_ack;
-
-    // Clear the acknowledge synchronizer while either domain is in reset, so
-    // that an access finished just before rst_n is never acknowledged.
-    assign ack_sync_rst_n = reg_rst_n & clk_reset_seen_n;
+    logic rdata_load;
+    logic request_next;
+    logic ack_next;
+    logic ack_clear_n;
 
     assign take_request = reg_req && !request_level && !reg_ack && !ack_seen;
-    assign take_ack = request_level && ack_seen;
+    assign rdata_load = request_level && ack_seen && !reg_ack;
+
+    // rst_n reaches the reg_clk side only here. It blocks the acknowledge
+    // asynchronously and holds reg_ack in reset while reg_ack is low, so that
+    // reg_ack is the one flop that decides whether an access was acknowledged
+    // before the reset. Every other flop follows reg_ack a cycle later.
+    assign take_ack = rdata_load && clk_reset_seen_n;
+    assign ack_clear_n = reg_rst_n && (clk_reset_seen_n || reg_ack);
+
+    assign request_next = take_request || (request_level && !reg_ack);
+    assign ack_next = take_ack || (reg_ack && (reg_req || ack_seen));
 
     always_ff @(posedge reg_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
             request_level <= 1'b0;
+        end else begin
+            request_level <= request_next;
+        end
+    end
+
+    always_ff @(posedge reg_clk or negedge ack_clear_n) begin
+        if (!ack_clear_n) begin
             reg_ack <= 1'b0;
         end else begin
-            if (take_request) begin
-                request_level <= 1'b1;
-            end else if (take_ack) begin
-                request_level <= 1'b0;
-            end
-            if (take_ack) begin
-                reg_ack <= 1'b1;
-            end else if (!reg_req && !ack_seen) begin
-                reg_ack <= 1'b0;
-            end
+            reg_ack <= ack_next;
         end
     end
 
@@ -65,14 +72,14 @@ module prx_reg_frontend (
             access_addr <= reg_addr;
             access_wdata <= reg_wdata;
         end
-        if (take_ack) begin
+        if (rdata_load) begin
             reg_rdata <= access_rdata;
         end
     end
 
     prx_sync2 u_ack_sync (
         .clk   (reg_clk),
-        .rst_n (ack_sync_rst_n),
+        .rst_n (reg_rst_n),
         .d     (ack_level),
         .q     (ack_seen)
     );

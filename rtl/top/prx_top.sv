@@ -409,10 +409,21 @@ module prx_top (
     end
 
     // BANKS
+    // The banks take the reset two clk edges late, so that it reaches their
+    // macro enables at an edge and every bank stops at the same one.
+    logic [1:0] bank_reset_stages;
+    logic       bank_rst_n;
+
+    always_ff @(posedge clk) begin
+        bank_reset_stages <= {bank_reset_stages[0], rst_sync_n};
+    end
+
+    assign bank_rst_n = bank_reset_stages[1];
+
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
         prx_bank u_bank (
             .clk          (pair_clk[bank / 2]),
-            .rst_n        (rst_sync_n),
+            .rst_n        (bank_rst_n),
             .scan_en      (scan_en),
             .update_valid (update_valid[bank]),
             .update_first (update_first[bank]),
