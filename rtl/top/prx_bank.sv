@@ -170,13 +170,15 @@ module prx_bank (
     );
 
     // ASSERTIONS
+    // Disabled by the top's asynchronous reset, because the valid flops here
+    // start from any value and clear only on the edges after it.
     port_a_single_owner : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!prx_top.rst_sync_n)
         !(w1_valid && r1_valid)
     );
 
     no_read_of_pending_update : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!prx_top.rst_sync_n)
         port_a_enable |-> !(w2_valid && w2_addr == port_a_addr)
                        && !(w3_valid && w3_addr == port_a_addr)
                        && !(w4_valid && w4_addr == port_a_addr)
