@@ -127,8 +127,8 @@ Resets
   any time. A domain leaves reset on the second edge of its own clock after
   its pin rises.
 - Both clocks must run during the minimum low time, because the lengths
-  cover the synchronizers, the four-stage strobe pipelines and the register
-  port's handshake, which clear on clock edges.
+  cover the synchronizers, the bank pipelines, the four-stage strobe
+  pipelines and the register port's handshake, which clear on clock edges.
 - The release order is free. If ``reg_rst_n`` is released first, a request
   waits until the clk domain leaves reset. If ``rst_n`` is released first,
   the first request after ``reg_rst_n`` ends is served normally.
@@ -158,7 +158,7 @@ and the conflict cases are in ``doc/interface.rst``.
    ``reg_req`` and holds all of them stable until ``reg_ack`` rises.
 2. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, at
    most 7 ``reg_clk`` cycles after ``reg_req`` rises.
-3. The master drops ``reg_req``. ``reg_ack`` falls at most 4 ``reg_clk``
+3. The master drops ``reg_req``. ``reg_ack`` falls at most 5 ``reg_clk``
    cycles later, and the next request waits for it.
 
 ``reg_rdata`` has no reset and is defined only while ``reg_ack`` is high

@@ -150,8 +150,8 @@ The register port is a four-phase handshake:
 The master raises ``reg_req`` again only after ``reg_ack`` has fallen, so
 accesses are performed one at a time, in the order issued. With neither
 domain in reset, ``reg_ack`` rises at most 7 ``reg_clk`` cycles after
-``reg_req`` and falls at most 4 cycles after ``reg_req`` falls. The
-simulation gives 6 and 3, because its synchronizers never resolve late.
+``reg_req`` and falls at most 5 cycles after ``reg_req`` falls. The
+simulation gives 6 and 4, because its synchronizers never resolve late.
 ``reg_rdata`` has no reset and is defined only while ``reg_ack`` is high
 after a read.
 
@@ -242,7 +242,7 @@ Partition configuration registers
 
 Bytes, little-endian within a word. Addresses 0x00 to 0x14 read and write
 the staging copy. Adding 0x20 reads the active copy. Unlisted addresses
-read 0.
+read 0. Bits above a register's width are ignored on writes and read 0.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +296,14 @@ read 0.
      - COMMIT
      - write
      -
-     - arms loading of the active copy at the next wake sample
+     - arms loading of the active copy at the next wake sample (any data)
 
 Top registers
 -------------
 
 Word addresses on the register port. Reads of unlisted addresses return 0
-and writes to them are ignored. W1C bits clear where a 1 is written.
+and writes to them are ignored. Bits outside a register's fields are ignored
+on writes and read 0. W1C bits clear where a 1 is written.
 
 .. list-table::
    :header-rows: 1
@@ -333,14 +334,14 @@ and writes to them are ignored. W1C bits clear where a 1 is written.
      - AVG_COUNT
      - RW
      - 0
-     - N - 1, pulses per direction (N = 1 to 256), loaded at RX_COMMIT.
-       Reads return the written value
+     - N - 1 in bits 7:0, pulses per direction (N = 1 to 256), loaded at
+       RX_COMMIT. Reads return the written value
    * - 0x0004
      - GATE_DELAY
      - RW
      - 4
-     - K, decimated samples from wake to gate (10 bits, values below 4 act
-       as 4), loaded at RX_COMMIT. Reads return the written value
+     - K in bits 9:0, decimated samples from wake to gate (values below 4
+       act as 4), loaded at RX_COMMIT. Reads return the written value
    * - 0x0005
      - REFUSED
      - R, write clears
@@ -355,18 +356,20 @@ and writes to them are ignored. W1C bits clear where a 1 is written.
      - TERM_COMMIT
      - W
      -
-     - arms the next engine start, which copies the term load buffer
+     - arms the next engine start, which copies the term load buffer (any
+       data; reads return 0)
    * - 0x0008
      - RX_COMMIT
      - W
      -
      - commits the staged receiver and sequencer settings at the next empty
-       point
+       point (any data; reads return 0)
    * - 0x0009
      - UPDATES
      - R, write clears
      - 0
-     - bank updates written (32 bits)
+     - bank updates written (32 bits). One update is one wave written into
+       one bank, so a position gives four
    * - 0x000A
      - UPDATE_CYCLES
      - R, write clears
@@ -398,10 +401,11 @@ and writes to them are ignored. W1C bits clear where a 1 is written.
        ``cfg_rdata``
    * - 0x0200 + a
      - broadcast, register a
-     - W
+     - RW
      -
-     - partition configuration register a (a < 0x15) written to all four
-       receivers in one cycle; reads return receiver a1's
+     - 0x0200 to 0x023F. Partition configuration register a, data in bits
+       7:0, written to all four receivers in one cycle for a < 0x15 and
+       ignored above. Reads of any a return receiver a1's ``cfg_rdata``
    * - 0x8000 + 0x1000 d + 0x400 r + 0x200 c + p
      - raw accumulator
      - R
@@ -486,9 +490,11 @@ Resets
 ``rst_n`` resets the clk domain and ``reg_rst_n`` the reg_clk side of the
 register port. Both assert asynchronously and are released through two-flop
 synchronizers in the top, so a domain leaves reset on the second edge of its
-own clock after its pin rises. ``test_mode`` bypasses the synchronizers and
-must be 0 in function mode. A register reads its reset value from the
-tables above after ``rst_n``.
+own clock after its pin rises. The first ``sync_pulse`` to be decided is one
+that is high at the pins in the cycle that begins at that edge of ``clk``.
+One high in the cycle before is ignored and not counted. ``test_mode``
+bypasses the synchronizers and must be 0 in function mode. A register reads
+its reset value from the tables above after ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +507,9 @@ tables above after ``rst_n``.
      - 16 ``clk`` cycles and 3 ``reg_clk`` cycles (139.2 ns)
      - sequencer, pulse counts, flags and counters, top and partition
        settings (both copies), term registers, engine, output stage, the clk
-       side of the register port
-     - bank contents, the held access of the front end, ``reg_rdata``
+       side of the register port. A low ``reg_ack`` is held low
+     - bank contents, the held access and request level of the front end, a
+       high ``reg_ack`` and ``reg_rdata``
    * - ``reg_rst_n``
      - 3 ``reg_clk`` cycles (120 ns)
      - the front end's request and acknowledge levels, ``reg_ack``
@@ -753,7 +760,7 @@ Register port and resets
      - Never overlap, because the handshake is four-phase and the core takes
        no request before its previous acknowledge has cleared.
      - every run
-   * - ``rst_n`` asserted while an access is not yet acknowledged
+   * - ``rst_n`` asserted before ``reg_ack`` rises
      - The access is performed after the clk domain leaves reset, on the
        reset values, and is then acknowledged. Any effect of it before the
        reset is cleared by the reset.
@@ -789,7 +796,10 @@ Register port and resets
      - Never rises while either domain is in reset.
      - ``resets``, ``reset_traffic`` (testbench monitor)
    * - ``rst_n`` during the updates of a pulse
-     - The updates stop. Every bank word holds either its old or its new sum,
+     - The updates stop. Writes already in the bank pipelines can still
+       complete at the first three ``clk`` edges after ``rst_n`` falls, at
+       the same edges in all eight banks. Every bank word holds either its
+       old or its new sum,
        and the new sums form a prefix in position order. The next pulse of
        each direction writes instead of adding.
      - ``reset_traffic``
@@ -825,8 +835,12 @@ The top never drives the first, third or fourth case below.
      - The active copy takes the old value, and the new one stays staged.
      - ``conflicts`` load_write, driven through the receiver window
    * - ``rx_wake`` while the partition is busy
-     - Restarts the pulse.
-     - not covered
+     - Restarts the pulse. A position of the interrupted pulse whose last
+       input sample precedes the new wake sample either leaves in its own
+       cycle, with its sum on the interrupted pulse's settings, or is
+       dropped (the specification's data path gives the cycles). No other
+       wave of the interrupted pulse leaves.
+     - ``make check-rx-restart`` (partition bench ``tb/prx_rx_restart_tb.sv``)
    * - ``gate_start`` while the partition is not awake
      - Ignored.
      - not covered

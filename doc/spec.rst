@@ -147,7 +147,10 @@ reach a wave. The top enforces K >= 4 (``GATE_DELAY`` values below 4 act as
 4).
 
 An ``rx_wake`` that arrives while the partition is still busy restarts the
-pulse. A ``gate_start`` while the partition is not awake is ignored. The
+pulse. Every wave that would leave in cycles w + 3 to w + 35 of the new wake
+sample w is dropped. A wave of the interrupted pulse therefore leaves only
+in its own cycle t(p), no later than w + 2, with its sum on that pulse's
+settings. A ``gate_start`` while the partition is not awake is ignored. The
 sequencer never sends either.
 
 SINCOS
@@ -209,9 +212,10 @@ The sum is in the bank 4 cycles after W0, against the limit of 6.
 Pulse acceptance
 ~~~~~~~~~~~~~~~~
 
-A ``sync_pulse`` high in cycle c is accepted when all of these hold:
+Outside reset, a ``sync_pulse`` high in cycle c is accepted when all of
+these hold:
 
-- ``CONTROL.ENABLE`` is 1 and the clk domain is out of reset;
+- ``CONTROL.ENABLE`` is 1;
 - the previous accepted pulse's last update has been written, which is the
   case for c >= c_prev + (K + P*S) * R + 44;
 - the engine is not reading the banks;
@@ -219,12 +223,13 @@ A ``sync_pulse`` high in cycle c is accepted when all of these hold:
   been accepted in it, where N is the average count;
 - no raw readback is in progress.
 
-A refused pulse increments ``REFUSED`` and sets ``STATUS.REFUSED``. The
-bound above follows from t(P - 1) + 4, the cycle in which the last update is
-written, with w = c + 4. Because an accepted pulse writes its first update
-no earlier than w + 4R + 37 cycles after acceptance, the same bank and
-address never return within the 4-cycle accumulate path, and no
-forwarding is needed.
+Every other ``sync_pulse`` outside reset is refused, one with ENABLE at 0
+included. A refused pulse increments ``REFUSED`` and sets
+``STATUS.REFUSED``. The bound above follows from t(P - 1) + 4, the cycle in
+which the last update is written, with w = c + 4. Because an accepted pulse
+writes its first update no earlier than w + 4R + 37 cycles after
+acceptance, the same bank and address never return within the 4-cycle
+accumulate path, and no forwarding is needed.
 
 Point sequence
 ~~~~~~~~~~~~~~
@@ -288,23 +293,25 @@ U2 - ELF N22 and U1 - ELR N11.
 The engine is micro-sequenced around two 18x18 signed multipliers (radix-4
 Booth, two stages each, the first ending in carry-save form), an aligning
 complex adder, a two-stage normalizer and a register file of waves and
-temporaries. A value is a
-complex pair of 18-bit mantissas with a shared 12-bit exponent,
-(re + j im) * 2^(e - 17), normalized after every operation so that the
-larger part lies in [2^16, 2^17), and rounded to nearest. Waves are
-converted exactly from their 32-bit accumulators. A complex product takes
-two multiplier slots and a real one takes one slot. The program reads and
-converts the waves of position p + 1 while it corrects position p, so a
-position takes 69 cycles with ``res_ready`` high and a point takes
-13 + 69 P cycles, against the limit of 96 P.
+temporaries. A value is a complex pair of 18-bit mantissas with a shared
+12-bit exponent, (re + j im) * 2^(e - 17), normalized after every operation
+in two's complement so that the larger part lies in [2^16, 2^17) or
+[-2^17, -2^16], and rounded to nearest. Waves are converted exactly from
+their 32-bit accumulators. A complex product takes two multiplier slots and
+a real one takes one slot. The program reads and converts the waves of
+position p + 1 while it corrects position p, so a position takes 69 cycles
+with ``res_ready`` high and a point takes 13 + 69 P cycles, against the
+limit of 96 P.
 
 The error of a result grows with the conditioning of the denominator, as
 about 2^-14.5 max(1, |S|) |U1 U2| / |DA|. The engine is specified to stay
 within 2^-10 max(1, |S|) of the exact value for waves of at least 2^12 in
 magnitude and |DA| of at least 2^-4 |U1 U2|. Usual error terms give
-|DA| close to |U1 U2|. A result exponent above 127 saturates the mantissas
-at full scale, one below -128 flushes the result to zero, and DA = 0 gives
-finite but undefined values.
+|DA| close to |U1 U2|. A result whose exponent would exceed 127 is given
+exponent 127, with each non-zero mantissa at 131071 or -131072 by its sign
+and a zero part kept at 0. One below -128 is flushed to zero. Every zero
+result, flushed or exact, has exponent -128. DA = 0 gives finite but
+undefined values.
 
 Register port
 ~~~~~~~~~~~~~
@@ -314,12 +321,17 @@ The register port is a four-phase request and acknowledge handshake on
 sees ``reg_req`` rise, and passes the access to the clk domain by a level
 handshake through two-flop synchronizers. The clk-domain register block
 performs the access and raises its acknowledge level. The front end then
-raises ``reg_ack`` with the read data, waits for ``reg_req`` to fall, and
-drops ``reg_ack`` once the clk side has dropped its level.
+raises ``reg_ack`` with the read data and drops its request level at the
+next ``reg_clk`` edge. It waits for ``reg_req`` to fall, and drops
+``reg_ack`` once the clk side has dropped its level.
 
 Only the request and acknowledge levels and their synchronizers are reset.
 The held address, data, write flag and read data have no reset, so a reset
-of one side never hands the other side cleared bits.
+of one side never hands the other side cleared bits. On the reg_clk side
+``rst_n`` only blocks the acknowledge, and it holds ``reg_ack`` in reset
+while ``reg_ack`` is low, so ``reg_ack`` alone decides whether an access
+was acknowledged before a clk-domain reset. The acknowledge synchronizer is
+reset by ``reg_rst_n`` alone.
 
 Resets
 ------
@@ -335,17 +347,18 @@ top. ``test_mode`` bypasses the synchronizers.
   ``res_valid`` is low while the clk domain is in reset.
 - An access in flight when ``reg_rst_n`` asserts is performed by the clk
   domain at most once and is not acknowledged. The master issues it again.
-- An access that is not yet acknowledged when ``rst_n`` asserts is
+- An access whose ``reg_ack`` has not risen when ``rst_n`` asserts is
   performed after the clk domain leaves reset, because the front end keeps
   its request. A write performed before the reset is cleared by it.
 
 The longest access is a raw readback or a partition register read, under
 12 clk cycles, since an access outside its window is refused at once.
 ``rst_n`` must be held for at least 16 clk cycles and 3 reg_clk cycles
-(120 ns), so that the synchronized reset, the four-stage strobe pipelines
-and the clk-side acknowledge level have cleared and the front end has seen
-that level fall. ``reg_rst_n`` must be held for at least 3 reg_clk cycles,
-which covers its two-flop synchronizer and one cycle of the front end.
+(139.2 ns), so that the synchronized reset, the bank pipelines, the
+four-stage strobe pipelines and the clk-side acknowledge level have cleared
+and the front end has seen that level fall. ``reg_rst_n`` must be held for
+at least 3 reg_clk cycles, which covers its two-flop synchronizer and one
+cycle of the front end.
 
 Port budgets
 ------------

@@ -6,7 +6,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
 
-# Settings that the make rules export; the values here are the same as theirs.
+# Settings that the make rules export. The defaults here apply only when the
+# script runs without them, and two differ from the exported values: the slew
+# margin (10 against 20) and the late clock (none against the adder's shift
+# registers).
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
