@@ -1,4 +1,4 @@
-.PHONY: checks check-latency check-latency-netlist check-four-state check-power check-top-placed
+.PHONY: checks check-latency check-latency-netlist check-four-state check-power check-top-placed check-reset-hazards
 
 CHECKS_BUILD := build/checks
 CHECKS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -33,6 +33,25 @@ LATENCY_RX_NETLIST ?= $(RX_BUILD)/final/prx_rx.v
 check-latency-netlist:
 	THREADS=$(THREADS) checks/check_latency_netlist.sh $(LATENCY_TOP_NETLIST) $(LATENCY_RX_NETLIST) \
 	    $(CHECKS_BUILD)/latency_netlist
+
+# RESET HAZARDS
+# The bench with a monitor of the clocked nets that rst_n must not move between
+# clock edges, in the two runs that place rst_n against an acknowledge and
+# against bank writes.
+RESET_HAZARDS_BUILD := $(CHECKS_BUILD)/reset_hazards
+RESET_HAZARDS_HARNESS := $(RESET_HAZARDS_BUILD)/Vharness
+
+$(RESET_HAZARDS_HARNESS): $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v checks/reset_hazards.sv $(CHECKS_SRAM_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_hazards \
+	    -j 2 --threads 1 --output-split 4000 -MAKEFLAGS OPT_FAST=-O1 +define+FUNCTIONAL \
+	    --Mdir $(@D) -o Vharness $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) \
+	    checks/reset_hazards.sv > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+check-reset-hazards: $(RESET_HAZARDS_HARNESS) checks/reset_hazards.sh
+	checks/reset_hazards.sh $< $(RESET_HAZARDS_BUILD)/runs
 
 # FOUR-STATE RESET
 check-four-state: $(CHECKS_TOP_NETLIST) $(RX_NETLIST) checks/prx_four_state_tb.sv
@@ -85,6 +104,13 @@ RX_LOCKSTEP_BUILD ?= $(CHECKS_BUILD)/rx_lockstep
 
 check-rx-lockstep: checks/rx_lockstep.sh checks/rx_lockstep_tb.sv
 	THREADS=$(THREADS) checks/rx_lockstep.sh $(RX_LOCKSTEP_BUILD) $(RX_LOCKSTEP_REFERENCE)
+
+# PARTITION RESTART
+# Restarted pulses against pulses that the same partition runs from idle.
+.PHONY: check-rx-restart
+
+check-rx-restart: checks/rx_restart.sh tb/prx_rx_restart_tb.sv
+	checks/rx_restart.sh $(CHECKS_BUILD)/rx_restart
 
 # ENGINE ARITHMETIC
 # The retimed adder against the frozen one (formal), and the carry-save multiplier against the

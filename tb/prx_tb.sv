@@ -2591,6 +2591,213 @@ module prx_tb;
         if (beat_count != expect_beats) fail($sformatf("%0d result beats, expected %0d", beat_count, expect_beats));
     endtask
 
+    // RESET AT THE ACKNOWLEDGE RUN
+    // Both clocks return to the same phase every few reg_clk cycles (87 at
+    // 8.7 ns). Every trial starts its write at the phase of the calibration
+    // write, so its acknowledge falls due on the same edge.
+    localparam real RESET_ACK_HOLD_NS = 200.0;
+    localparam real RESET_ACK_STEP_NS = 0.1;
+    localparam int RESET_ACK_STEPS_BEFORE = 800;        // two reg_clk cycles
+    localparam int RESET_ACK_STEPS_AFTER = 20;          // until the master sees reg_ack
+    localparam int REG_ACK_LIMIT = 7;                   // reg_clk cycles from reg_req
+    localparam logic [31:0] RESET_ACK_DATA = 32'h123;
+
+    int ack_rises = 0;
+
+    always @(posedge reg_ack) ack_rises++;
+
+    function automatic longint reg_edge_index(real time_ns);
+        return longint'($floor((time_ns - REG_START_NS) / REG_PERIOD_NS + 0.5));
+    endfunction
+
+    function automatic int phase_cycles();
+        real clk_cycles;
+        real remainder;
+        for (int cycles = 1; cycles <= 1000; cycles++) begin
+            clk_cycles = cycles * REG_PERIOD_NS / clk_period_ns;
+            remainder = clk_cycles - $floor(clk_cycles + 0.5);
+            if (remainder < 1.0e-6 && remainder > -1.0e-6) return cycles;
+        end
+        return 0;
+    endfunction
+
+    // Returns where reg_transfer starts, one reg_clk cycle before the edge
+    // of the given phase at which it raises reg_req.
+    task automatic wait_reg_phase(input int phase, input int cycles);
+        reg_cycle();
+        while ((reg_edge_index($realtime) + 1) % cycles != phase) reg_cycle();
+    endtask
+
+    function automatic real request_edge_ns();
+        return REG_START_NS + (reg_edge_index($realtime) + 1) * REG_PERIOD_NS;
+    endfunction
+
+    task automatic run_reset_ack();
+        logic [31:0] data;
+        int status;
+        int cycles;
+        int phase;
+        int trials;
+        int acked;
+        real request_ns;
+        real ack_delay_ns;
+
+        power_up();
+        cycles = phase_cycles();
+        if (cycles == 0) begin
+            fail($sformatf("reg_clk and a clk period of %0.3f ns never return to the same phase", clk_period_ns));
+            return;
+        end
+        phase = int'((reg_edge_index($realtime) + 2) % cycles);
+
+        // calibration
+        wait_reg_phase(phase, cycles);
+        request_ns = request_edge_ns();
+        reg_transfer(1'b1, ADDR_GATE_DELAY, RESET_ACK_DATA, data, status);
+        if (status != TRANSFER_DONE) begin
+            fail("calibration write not completed");
+            return;
+        end
+        ack_delay_ns = ack_rise_ns - request_ns;
+        expect_reg(ADDR_GATE_DELAY, RESET_ACK_DATA, "calibration write");
+        note($sformatf("reg_ack rises %0.1f ns after the reg_req edge, at phase %0d of %0d reg_clk cycles",
+                       ack_delay_ns, phase, cycles));
+
+        trials = 0;
+        acked = 0;
+        for (int step = -RESET_ACK_STEPS_BEFORE; step < RESET_ACK_STEPS_AFTER; step++) begin
+            reset_ack_trial(phase, cycles, ack_delay_ns, step * RESET_ACK_STEP_NS, acked);
+            trials++;
+        end
+        note($sformatf("%0d trials, %0d with the write acknowledged before rst_n", trials, acked));
+        if (acked == 0 || acked == trials) fail("the rst_n sweep did not cross the acknowledge edge");
+    endtask
+
+    task automatic reset_ack_trial(input int phase, input int cycles, input real ack_delay_ns, input real offset_ns,
+                                   inout int acked);
+        logic [31:0] data;
+        int status;
+        int rises;
+        int acked_first;
+        real ack_ns;
+        real fall_ns;
+        real release_ns;
+        real early_ns;
+        string what;
+
+        what = $sformatf("rst_n %0.1f ns from the acknowledge edge", offset_ns);
+        wait_reg_phase(phase, cycles);
+        ack_ns = request_edge_ns() + ack_delay_ns;
+        fall_ns = ack_ns + offset_ns;
+        rises = ack_rises;
+        release_ns = -1.0;
+
+        fork
+            reg_transfer(1'b1, ADDR_GATE_DELAY, RESET_ACK_DATA, data, status);
+            begin
+                #(fall_ns - $realtime);
+                reset_assert_ns = $realtime;
+                rst_n = 1'b0;
+                #(RESET_ACK_HOLD_NS);
+                rst_n = 1'b1;
+                release_ns = $realtime;
+            end
+        join
+        acked_first = ack_rise_ns >= 0.0 && ack_rise_ns < reset_assert_ns;
+        if (acked_first != 0) acked++;
+
+        // the write in flight
+        early_ns = ack_rise_ns - ack_ns;
+        if (status != TRANSFER_DONE) fail({what, ": write not completed"});
+        if (acked_first != 0 && (early_ns > 0.0005 || early_ns < -0.0005))
+            fail($sformatf("%s: acknowledged at %0.3f ns, the calibration gives %0.3f ns", what, ack_rise_ns, ack_ns));
+        if (acked_first == 0 && offset_ns > 0.0) fail({what, ": not acknowledged on the calibrated edge"});
+        if (acked_first == 0 && ack_rise_ns <= release_ns) fail({what, ": write acknowledged before rst_n ended"});
+
+        // A read in the first reg_clk cycle after the release, or after the
+        // write when that is performed after the reset.
+        reg_transfer(1'b0, ADDR_GATE_DELAY, '0, data, status);
+        if (status != TRANSFER_DONE) fail({what, ": read not completed"});
+        else if (data !== (acked_first != 0 ? 32'h4 : RESET_ACK_DATA))
+            fail($sformatf("%s: GATE_DELAY %h, expected %h", what, data, acked_first != 0 ? 32'h4 : RESET_ACK_DATA));
+        if (last_latency > REG_ACK_LIMIT) fail($sformatf("%s: read acknowledged after %0d reg_clk cycles", what, last_latency));
+        if (ack_rises - rises != 2) fail($sformatf("%s: %0d acknowledges for one write and one read", what, ack_rises - rises));
+    endtask
+
+    // RESET DURING BANK WRITES RUN
+    // R 1 and S 1 give one wave per receiver and cycle, so all four banks of
+    // the direction write in every cycle of the update phase.
+    localparam int WRITES_POSITIONS = 16;
+    localparam int WRITES_PHASES = 8;
+
+    task automatic run_reset_writes();
+        power_up();
+        drive_lanes();
+        for (int phase = 0; phase < WRITES_PHASES; phase++) reset_writes_trial(phase % 2, phase);
+    endtask
+
+    task automatic reset_writes_trial(input int direction, input int phase);
+        longint pulse_cycle;
+        longint cut_cycle;
+        real fall_ns;
+        string what;
+
+        what = $sformatf("rst_n at phase %0d of %0d of a write cycle, direction %0d", phase, WRITES_PHASES, direction);
+        note(what);
+        configure(1, 1, WRITES_POSITIONS, 0, 4, 4);
+        reg_write(ADDR_CONTROL, CONTROL_ENABLE);
+        wait_status_clear(STATUS_RX_COMMIT_PENDING, 2000, {what, ", RX_COMMIT"});
+
+        // The first pulse after a reset writes its sums, and the second adds.
+        wait_pulse(1'(direction));
+        expect_raw(direction, 1, 0, {what, ", first pulse"});
+        expect_raw(direction, 1, WRITES_POSITIONS - 1, {what, ", first pulse"});
+
+        // Position 8 leaves the partitions in the middle of the update phase,
+        // and every bank writes within 6 cycles of its wave.
+        send_pulse(1'(direction), pulse_cycle);
+        cut_cycle = wave_cycle(pulse_cycle, WRITES_POSITIONS / 2) + 2;
+        clk_wait_until(cut_cycle - 1);
+        fall_ns = clk_period_ns - CLK_DRIVE_NS + (phase + 0.5) * clk_period_ns / WRITES_PHASES;
+        #(fall_ns);
+        pulse_reset(1);
+        expect_cut(direction, what);
+    endtask
+
+    // Each word holds one or two waves, and no word holds two waves at a
+    // later position than a word that holds one.
+    task automatic expect_cut(input int direction, input string what);
+        logic [31:0] data;
+        logic [31:0] old_sum;
+        logic [31:0] new_sum;
+        int first_old;
+        int last_new;
+
+        first_old = WRITES_POSITIONS;
+        last_new = -1;
+        for (int p = 0; p < WRITES_POSITIONS; p++) begin
+            for (int r = 0; r < 4; r++) begin
+                for (int c = 0; c < 2; c++) begin
+                    old_sum = 32'(c == 0 ? wave_i[r] : wave_q[r]);
+                    new_sum = 32'(2 * (c == 0 ? wave_i[r] : wave_q[r]));
+                    reg_read(raw_address(direction, r, c, p), data);
+                    if (data !== old_sum && data !== new_sum)
+                        fail($sformatf("%s: receiver %0d %s position %0d holds %h, expected %h or %h",
+                                       what, r, c == 0 ? "I" : "Q", p, data, old_sum, new_sum));
+                    else if (old_sum == new_sum)
+                        continue;
+                    else if (data === new_sum)
+                        last_new = p;
+                    else if (p < first_old)
+                        first_old = p;
+                end
+            end
+        end
+        note($sformatf("%s: two waves up to position %0d, one wave from position %0d", what, last_new, first_old));
+        if (last_new > first_old) fail({what, ": the new sums are not a prefix in position order"});
+        if (last_new < 0 || first_old == WRITES_POSITIONS) fail({what, ": the reset did not cut the updates"});
+    endtask
+
     // MAIN
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -2614,6 +2821,14 @@ module prx_tb;
             "conflicts": begin
                 cycle_limit = 400000;
                 run_conflicts();
+            end
+            "reset_ack": begin
+                cycle_limit = 500000;
+                run_reset_ack();
+            end
+            "reset_writes": begin
+                cycle_limit = 200000;
+                run_reset_writes();
             end
             default: run_case(test_name);
         endcase

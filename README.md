@@ -80,14 +80,32 @@ route read -0.814 ns against W6's -0.175 ns, so it needs one before a
 release. The budget check now writes the worst path of each missed group,
 and `make top-strobe-probe` compares strobe arrivals on stage databases.
 
+The main branch also mends three faults of the released RTL
+(`runs/reset_faults.rst`): an `rst_n` that falls at the register port's
+acknowledge edge, an `rst_n` during a bank write, and a partition
+`rx_wake` that restarts a busy pulse and loads new settings. Each has a
+test (`make check-rx-restart`, `make check-reset-hazards`) besides the 12
+bench runs, which pass. The whole run W7 of the mended RTL (`4729236`)
+built both levels to GDS but **did not pass sign-off**: the top misses
+setup by 0.160 ns (34 endpoints in the engine's result path) and slew on
+4 pins (S40), the partition's gate-level runs tripped a bank assertion
+(mended in `4657932`, which leaves the netlist unchanged) and both records
+moved; the latency monitor, flat timing, budgets and the top floorplan
+check failed too. So the figures in this README are still release 1.1's
+(W6), and no layout of the mended RTL is signed off. The old layout needs
+no ECO script or patch of its own, so none is kept for it.
+
 RTL freeze is declared at commit `04052d1` (RTL) and `eab82d8` (testbench).
 Any later RTL change needs a reason from a report, a review or a failing
-test. There are three: the engine's retiming (`47655aa`, `9b87570`,
+test. There are four: the engine's retiming (`47655aa`, `9b87570`,
 `f7ad2f8`) for the setup misses of sign-off S13 (design review E1,
 `runs/prx_top_engine_retiming.rst`), the partition's clock gating for idle
-power (P11; design review P1) and the per-partition strobe registers (B6;
-design review S1, not in a release yet). Each keeps every port's
-behaviour on every cycle with `scan_en` low (`doc/spec.rst`).
+power (P11; design review P1), the per-partition strobe registers (B6;
+design review S1, not in a release yet) and the three reset and restart
+mends (`4729236`, not in a release yet). The first three keep every
+port's behaviour on every cycle with `scan_en` low (`doc/spec.rst`). The
+mends change it only in the three fault cases, and in `reg_ack` falling one
+`reg_clk` cycle later.
 
 ## Test command
 
