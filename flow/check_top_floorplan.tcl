@@ -262,8 +262,9 @@ proc blocked {layer box} {
         if {[[$shape getTechLayer] getName] ne $layer} {
             continue
         }
-        if {[microns [$shape xMin]] <= $x0 && [microns [$shape yMin]] <= $y0
-                && [microns [$shape xMax]] >= $x1 && [microns [$shape yMax]] >= $y1} {
+        # Compared to within 1 nm, because a box summed in microns rounds off.
+        if {[microns [$shape xMin]] <= $x0 + 0.001 && [microns [$shape yMin]] <= $y0 + 0.001
+                && [microns [$shape xMax]] >= $x1 - 0.001 && [microns [$shape yMax]] >= $y1 - 0.001} {
             return 1
         }
     }
