@@ -67,8 +67,13 @@ one ``reg_clk`` cycle later. The own checks:
   ``rst_n`` falls, and the banks now finish writes already in their
   pipelines on the first three edges after it. The monitor, not the
   design, is behind the documented rule here, and it was not changed.
-- FLAT FAIL (slow func, the same setup miss), BUDGETS FAIL, TOP FLOORPLAN
-  CHECK FAIL (partition margins blocked on Metal1 to Metal5, 20 strips).
+- FLAT FAIL (slow func, the same setup miss) and BUDGETS FAIL.
+- TOP FLOORPLAN CHECK FAIL (partition margins blocked on Metal1 to Metal5,
+  20 strips open). The cause was the check: with the smaller partition the
+  strip edges summed in microns came out a rounding step beyond the
+  blockages, which are written in database units. ``9b71a84`` compares the
+  boxes to within 1 nm, and the check then passes on the CI floorplan
+  database. W7's placed top was not checked again.
 - FOUR-STATE, POWER, scan shift of both levels and the netlist latency
   passed.
 

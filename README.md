@@ -90,8 +90,9 @@ built both levels to GDS but **did not pass sign-off**: the top misses
 setup by 0.160 ns (34 endpoints in the engine's result path) and slew on
 4 pins (S40), the partition's gate-level runs tripped a bank assertion
 (mended in `4657932`, which leaves the netlist unchanged) and both records
-moved; the latency monitor, flat timing, budgets and the top floorplan
-check failed too. So the figures in this README are still release 1.1's
+moved; the latency monitor, flat timing and budgets failed too, and the
+top floorplan check failed on a rounding fault of its own (mended in
+`9b71a84`). So the figures in this README are still release 1.1's
 (W6), and no layout of the mended RTL is signed off. The old layout needs
 no ECO script or patch of its own, so none is kept for it.
 
