@@ -87,8 +87,10 @@ export TOP_ROUTE_ANTENNA_ROUNDS := 0
 export TOP_ANTENNA_ROUTE_ITERATIONS := 20
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The ECO stage times the routed database with sign-off's corner parasitics and repairs slew, capacitance,
-# setup and hold in one round, then adds antenna rounds.
-export TOP_ECO_TIMING_ROUNDS := 1
+# setup and hold in up to three rounds, each while setup gains 10 ps or more, then adds antenna rounds. W7's
+# one round took the engine's result path from -0.361 to -0.170 ns; the path had read +0.041 ns on the
+# route stage's extraction, which the slow corner's capacitance scaling of 1.12 does not reach (S40: -0.160).
+export TOP_ECO_TIMING_ROUNDS := 3
 # Setup margin of the ECO round's repair on its estimates, in ns. On R46's routing a margin of 0.05 ns
 # reached +0.049 ns on the estimates and -0.057 ns routed; 0.2 ns reached +0.216 ns and -0.059 ns (E24).
 export TOP_ECO_SETUP_MARGIN := 0.05
@@ -112,6 +114,8 @@ export TOP_ECO_ANTENNA_ROUNDS := 8
 export TOP_ECO_SLEW_ROUNDS := 2
 # The buffer that a slew round puts in front of a macro input still over its limit.
 export TOP_ECO_SLEW_BUFFER := sg13g2_buf_4
+# The repeater that a slew round puts halfway along a gap trunk to a load still over its limit.
+export TOP_ECO_TRUNK_BUFFER := sg13g2_buf_8
 # A register behind the engine's micro-op clock gate, and how many of its delay buffers the ECO removes.
 export TOP_ECO_EARLY_CLOCK := u_engine/uop_mul_real$$_DFF_P_
 export TOP_ECO_EARLY_BUFFERS := 2

@@ -41,11 +41,14 @@ module prx_reg_frontend (
     // rst_n reaches the reg_clk side only here. It blocks the acknowledge
     // asynchronously and holds reg_ack in reset while reg_ack is low, so that
     // reg_ack is the one flop that decides whether an access was acknowledged
-    // before the reset. Every other flop follows reg_ack a cycle later.
+    // before the reset. The request level falls at the edge that loads the
+    // read data, whichever way reg_ack resolves there: if reg_ack stays low,
+    // the master still holds reg_req, and the access is taken again as a new
+    // request once ack_seen has fallen, and performed after the reset.
     assign take_ack = rdata_load && clk_reset_seen_n;
     assign ack_clear_n = reg_rst_n && (clk_reset_seen_n || reg_ack);
 
-    assign request_next = take_request || (request_level && !reg_ack);
+    assign request_next = take_request || (request_level && !rdata_load);
     assign ack_next = take_ack || (reg_ack && (reg_req || ack_seen));
 
     always_ff @(posedge reg_clk or negedge reg_rst_n) begin
