@@ -158,7 +158,7 @@ and the conflict cases are in ``doc/interface.rst``.
    ``reg_req`` and holds all of them stable until ``reg_ack`` rises.
 2. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, at
    most 7 ``reg_clk`` cycles after ``reg_req`` rises.
-3. The master drops ``reg_req``. ``reg_ack`` falls at most 5 ``reg_clk``
+3. The master drops ``reg_req``. ``reg_ack`` falls at most 4 ``reg_clk``
    cycles later, and the next request waits for it.
 
 ``reg_rdata`` has no reset and is defined only while ``reg_ack`` is high

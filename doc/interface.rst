@@ -150,8 +150,8 @@ The register port is a four-phase handshake:
 The master raises ``reg_req`` again only after ``reg_ack`` has fallen, so
 accesses are performed one at a time, in the order issued. With neither
 domain in reset, ``reg_ack`` rises at most 7 ``reg_clk`` cycles after
-``reg_req`` and falls at most 5 cycles after ``reg_req`` falls. The
-simulation gives 6 and 4, because its synchronizers never resolve late.
+``reg_req`` and falls at most 4 cycles after ``reg_req`` falls. The
+simulation gives 6 and 3, because its synchronizers never resolve late.
 ``reg_rdata`` has no reset and is defined only while ``reg_ack`` is high
 after a read.
 

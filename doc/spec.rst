@@ -320,9 +320,9 @@ The register port is a four-phase request and acknowledge handshake on
 ``reg_clk``. The front end captures address, write flag and data when it
 sees ``reg_req`` rise, and passes the access to the clk domain by a level
 handshake through two-flop synchronizers. The clk-domain register block
-performs the access and raises its acknowledge level. The front end then
-raises ``reg_ack`` with the read data and drops its request level at the
-next ``reg_clk`` edge. It waits for ``reg_req`` to fall, and drops
+performs the access and raises its acknowledge level. At the next
+``reg_clk`` edge the front end loads the read data, raises ``reg_ack`` and
+drops its request level. It waits for ``reg_req`` to fall, and drops
 ``reg_ack`` once the clk side has dropped its level.
 
 Only the request and acknowledge levels and their synchronizers are reset.
@@ -330,7 +330,11 @@ The held address, data, write flag and read data have no reset, so a reset
 of one side never hands the other side cleared bits. On the reg_clk side
 ``rst_n`` only blocks the acknowledge, and it holds ``reg_ack`` in reset
 while ``reg_ack`` is low, so ``reg_ack`` alone decides whether an access
-was acknowledged before a clk-domain reset. The acknowledge synchronizer is
+was acknowledged before a clk-domain reset. The request level falls at the
+read-data edge either way. If ``rst_n`` kept ``reg_ack`` low there, the
+master still holds ``reg_req``, and the front end takes it as a new request
+once its acknowledge synchronizer has cleared, so the access is performed
+after the reset and then acknowledged. The acknowledge synchronizer is
 reset by ``reg_rst_n`` alone.
 
 Resets

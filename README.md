@@ -105,8 +105,7 @@ power (P11; design review P1), the per-partition strobe registers (B6;
 design review S1, not in a release yet) and the three reset and restart
 mends (`4729236`, not in a release yet). The first three keep every
 port's behaviour on every cycle with `scan_en` low (`doc/spec.rst`). The
-mends change it only in the three fault cases, and in `reg_ack` falling one
-`reg_clk` cycle later.
+mends change it only in the three fault cases.
 
 ## Test command
 
