@@ -270,11 +270,13 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     check_placement
     global_connect
 
-    # Written before extraction, which drops the router's patches (its wires then stopped the next routing
-    # pass on DRT-1010, non-orthogonal wires at the SRAM pins).
+    # Extracted aside (top_extract.tcl), since extraction in this session drops the router's patches, and
+    # their wires then stopped the next round's routing on DRT-1010 (non-orthogonal wires at the SRAM pins).
     write_db $::env(TOP_RESULTS)/eco_round.odb
     set spef $::env(TOP_RESULTS)/eco_routed.spef
-    extract_and_read $spef
+    exec env EXTRACT_ODB=$::env(TOP_RESULTS)/eco_round.odb EXTRACT_SPEF=$spef \
+        openroad -no_init -exit -threads 4 $::env(PRX_ROOT)/flow/scripts/top_extract.tcl >@ stdout 2>@ stderr
+    read_corner_parasitics $spef
     set setup_slack [func_slack max]
     set hold_slack [any_slack min]
     lassign [drv_count] slew_pins cap_pins

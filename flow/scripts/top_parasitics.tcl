@@ -19,12 +19,6 @@ proc read_corner_parasitics {spef} {
     }
 }
 
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_corner_parasitics $spef
-}
-
 # NET SNAPSHOT
 # A net is rerouted when its pins, or a cell on it, changed: the round may add, remove, resize or move cells,
 # swap pins and clone gates, and the router keeps old wires on a net whose pins changed.
