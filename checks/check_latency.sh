@@ -29,6 +29,13 @@ if [[ ${#runs[@]} -eq 0 ]]; then
     exit 1
 fi
 
+# Add reset_writes to the full list, although sign-off does not run it,
+# because it is the only run that asserts rst_n while every bank write stage
+# is full.
+if [[ $# -eq 0 ]]; then
+    runs+=("+test=reset_writes")
+fi
+
 status=0
 accumulate_max=-1
 accumulate_total=0

@@ -8,6 +8,7 @@ module prx_latency_harness;
     localparam int ACCUMULATE_LIMIT = 6;
     localparam int READ_LIMIT = 7;
     localparam int GIVE_UP = 32;        // cycles before a missing write or read is reported
+    localparam int RESET_WRITE_EDGES = 3;   // clk edges after rst_n falls at which bank writes may complete
 
     typedef struct {
         longint      cycle;
@@ -35,6 +36,7 @@ module prx_latency_harness;
     int accumulate_max = -1;
     int accumulate_checked = 0;
     int accumulate_dropped = 0;
+    int accumulate_in_reset = 0;
     int read_count = 0;
     int read_max = -1;
     int read_checked = 0;
@@ -189,14 +191,30 @@ module prx_latency_harness;
         end
     end
 
+    // RESET EDGES
+    // The bank valid flops take rst_n two clk edges behind its synchronizer,
+    // so waves already in the bank pipelines can still be written at the
+    // first three clk edges after rst_n falls. The edge is worked out from the
+    // cycle count because the bank clocks and clk rise in the same time step,
+    // in either order.
+    longint reset_first_cycle = 0;      // cycle of the first clk edge after rst_n fell
+
+    always @(negedge rst_sync_n) reset_first_cycle = tb.clk ? cycle + 1 : cycle;
+
+    function automatic longint reset_edge();
+        return rst_sync_n ? 0 : cycle - reset_first_cycle + 1;
+    endfunction
+
     // ACCUMULATE LATENCY
     update_t pending_update [8][$];
 
     always @(posedge tb.clk) begin
         if (!rst_sync_n) begin
-            for (int bank = 0; bank < 8; bank++) begin
-                accumulate_dropped += pending_update[bank].size();
-                pending_update[bank].delete();
+            if (reset_edge() > RESET_WRITE_EDGES) begin
+                for (int bank = 0; bank < 8; bank++) begin
+                    accumulate_dropped += pending_update[bank].size();
+                    pending_update[bank].delete();
+                end
             end
         end else begin
             for (int rx = 0; rx < 4; rx++) begin
@@ -229,13 +247,16 @@ module prx_latency_harness;
         for (int k = 0; k < pending_update[bank].size(); k++) begin
             if (index < 0 && pending_update[bank][k].addr == addr) index = k;
         end
-        if (index < 0) begin
+        if (reset_edge() > RESET_WRITE_EDGES) begin
+            monitor_error($sformatf("bank %0d wrote address %0d at clk edge %0d after rst_n fell", bank, addr, reset_edge()));
+        end else if (index < 0) begin
             monitor_error($sformatf("bank %0d wrote address %0d with no wave pending", bank, addr));
         end else begin
             update = pending_update[bank][index];
             pending_update[bank].delete(index);
             latency = int'(cycle - update.cycle);
             accumulate_count++;
+            if (reset_edge() > 0) accumulate_in_reset++;
             if (latency > accumulate_max) accumulate_max = latency;
             if (latency > ACCUMULATE_LIMIT)
                 monitor_error($sformatf("bank %0d address %0d written %0d cycles after W0", bank, addr, latency));
@@ -358,8 +379,9 @@ module prx_latency_harness;
         end
         if (pending_read.size() > 0) monitor_error($sformatf("%0d engine reads never arrived", pending_read.size()));
 
-        $display("LATENCY accumulate count %0d max %0d limit %0d data checked %0d dropped by reset %0d",
-                 accumulate_count, accumulate_max, ACCUMULATE_LIMIT, accumulate_checked, accumulate_dropped);
+        $display("LATENCY accumulate count %0d max %0d limit %0d data checked %0d dropped by reset %0d written in reset %0d",
+                 accumulate_count, accumulate_max, ACCUMULATE_LIMIT, accumulate_checked, accumulate_dropped,
+                 accumulate_in_reset);
         $display("LATENCY read count %0d max %0d limit %0d lanes checked %0d dropped by reset %0d",
                  read_count, read_max, READ_LIMIT, read_checked, read_dropped);
         $display("LATENCY strobes rx_wake %0d gate_start %0d nco_reset %0d", wake_count, gate_count, nco_count);

@@ -60,7 +60,9 @@ Latency monitor
 
 ``checks/prx_latency_harness.sv`` instantiates the testbench and watches the
 design by hierarchical reference. It is built with Verilator like the bench
-and runs every entry of the bench's run list in ``design.json``.
+and runs every entry of the bench's run list in ``design.json``, and also
+the bench's ``reset_writes`` run. Sign-off leaves that run out, but it is the
+only one that asserts ``rst_n`` while every bank write stage is full.
 
 For every wave that leaves a partition (``wave_valid`` at the partition's
 pins, cycle W0), the monitor works out the bank from the pulse direction and
@@ -76,11 +78,23 @@ lanes is compared with a shadow of the bank words written at port B.
 
 The check fails when a latency is over its limit, a write or read never
 arrives, a write has no wave pending, data differ, a run does not end with
-``BENCH PASS``, or the workload sees no update or no read. Waves and reads
-cut short by ``rst_n`` are counted apart and are not latencies.
+``BENCH PASS``, or the workload sees no update or no read. A bank write at
+one of the first three ``clk`` edges after ``rst_n`` falls must be of a wave
+that was pending and is judged like any other, and a bank write at a later
+edge of the reset fails. Waves still unwritten after the third edge, and
+engine reads pending when ``rst_n`` falls, are counted apart and are not
+latencies.
 
-We measured a maximum of 4 cycles over 38,040 updates and 3 cycles over
-2,392 reads, which equals the pipeline in the specification.
+We measured a maximum of 4 cycles over 61,756 updates and 3 cycles over
+2,668 reads, which equals the pipeline in the specification. In the eight
+cuts of ``reset_writes``, positions 6 to 8 (96 waves) were written at the
+first three edges after ``rst_n`` fell and position 9 (32 waves) was
+dropped, as the bench's own readback of the sums shows.
+
+The check was seen to fail with ``tests/faults/late_bank_reset.patch``
+applied, which gives the banks their reset one ``clk`` edge later.
+``reset_writes`` then reports ``bank 0 wrote address 9 at clk edge 4 after
+rst_n fell``, while the bench itself still passes.
 
 Latency on the final netlists
 -----------------------------
