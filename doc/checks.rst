@@ -15,7 +15,7 @@ and also when a tool, file or report line it needs is missing.
    * - ``make check-latency``
      - accumulate and engine read latency, every bench run
      - 6 and 7 cycles
-     - under 1 minute, plus about 5 minutes to build
+     - under 1 minute, plus 17 to 26 minutes to build
    * - ``make check-latency-netlist``
      - the same latencies in the workload run on the final netlists of both
        levels
@@ -85,8 +85,8 @@ edge of the reset fails. Waves still unwritten after the third edge, and
 engine reads pending when ``rst_n`` falls, are counted apart and are not
 latencies.
 
-We measured a maximum of 4 cycles over 61,756 updates and 3 cycles over
-2,668 reads, which equals the pipeline in the specification. In the eight
+``make check-latency`` at commit ``972aed3`` measured a maximum of 4
+cycles over 61,756 updates and 3 cycles over 2,668 reads, which equals the pipeline in the specification. In the eight
 cuts of ``reset_writes``, positions 6 to 8 (96 waves) were written at the
 first three edges after ``rst_n`` fell and position 9 (32 waves) was
 dropped, as the bench's own readback of the sums shows.
