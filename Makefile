@@ -252,12 +252,15 @@ rx-early: $(RX_BUILD)/3_2_place.odb
 # CI
 # ---------------------------------------------------------------------------
 # Other levels add their own early runs as prerequisites of ci.
-.PHONY: ci ci-function ci-place ci-early
-ci: ci-function ci-place ci-early
+.PHONY: ci ci-function ci-place ci-early ci-resets
+ci: ci-function ci-place ci-early ci-resets
 
 ci-function:
 	signoff run signoff/prx_rx.toml --only lock,design,bench --out build/ci/prx_rx
 	signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/prx_top
+
+# The reset-hazard monitor and the partition restart bench run on the RTL.
+ci-resets: check-reset-hazards check-rx-restart
 
 # The flow stops on a constraint that matches nothing.
 ci-place: $(RX_BUILD)/3_1_global_place.odb

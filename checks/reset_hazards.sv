@@ -30,73 +30,79 @@ module reset_hazards;
     always @(negedge tb.rst_n) reset_falls++;
 
     // REGISTER PORT PROBES
+    // Only nets that every version of the front end has, so that an older one
+    // builds and is judged too. The flops of the reg_clk side take their inputs
+    // from these nets, reg_req and clk_reset_seen_n.
     logic reg_clk;
     logic reg_rst_n;
     logic reg_req;
-    logic ack_clear_n;
-    logic request_next;
-    logic rdata_load;
+    logic clk_reset_seen_n;
+    logic request_level;
+    logic reg_ack;
+    logic ack_seen;
     logic take_request;
-    logic ack_next;
+    logic take_ack;
 
     assign reg_clk = tb.dut.u_frontend.reg_clk;
     assign reg_rst_n = tb.dut.u_frontend.reg_rst_n;
     assign reg_req = tb.dut.u_frontend.reg_req;
-    assign ack_clear_n = tb.dut.u_frontend.ack_clear_n;
-    assign request_next = tb.dut.u_frontend.request_next;
-    assign rdata_load = tb.dut.u_frontend.rdata_load;
+    assign clk_reset_seen_n = tb.dut.u_frontend.clk_reset_seen_n;
+    assign request_level = tb.dut.u_frontend.request_level;
+    assign reg_ack = tb.dut.u_frontend.reg_ack;
+    assign ack_seen = tb.dut.u_frontend.ack_seen;
     assign take_request = tb.dut.u_frontend.take_request;
-    assign ack_next = tb.dut.u_frontend.ack_next;
+    assign take_ack = tb.dut.u_frontend.take_ack;
 
     // REGISTER PORT
     // Every watcher is edge triggered, because a process on a plain change of
     // a net can be run as combinational logic, at other times. The simulator
     // may also see a change before the clock edge of the same step.
     // A change is therefore kept and judged at the next falling edge, against
-    // the rising edge before it. reg_req has no capture flop, so the nets that
-    // it drives may also change when the master moves it.
-    localparam int REQUEST_NEXT = 0;
-    localparam int RDATA_LOAD = 1;
-    localparam int TAKE_REQUEST = 2;
-    localparam int ACK_NEXT = 3;
+    // the rising edge before it. reg_req has no capture flop, so take_request
+    // may also change when the master moves it.
+    localparam int REQUEST_LEVEL = 0;
+    localparam int REG_ACK = 1;
+    localparam int ACK_SEEN = 2;
+    localparam int TAKE_REQUEST = 3;
+    localparam int TAKE_ACK = 4;
+    localparam int FRONTEND_NETS = 5;
 
     realtime reg_edge_ns = -1.0;
     realtime request_ns = -1.0;
     realtime reg_reset_ns = -1.0;
-    realtime ack_clear_ns = -1.0;
     realtime reset_fall_ns = -1.0;
-    realtime frontend_pending [4][$];
+    realtime frontend_pending [FRONTEND_NETS][$];
 
     always @(posedge reg_req or negedge reg_req) request_ns = $realtime;
     always @(negedge reg_rst_n) reg_reset_ns = $realtime;
-    always @(negedge ack_clear_n) ack_clear_ns = $realtime;
     always @(negedge tb.rst_n) reset_fall_ns = $realtime;
 
     function automatic string frontend_name(int net);
         case (net)
-            REQUEST_NEXT: return "request_next";
-            RDATA_LOAD: return "rdata_load";
+            REQUEST_LEVEL: return "request_level";
+            REG_ACK: return "reg_ack";
+            ACK_SEEN: return "ack_seen";
             TAKE_REQUEST: return "take_request";
-            default: return "ack_next";
+            default: return "take_ack";
         endcase
     endfunction
 
-    // reg_ack may follow rst_n only while it is held in reset
+    // take_ack drives only reg_ack, which rst_n holds in reset while it is
+    // low, so take_ack may follow rst_n then.
     function automatic void frontend_change(int net);
         if ($realtime == 0.0 || !reg_rst_n) return;
-        if (net == ACK_NEXT && !ack_clear_n) return;
+        if (net == TAKE_ACK && !clk_reset_seen_n && !reg_ack) return;
         frontend_changes++;
         frontend_pending[net].push_back($realtime);
     endfunction
 
     function automatic void judge_frontend();
-        for (int net = 0; net < 4; net++) begin
+        for (int net = 0; net < FRONTEND_NETS; net++) begin
             foreach (frontend_pending[net][k]) begin
                 realtime change_ns;
                 change_ns = frontend_pending[net][k];
                 if (change_ns == reg_edge_ns || change_ns == reg_reset_ns) continue;
-                if (net != RDATA_LOAD && change_ns == request_ns) continue;
-                if (net == ACK_NEXT && change_ns == ack_clear_ns) continue;
+                if (net == TAKE_REQUEST && change_ns == request_ns) continue;
                 hazard(change_ns, $sformatf("%s of the register front end changed between reg_clk edges (rst_n fell at %0.3f ns)",
                                             frontend_name(net), reset_fall_ns));
             end
@@ -107,10 +113,11 @@ module reset_hazards;
     always @(posedge reg_clk) reg_edge_ns = $realtime;
     always @(negedge reg_clk) judge_frontend();
 
-    always @(posedge request_next or negedge request_next) frontend_change(REQUEST_NEXT);
-    always @(posedge rdata_load or negedge rdata_load) frontend_change(RDATA_LOAD);
+    always @(posedge request_level or negedge request_level) frontend_change(REQUEST_LEVEL);
+    always @(posedge reg_ack or negedge reg_ack) frontend_change(REG_ACK);
+    always @(posedge ack_seen or negedge ack_seen) frontend_change(ACK_SEEN);
     always @(posedge take_request or negedge take_request) frontend_change(TAKE_REQUEST);
-    always @(posedge ack_next or negedge ack_next) frontend_change(ACK_NEXT);
+    always @(posedge take_ack or negedge take_ack) frontend_change(TAKE_ACK);
 
     // MACRO PROBES
     // Index 2 * bank is the I macro of a bank and 2 * bank + 1 its Q macro.

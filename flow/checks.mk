@@ -8,16 +8,17 @@ CHECKS_HARNESS := $(CHECKS_BUILD)/latency/Vharness
 CHECKS_TOP_NETLIST := build/prx_top/synth/prx_top.v
 
 # check-budgets comes from flow/handoff.mk and reads the hand-off's resolved SDCs.
-checks: check-latency check-latency-netlist check-four-state check-power check-flat check-topmetal2 check-budgets check-top-placed
+checks: check-latency check-latency-netlist check-four-state check-power check-flat check-topmetal2 check-budgets check-top-placed \
+    check-reset-hazards check-rx-restart
 
 # LATENCY MONITOR
-# The bench, built with our monitor around it. Splitting the C++ and -O1 keep
-# the build to a few minutes.
+# The bench, built with our monitor around it. It is built at -O0 for the same
+# reason as the reset-hazard harness below (17 to 26 minutes at -O1).
 $(CHECKS_HARNESS): $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v checks/prx_latency_harness.sv $(CHECKS_SRAM_MODELS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module prx_latency_harness \
-	    -j $(THREADS) --threads 1 --output-split 4000 -MAKEFLAGS OPT_FAST=-O1 +define+FUNCTIONAL \
+	    -j $(THREADS) --threads 1 --output-split 4000 -MAKEFLAGS OPT_FAST=-O0 +define+FUNCTIONAL \
 	    --Mdir $(@D) -o Vharness $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) \
 	    checks/prx_latency_harness.sv > $(CHECKS_BUILD)/latency_build.log 2>&1 \
 	    || { tail -20 $(CHECKS_BUILD)/latency_build.log; exit 1; }
@@ -38,6 +39,9 @@ check-latency-netlist:
 # The bench with a monitor of the clocked nets that rst_n must not move between
 # clock edges, in the two runs that place rst_n against an acknowledge and
 # against bank writes.
+# Verilator inlines every task of the bench into one process of about 17 MB of
+# C++, which no output split divides. GCC takes over 20 minutes on it at -O1 and
+# 2 at -O0, so this harness is built at -O0. Both runs still take under a minute.
 RESET_HAZARDS_BUILD := $(CHECKS_BUILD)/reset_hazards
 RESET_HAZARDS_HARNESS := $(RESET_HAZARDS_BUILD)/Vharness
 
@@ -45,7 +49,7 @@ $(RESET_HAZARDS_HARNESS): $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v c
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_hazards \
-	    -j 2 --threads 1 --output-split 4000 -MAKEFLAGS OPT_FAST=-O1 +define+FUNCTIONAL \
+	    -j 2 --threads 1 --output-split 4000 -MAKEFLAGS OPT_FAST=-O0 +define+FUNCTIONAL \
 	    --Mdir $(@D) -o Vharness $(CHECKS_RTL) tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) \
 	    checks/reset_hazards.sv > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
@@ -97,7 +101,9 @@ check-engine-lockstep: checks/engine_lockstep.sh checks/engine_lockstep_tb.sv
 
 # PARTITION LOCKSTEP
 # The receiver partition of release 1.0 against the work tree's, in the same way. It checks
-# the partition's clock gating for idle power and is kept out of checks as well.
+# the partition's clock gating for idle power and is kept out of checks as well. Since the restart
+# mend (4729236) the partition drops the waves of a pulse that a new wake cuts short, which release
+# 1.0 sent, so the two are expected to differ wherever the lockstep restarts a pulse.
 .PHONY: check-rx-lockstep
 RX_LOCKSTEP_REFERENCE ?= 4d07b02
 RX_LOCKSTEP_BUILD ?= $(CHECKS_BUILD)/rx_lockstep

@@ -65,3 +65,28 @@ reason = "asynchronous assertion, release through the clk reset synchronizer and
 # No entry for the shift mode: sign-off takes it as a mode that only shifts the scan chains and does not
 # search it, so an entry there matched no crossing and failed (S8). test_mode bypasses the reset
 # synchronizers while shifting, and the tester holds both resets static then (doc/integration.rst).
+
+# Faults of the register port, the bank resets and the partition restart, each planted in a copy.
+[[fault]]
+patch = "tests/faults/slow_ack_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/old_register_port.patch"
+command = "make check-reset-hazards"
+says = "RESET HAZARDS FAIL: +test=reset_ack moved a clocked net between clock edges"
+
+[[fault]]
+patch = "tests/faults/old_bank_reset.patch"
+command = "make check-reset-hazards"
+says = "RESET HAZARDS FAIL: +test=reset_writes moved a clocked net between clock edges"
+
+[[fault]]
+patch = "tests/faults/old_restart.patch"
+command = "make check-rx-restart"
+says = "RX RESTART FAIL"
+
+[[fault]]
+patch = "tests/faults/late_bank_reset.patch"
+command = "make check-latency"
+says = "LATENCY FAIL: run '+test=reset_writes' broke a latency"

@@ -12,6 +12,8 @@ module prx_tb;
     localparam int RST_MIN_CLK_CYCLES = 16;
     localparam int RST_MIN_REG_CYCLES = 3;
     localparam int REG_TIMEOUT = 400;       // reg_clk cycles
+    localparam int ACK_RISE_CYCLES = 6;     // 7 where a synchronizer resolves late
+    localparam int ACK_FALL_CYCLES = 3;     // 4 where a synchronizer resolves late
 
     // REGISTER MAP
     localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -160,6 +162,8 @@ module prx_tb;
     // REGISTER PORT STATE
     real ack_rise_ns = -1.0;
     int last_latency = 0;
+    int reset_falls = 0;
+    real reset_fall_ns = -1.0;
     real reset_assert_ns = -1.0;
 
     // REPORTING
@@ -336,10 +340,12 @@ module prx_tb;
     endfunction
 
     // REGISTER PORT MONITOR
+    // A reset that falls at the reg_clk edge at which reg_ack rises may be
+    // taken after that edge, so only a rise after the fall is an error.
     always @(posedge reg_ack) begin
         ack_rise_ns = $realtime;
         if (clk_reset_acted != 0 && reg_reset_acted != 0) begin
-            if (!rst_n || !reg_rst_n) fail("reg_ack rose while a reset is asserted");
+            if ((!rst_n || !reg_rst_n) && reset_fall_ns != $realtime) fail("reg_ack rose while a reset is asserted");
             if (!reg_req) fail("reg_ack rose without a request");
         end
     end
@@ -351,6 +357,11 @@ module prx_tb;
         end
     end
 
+    always @(negedge rst_n or negedge reg_rst_n) begin
+        reset_falls++;
+        reset_fall_ns = $realtime;
+    end
+
     // REGISTER MASTER
     task automatic reg_cycle();
         @(posedge reg_clk);
@@ -360,6 +371,8 @@ module prx_tb;
     task automatic reg_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output int status);
         int waited;
+        int falls_at_request;
+        logic out_of_reset;
         read_data = '0;
         reg_cycle();
         if (!reg_rst_n) begin
@@ -370,6 +383,8 @@ module prx_tb;
         reg_addr = address;
         reg_wdata = write ? data : $urandom();
         ack_rise_ns = -1.0;
+        falls_at_request = reset_falls;
+        out_of_reset = rst_n;
         reg_req = 1'b1;
 
         waited = 0;
@@ -404,6 +419,16 @@ module prx_tb;
             end
         end
         status = TRANSFER_DONE;
+
+        // handshake times
+        if (out_of_reset && reset_falls == falls_at_request) begin
+            if (last_latency > ACK_RISE_CYCLES)
+                fail($sformatf("reg_ack rose %0d reg_clk cycles after reg_req (access to %h, limit %0d)",
+                               last_latency, address, ACK_RISE_CYCLES));
+            if (waited > ACK_FALL_CYCLES)
+                fail($sformatf("reg_ack fell %0d reg_clk cycles after reg_req (access to %h, limit %0d)",
+                               waited, address, ACK_FALL_CYCLES));
+        end
     endtask
 
     task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -2703,7 +2728,9 @@ module prx_tb;
                 release_ns = $realtime;
             end
         join
-        acked_first = ack_rise_ns >= 0.0 && ack_rise_ns < reset_assert_ns;
+
+        // rst_n falling at the acknowledge edge may go either way
+        acked_first = ack_rise_ns >= 0.0 && ack_rise_ns <= reset_assert_ns;
         if (acked_first != 0) acked++;
 
         // the write in flight
@@ -2711,8 +2738,11 @@ module prx_tb;
         if (status != TRANSFER_DONE) fail({what, ": write not completed"});
         if (acked_first != 0 && (early_ns > 0.0005 || early_ns < -0.0005))
             fail($sformatf("%s: acknowledged at %0.3f ns, the calibration gives %0.3f ns", what, ack_rise_ns, ack_ns));
+        if (acked_first != 0 && $realtime > release_ns) fail({what, ": write still in flight when rst_n ended"});
         if (acked_first == 0 && offset_ns > 0.0) fail({what, ": not acknowledged on the calibrated edge"});
         if (acked_first == 0 && ack_rise_ns <= release_ns) fail({what, ": write acknowledged before rst_n ended"});
+        if (acked_first == 0 && ack_rise_ns > release_ns + REG_ACK_LIMIT * REG_PERIOD_NS)
+            fail($sformatf("%s: write acknowledged %0.1f ns after rst_n ended", what, ack_rise_ns - release_ns));
 
         // A read in the first reg_clk cycle after the release, or after the
         // write when that is performed after the reset.

@@ -116,8 +116,10 @@ make ci
 It runs `signoff` on the RTL of both levels (lock, design, bench, and at the
 top coverage and mutants), the partition's flow through global placement with
 its floorplan check and early sign-off, and the top's synthesis and floorplan
-with its floorplan check and early sign-off. `.ci/run` installs what it needs
-and calls it.
+with its floorplan check and early sign-off, and the reset-hazard monitor
+(`make check-reset-hazards`) and partition restart bench
+(`make check-rx-restart`) on the RTL. `.ci/run` installs what it needs and
+calls it.
 
 ## Sign-off and hand-off
 
@@ -125,7 +127,8 @@ and calls it.
 `signoff` on each, then the project's own checks (`make checks check-scan`:
 latency and strobe monitor, four-state reset simulation, idle power on the
 routed databases, flat timing with the strobe paths, TopMetal2 spacing,
-the placed top's floorplan and scan check, partition budgets, scan shift).
+the placed top's floorplan and scan check, partition budgets, reset
+hazards, partition restarts, scan shift).
 The partition's sign-off runs beside the top's flow. In W6 the partition
 took 15 minutes from synthesis to its views; the top took 214 minutes to
 its GDS (placement 4, tree 8, global route 17, main routing pass 76 and
