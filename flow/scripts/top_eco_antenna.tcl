@@ -45,7 +45,7 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
     set in [open $report r]
     set nets [dict create]
     set macro_pins [dict create]
-    set trunk_pins [dict create]
+    set far_pins [dict create]
     set block [ord::get_db_block]
     foreach line [split [read $in] "\n"] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
@@ -64,9 +64,8 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
         dict set nets [$net getName] $net
         if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "BLOCK"} {
             dict set macro_pins $pin $iterm
-        } elseif {[$iterm isInputSignal] && [$net isDoNotTouch]
-                  && [[$inst getMaster] getName] ne $::env(TOP_DIODE)} {
-            dict set trunk_pins $pin $iterm
+        } elseif {[$iterm isInputSignal] && [[$inst getMaster] getName] ne $::env(TOP_DIODE)} {
+            dict set far_pins $pin $iterm
         }
     }
     close $in
@@ -121,13 +120,13 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
             puts "slew round $slew_round: $name in front of $pin"
         }
     }
-    # A gap trunk is held from repair (top_crossings.tcl), so design repair finds a load over its limit there
-    # and leaves it: W7's two slew rounds left the far load buffers of wave_q[40] and wave_q[27] at 2.722 and
-    # 2.654 ns against 2.507 ns, 1,770 um north of a head that drove four loads over 2,370 um (sign-off S40).
-    # Such a load gets a repeater at its own x, in its gap, halfway in y between the head and the load; the
-    # repeater drives the load and the diodes within 30 um of it. Its net is held as the trunk is.
-    set trunk_heads [dict create]
-    dict for {pin iterm} $trunk_pins {
+    # A load still over its limit more than 1000 um from its driver gets a repeater at its own x,
+    # in its gap, halfway in y between the two; the repeater drives the load and the diodes within 30 um of
+    # it. Design repair found two gap-trunk loads of W7 over their limit and changed nothing on them, 1,770 um
+    # north of a head that drove four loads over 2,370 um (2.722 and 2.654 ns against 2.507 ns on the
+    # extracted layout, sign-off S40). A load that repair has given a driver nearby is left alone.
+    set far_load [expr {1000 * [$block getDbUnitsPerMicron]}]
+    dict for {pin iterm} $far_pins {
         set net [$iterm getNet]
         set driver NULL
         foreach other [$net getITerms] {
@@ -136,10 +135,13 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
             }
         }
         if {$driver eq "NULL"} {
-            error "slew round: trunk of $pin has no driver"
+            error "slew round: net of $pin has no driver"
         }
         lassign [$driver getAvgXY] found driver_x driver_y
         lassign [$iterm getAvgXY] found load_x load_y
+        if {abs($driver_x - $load_x) + abs($driver_y - $load_y) <= $far_load} {
+            continue
+        }
         set name trunk_repeater_${slew_round}_[incr ::slew_buffers]
         set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_ECO_TRUNK_BUFFER)] $name]
         set repeated_net [odb::dbNet_create $block ${name}_net]
@@ -158,10 +160,9 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
         }
         [$repeater findITerm A] connect $net
         [$repeater findITerm X] connect $repeated_net
-        $repeated_net setDoNotTouch 1
         $repeater setLocation [expr {int($load_x)}] [expr {int(($driver_y + $load_y) / 2)}]
         $repeater setPlacementStatus PLACED
-        puts [format "slew round %d: %s on %s before %s (%d diodes), head at %.1f %.1f um, load at %.1f %.1f um" \
+        puts [format "slew round %d: %s on %s before %s (%d diodes), driver at %.1f %.1f um, load at %.1f %.1f um" \
             $slew_round $name [$net getName] $pin [expr {[llength $moved] - 1}] \
             [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}] [expr {$load_x / 1000.0}] [expr {$load_y / 1000.0}]]
     }
