@@ -233,6 +233,13 @@ while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew
     # load buffer to 2.649 ns against 2.507 ns (R45, sign-off S14).
     repair_design -slew_margin $slew_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    # Sizing first, since a resized cell keeps its nets and their extracted parasitics. A pin swap or a new
+    # buffer leaves its nets to the estimates until the next extraction: a second round on W7's database
+    # read +0.067 ns after 3 resized cells, a buffer and 9 pin swaps, and -0.203 ns once extracted, with
+    # the engine's result path on the same cells as before (E30). Sizing alone, with a margin of 0.05 ns,
+    # read +0.050 ns and -0.073 ns once extracted (E32), so it aims at 0.2 ns.
+    set sizing_margin 0.2
+    repair_timing -setup -setup_margin $sizing_margin -repair_tns 100 -sequence "sizeup"
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $hold_margin
