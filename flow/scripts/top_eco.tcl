@@ -103,10 +103,14 @@ puts [format "before the round: setup WNS %.3f ns (func), hold WNS %.3f ns, %d s
 
 # TIMING ROUNDS
 # A round runs only when the corner parasitics show a miss, since even a small change costs a detailed route
-# with the router's first passes. Rounds stop once setup gains less than 10 ps.
+# with the router's first passes. Rounds stop once setup gains less than 10 ps. After the first round only a
+# setup or hold miss starts another, and slew and capacitance are left to the slew rounds of
+# top_eco_antenna.tcl: W8's second round, started for one slew and one capacitance pin with setup at
+# +0.045 ns, stopped in design repair on RSZ-0074 (a net of a resized cell with no complete global route).
 set round 0
 set last_setup -1e9
-while {$round < $eco_rounds && ($setup_slack < 0.0 || $hold_slack < 0.0 || $slew_pins > 0 || $cap_pins > 0)
+while {$round < $eco_rounds
+        && ($setup_slack < 0.0 || $hold_slack < 0.0 || ($round == 0 && ($slew_pins > 0 || $cap_pins > 0)))
         && ($setup_slack >= 0.0 || $setup_slack > $last_setup + 0.01)} {
     incr round
     set last_setup $setup_slack
