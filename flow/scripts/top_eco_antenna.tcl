@@ -96,7 +96,11 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
             lappend held $net
         }
     }
-    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
+    # A stop in design repair leaves the far-load repeaters below to do the work: W8's second timing round
+    # stopped there on RSZ-0074, a net of a resized cell with no complete global route.
+    if {[catch {repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)} message]} {
+        puts "slew round $slew_round: design repair stopped: $message"
+    }
     foreach net $held {
         $net setDoNotTouch 0
     }
