@@ -199,7 +199,7 @@ Scan and test
 
 The block has full scan with 24 chains, on ``scan_in[23:0]`` and
 ``scan_out[23:0]`` at the north edge. No chain mixes clocks. The lengths
-below are those of W6's final databases (X16).
+below are those of W8's final databases (X18).
 
 .. list-table::
    :header-rows: 1
@@ -215,17 +215,17 @@ below are those of W6's final databases (X16).
    * - 16 to 21
      - ``clk``
      - top
-     - 846
+     - 848
    * - 22
      - ``clk``
      - top
-     - 844
+     - 843
    * - 23
      - ``reg_clk``
      - top, every flop on ``reg_clk``
      - 89
 
-A load of the longest chain takes 846 shift cycles, 33.8 us at 40 ns. The
+A load of the longest chain takes 848 shift cycles, 33.9 us at 40 ns. The
 tester must hold these conditions for the whole load:
 
 - ``scan_en`` = 1 and ``test_mode`` = 1.
@@ -236,9 +236,9 @@ tester must hold these conditions for the whole load:
 
 ``scan_en`` opens every clock gate (``sg13g2_slgcp_1``, test enable on
 ``scan_en``) and holds both ports of every SRAM disabled. In the shift
-simulation on W6's routed top every chain passed over 3,384 cycles of
+simulation on W8's routed top every chain passed over 3,392 cycles of
 40 ns with two seeds, and all sixteen SRAMs' enables stayed low
-throughout. The partition alone passed over 3,136 cycles (X16).
+throughout. The partition alone passed over 3,136 cycles (X18).
 
 The SDC has a functional and a shift mode only. No capture mode is
 constrained, and no ATPG patterns or fault coverage exist. The chains are
