@@ -126,7 +126,11 @@ Sign-off and own checks
 The own checks (X18) pass: latency on the RTL and the final netlists,
 four-state reset, reset hazards, partition restarts, flat timing with the
 strobes, idle power, TopMetal2, the placed top's floorplan and scan
-shift. The budget check (B8) still misses, see ``signoff/pending``. A first
+shift. The budget check (B8) still misses: ``cfg_rdata`` at ``u_rx_a1``
+and ``u_rx_b1`` (3.590 and 3.718 ns against 3.50 ns), ``rst_n`` at
+``u_rx_a2`` (3.840 ns against 3.50 ns) and lane hold at ``u_rx_a2``
+(-0.152 ns against -0.150 ns), see ``signoff/pending``. The strobes, which
+release 1.1 missed, are met. A first
 call of ``make check-budgets`` ran before S43 had written its report and
 stopped in the hand-off rule that reads it, and it was run again after S43.
 

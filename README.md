@@ -148,13 +148,16 @@ checks X18 and B8 of the same run.
 Every open item of a project check stands in `signoff/pending` with its
 figure.
 
-- Partition budgets: W6's top meets the budgets of B4 for lane, wave and
-  scan in every placement, but misses three shares at the slow corner by
-  up to 0.112 ns: strobes at `u_rx_a1` and `u_rx_b1` (2.612 and 2.565
-  ns against 2.50 ns) and `cfg_rdata` at `u_rx_a1` (3.536 against
-  3.50 ns) (B7). Five attempts are recorded, and the row stays. The
-  strobe fix on the main branch (R52) is not in a release, and the read
-  data still needs one (`runs/prx_top_budget_causes.rst`).
+- Partition budgets (B8): W8's top meets the budgets for strobes,
+  configuration inputs, wave and scan in every placement, but misses four
+  shares at the slow corner: `cfg_rdata` at `u_rx_a1` and `u_rx_b1` (3.590
+  and 3.718 ns against 3.50 ns), `rst_n` at `u_rx_a2` (3.840 ns against
+  3.50 ns) and lane hold at `u_rx_a2` (-0.152 ns against a minimum of
+  -0.150 ns). The read data crosses 1.3 mm from the partition's east edge,
+  beside which there are no rows, to the register block
+  (`runs/prx_top_budget_causes.rst`). The `rst_n` and lane misses are new
+  in W8 and were not diagnosed. Five attempts are recorded, and the row
+  stays.
 - Antennas: a stricter copy of the kit's antenna deck (only a diode
   protects) finds no gate inside a partition on release 1.1, but in the
   bank column it reads 269.0, 256.9, 242.8, 232.9 and 222.0 at SRAM inputs
@@ -162,14 +165,11 @@ figure.
   stand. Sign-off and the kit's deck pass them. This is no project check,
   so it has no row in `signoff/pending`. Release 1.0 also has the
   partition input gates at 302 to 1,131 (A1, A3).
-- Setup at the top holds by 53 ps (S36). The flow is deterministic at its
-  pinned thread counts, but any change of its inputs routes the top anew,
-  as R52 showed at global route.
+- Setup at the top holds by 43 ps (S43), after one ECO timing round that
+  sized 62 cells. The flow is deterministic at its pinned thread counts,
+  but any change of its inputs routes the top anew.
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
   not the top's copy. `doc/interface.rst` forbids it. Three conflict
   cases on the partition ports are not covered by the bench, because the
   top never drives them.
-- The per-partition strobe registers on the main branch add nine scan
-  flops to the top's chains, so the chain lengths in `doc/integration.rst`
-  (release 1.1's) change with the next whole run.
