@@ -85,6 +85,9 @@ diagnosed further, and no second run was made.
 Not done
 --------
 
+The items below were taken up in W8 (``runs/whole_run_w8.rst``), which
+signed off both levels of the mended RTL.
+
 - No layout of the mended RTL passes sign-off. The next work is a whole run
   of ``main`` after reading W7's setup and slew paths and its floorplan
   check, and the latency monitor brought to the bank reset rule.
