@@ -82,7 +82,10 @@ export RX_MIN_ROUTING_LAYER := Metal2
 export RX_MAX_ROUTING_LAYER := Metal4
 export RX_PLACE_DENSITY := 0.68
 export RX_SETUP_MARGIN := 0.05
-RX_PLACE_SETTINGS := $(RX_MIN_ROUTING_LAYER) $(RX_MAX_ROUTING_LAYER) $(RX_PLACE_DENSITY) $(RX_SETUP_MARGIN)
+# The buffer at each output port (see rx_global_place.tcl).
+export RX_OUTPUT_BUFFER := sg13g2_buf_8
+RX_PLACE_SETTINGS := $(RX_MIN_ROUTING_LAYER) $(RX_MAX_ROUTING_LAYER) $(RX_PLACE_DENSITY) $(RX_SETUP_MARGIN) \
+    $(RX_OUTPUT_BUFFER)
 
 # CLOCK TREE SETTINGS
 # The fanout is the Liberty limit, which binds clock nets too. The wire limit

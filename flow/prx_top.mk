@@ -58,6 +58,18 @@ export TOP_CTS_CLUSTER_SIZE := 8
 export TOP_CTS_CLUSTER_DIAMETER := 60
 export TOP_CTS_BUF_DISTANCE := 150
 export TOP_PARTITION_CLOCK_TOLERANCE := 0.05
+# The partitions' registers are clocked this much before the top's, in ns at the slow corner. A lane input
+# reaches a partition from a top port whose delays count from the top's mean register arrival, and its hold
+# budget of -0.15 ns allows the partition's registers no later than that arrival less the port's buffer.
+export TOP_PARTITION_CLOCK_LEAD := 0.08
+# The partitions' input budgets, which the stages after the tree set as max delays at the partition pins (see
+# top_budgets.tcl): pin patterns and the input delays of constraints/prx_rx.sdc in functional mode, in ns.
+export TOP_BUDGET_INPUTS := rst_n 3.50 cfg_we 3.50 cfg_addr* 3.50 cfg_wdata* 3.50 rx_wake 2.50 gate_start 2.50 \
+    nco_reset 2.50 adc_data* 5.30
+# Margin of those max delays on the estimates of the tree and global-route stages, and on the ECO stage's
+# corner parasitics, in ns.
+export TOP_BUDGET_MARGIN := 0.1
+export TOP_ECO_BUDGET_MARGIN := 0.0
 export TOP_SETUP_MARGIN := 0.05
 # Hold is repaired to 0.1 ns on the estimates: with 0.05 ns sign-off's extraction left -0.016 ns at an SRAM
 # write address at the fast corner (R35, S8), and the timing round on the routed database is off.
@@ -87,9 +99,9 @@ export TOP_ROUTE_ANTENNA_ROUNDS := 0
 export TOP_ANTENNA_ROUTE_ITERATIONS := 20
 export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The ECO stage times the routed database with sign-off's corner parasitics and repairs slew, capacitance,
-# setup and hold in up to three rounds, each while setup gains 10 ps or more, then adds antenna rounds. W7's
-# one round took the engine's result path from -0.361 to -0.170 ns; the path had read +0.041 ns on the
-# route stage's extraction, which the slow corner's capacitance scaling of 1.12 does not reach (S40: -0.160).
+# setup and hold in up to three rounds, each while setup gains 10 ps or more, then adds antenna rounds. The
+# route stage's extraction lacks the slow corner's capacitance scaling of 1.12: one path read +0.041 ns there
+# and -0.361 ns on the ECO stage's corner parasitics (sign-off S40: -0.160 ns).
 export TOP_ECO_TIMING_ROUNDS := 3
 # Setup margin of the ECO round's repair on its estimates, in ns. On R46's routing a margin of 0.05 ns
 # reached +0.049 ns on the estimates and -0.057 ns routed; 0.2 ns reached +0.216 ns and -0.059 ns (E24).
@@ -164,14 +176,14 @@ top-early: $(PRX_TOP_BUILD)/placed.odb
 # CLOCK TREE AND ROUTING
 top-cts: $(PRX_TOP_BUILD)/cts.odb
 
-$(PRX_TOP_BUILD)/cts.odb: $(PRX_TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl
+$(PRX_TOP_BUILD)/cts.odb: $(PRX_TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_cts.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/cts.log
 
 top-global-route: $(PRX_TOP_BUILD)/grt.odb
 
-$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl
+$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_budgets.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_global_route.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/grt.log
@@ -201,7 +213,7 @@ $(PRX_TOP_BUILD)/final_routed.odb: $(PRX_TOP_BUILD)/route.odb flow/scripts/top_f
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_final.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/final.log
 
-$(PRX_TOP_BUILD)/eco_routed.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl flow/scripts/top_parasitics.tcl
+$(PRX_TOP_BUILD)/eco_routed.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl flow/scripts/top_parasitics.tcl flow/scripts/top_budgets.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
 	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco.log

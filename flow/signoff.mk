@@ -1,15 +1,21 @@
 # WHOLE SIGN-OFF
 # Every level from its sources to its sign-off, then the project's own
 # checks. -k carries on past a failure, so one run shows every miss.
-# The partition's sign-off runs beside the top's flow (-j2): the top's
-# synthesis waits for the partition's views, so the flow's synthesis steps
-# never overlap, and each calls the flow's make with -j1, since its two
-# synthesis steps must run in order. The top's sign-off and the checks then run one after
-# another (-j1), since the checks read both levels' sign-off results.
+# The partition is built first. Its sign-off then runs beside the top's
+# flow, as two processes of this recipe rather than jobs of one make: under
+# a -j2 make the top's synthesis never started beside the partition's
+# sign-off. The top's sign-off and the checks then run one after another
+# (-j1), since the checks read both levels' sign-off results.
 .PHONY: signoff top-signoff
 signoff:
 	status=0; \
-	$(MAKE) -j2 -k rx-signoff $(PRX_TOP_BUILD)/final/prx_top.gds || status=1; \
+	$(MAKE) -j1 -k rx-views $(RX_NETLIST) || status=1; \
+	if [ $$status = 0 ]; then \
+	    signoff run signoff/prx_rx.toml -j $(THREADS) --out build/signoff/prx_rx & rx=$$!; \
+	    $(MAKE) -j1 -k $(PRX_TOP_BUILD)/final/prx_top.gds & top=$$!; \
+	    wait $$rx || status=1; \
+	    wait $$top || status=1; \
+	fi; \
 	$(MAKE) -j1 -k top-signoff checks check-scan || status=1; \
 	exit $$status
 

@@ -75,7 +75,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # PORT BUFFERS
-buffer_ports -inputs -outputs
+# Every output drives a wire of the top's that runs 200 um or more to its first repeater (0.15 pF at a
+# read-data pin), and that wire's delay counts in the top's share of the output's budget. The outputs'
+# buffers are therefore strong ones; design repair would size them for the 0.05 pF of the SDC only.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $::env(RX_OUTPUT_BUFFER)
 
 # TIMING-DRIVEN PLACEMENT
 # The placer keeps the buffers of its timing repair, so supplies are

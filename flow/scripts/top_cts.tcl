@@ -483,7 +483,8 @@ proc side_tree {side} {
     foreach {half y beyond} [list north [expr {$::engine_y1 - 12.0}] [expr {$rowless_y1 + 12.0}] \
         south [expr {$::engine_y0 + 12.0}] [expr {$rowless_y0 - 12.0}]] {
         set pin [dict get $::partition_pins $side $half]
-        set half_children [list [list rx_${side}_$half $column_x $y [list $pin] point $::view_middle]]
+        set half_children [list [list rx_${side}_$half $column_x $y [list $pin] point \
+            [expr {$::view_middle + $::env(TOP_PARTITION_CLOCK_LEAD)}]]]
         set order {}
         foreach pair $pairs {
             set distance [expr {[channel_centre $pair] - $::centre_y}]
@@ -683,8 +684,8 @@ if {$nets ne ""} {
 
 # BALANCE
 # The registers behind a delay point, up to the next point, form its group. Its value is its mean arrival at
-# the slow corner plus the point's offset, which is the view's middle clock tree path for a partition pin and
-# the early schedule for the SRAMs. Delay buffers go in front of the points, nearest the root first, until each
+# the slow corner plus the point's offset, which is the view's middle clock tree path and the lead
+# (TOP_PARTITION_CLOCK_LEAD) for a partition pin and the early schedule for the SRAMs. Delay buffers go in front of the points, nearest the root first, until each
 # value meets the latest one. A buffer adds about the step, and each round measures again.
 source /opt/signoff/sdc.tcl
 set delay_cell [setting TOP_CTS_DELAY_CELL sg13g2_buf_4]
@@ -871,6 +872,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 data_slew_target
 estimate_parasitics -placement
+source $::env(PRX_ROOT)/flow/scripts/top_budgets.tcl
+partition_input_budgets $::env(TOP_BUDGET_INPUTS) $::env(TOP_BUDGET_MARGIN) $::env(TOP_SLOW_LIBS)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -95,6 +95,9 @@ proc clock_delay_buffers {register} {
 
 set spef $::env(TOP_RESULTS)/final_routed.spef
 read_corner_parasitics $spef
+# The partitions' input budgets, at the margin of this stage.
+source $::env(PRX_ROOT)/flow/scripts/top_budgets.tcl
+partition_input_budgets $::env(TOP_BUDGET_INPUTS) $::env(TOP_ECO_BUDGET_MARGIN) $::env(TOP_SLOW_LIBS)
 set setup_slack [func_slack max]
 set hold_slack [any_slack min]
 lassign [drv_count] slew_pins cap_pins
@@ -104,9 +107,7 @@ puts [format "before the round: setup WNS %.3f ns (func), hold WNS %.3f ns, %d s
 # TIMING ROUNDS
 # A round runs only when the corner parasitics show a miss, since even a small change costs a detailed route
 # with the router's first passes. Rounds stop once setup gains less than 10 ps. After the first round only a
-# setup or hold miss starts another, and slew and capacitance are left to the slew rounds of
-# top_eco_antenna.tcl: W8's second round, started for one slew and one capacitance pin with setup at
-# +0.045 ns, stopped in design repair on RSZ-0074 (a net of a resized cell with no complete global route).
+# setup or hold miss starts another; slew and capacitance are left to the slew rounds of top_eco_antenna.tcl.
 set round 0
 set last_setup -1e9
 while {$round < $eco_rounds
@@ -122,8 +123,10 @@ while {$round < $eco_rounds
     }
     # Repair needs global routes of every net (on the routed database alone it stopped in the global router,
     # GRT-0703 and a crash in getPinGridPositions, R37), so the round routes globally as the global-route
-    # stage does, then reads the corner parasitics over the estimates; changed nets are estimated from their
-    # new global routes.
+    # stage does, then reads the corner parasitics over the estimates. Changed nets are estimated from their
+    # new global routes in the first round. On a database that an earlier round changed, the global routes miss
+    # pins of cells that the round resized, moved or added (EST-0026), and design repair stops when it builds a
+    # buffer tree from such a route (RSZ-0074), so later rounds estimate changed nets from placement.
     foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -133,7 +136,11 @@ while {$round < $eco_rounds
     }
     global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
         -congestion_report_file $reports/eco_congestion.rpt
-    estimate_parasitics -global_routing
+    if {$round == 1} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
     read_corner_parasitics $spef
     global_route -start_incremental
 
@@ -238,10 +245,9 @@ while {$round < $eco_rounds
     repair_design -slew_margin $slew_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     # Sizing first, since a resized cell keeps its nets and their extracted parasitics. A pin swap or a new
-    # buffer leaves its nets to the estimates until the next extraction: a second round on W7's database
-    # read +0.067 ns after 3 resized cells, a buffer and 9 pin swaps, and -0.203 ns once extracted, with
-    # the engine's result path on the same cells as before (E30). Sizing alone, with a margin of 0.05 ns,
-    # read +0.050 ns and -0.073 ns once extracted (E32), so it aims at 0.2 ns.
+    # buffer leaves its nets to the estimates until the next extraction: on one database a round read
+    # +0.067 ns after 3 resized cells, a buffer and 9 pin swaps, and -0.203 ns once extracted (E30). Sizing
+    # alone at a margin of 0.05 ns read +0.050 ns and -0.073 ns once extracted (E32), so it aims at 0.2 ns.
     set sizing_margin 0.2
     repair_timing -setup -setup_margin $sizing_margin -repair_tns 100 -sequence "sizeup"
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -86,7 +86,9 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
     pin_access
     global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
         -congestion_report_file $reports/eco_slew_congestion.rpt
-    estimate_parasitics -global_routing
+    # The timing rounds have changed this database, so its global routes miss pins of the cells that they
+    # resized, moved or added (see top_eco.tcl): changed nets are estimated from placement.
+    estimate_parasitics -placement
     read_corner_parasitics $::env(TOP_RESULTS)/eco_slew.spef
     global_route -start_incremental
     set held {}
@@ -96,11 +98,7 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
             lappend held $net
         }
     }
-    # A stop in design repair leaves the far-load repeaters below to do the work: W8's second timing round
-    # stopped there on RSZ-0074, a net of a resized cell with no complete global route.
-    if {[catch {repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)} message]} {
-        puts "slew round $slew_round: design repair stopped: $message"
-    }
+    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
     foreach net $held {
         $net setDoNotTouch 0
     }
@@ -126,9 +124,9 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
     }
     # A load still over its limit more than 1000 um from its driver gets a repeater at its own x,
     # in its gap, halfway in y between the two; the repeater drives the load and the diodes within 30 um of
-    # it. Design repair found two gap-trunk loads of W7 over their limit and changed nothing on them, 1,770 um
-    # north of a head that drove four loads over 2,370 um (2.722 and 2.654 ns against 2.507 ns on the
-    # extracted layout, sign-off S40). A load that repair has given a driver nearby is left alone.
+    # it. Design repair can leave such gap-trunk loads as they are: two loads 1,770 um north of a head that
+    # drove four loads over 2,370 um read 2.722 and 2.654 ns against 2.507 ns in sign-off S40. A load that
+    # repair has given a driver nearby is left alone.
     set far_load [expr {1000 * [$block getDbUnitsPerMicron]}]
     dict for {pin iterm} $far_pins {
         set net [$iterm getNet]
