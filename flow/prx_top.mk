@@ -66,10 +66,14 @@ export TOP_PARTITION_CLOCK_LEAD := 0.08
 # top_budgets.tcl): pin patterns and the input delays of constraints/prx_rx.sdc in functional mode, in ns.
 export TOP_BUDGET_INPUTS := rst_n 3.50 cfg_we 3.50 cfg_addr* 3.50 cfg_wdata* 3.50 rx_wake 2.50 gate_start 2.50 \
     nco_reset 2.50 adc_data* 5.30
+# The outputs' budgets, which the same stages set as max delays from the partition pins.
+export TOP_BUDGET_OUTPUTS := cfg_rdata* 3.50 wave_* 6.70
 # Margin of those max delays on the estimates of the tree and global-route stages, and on the ECO stage's
-# corner parasitics, in ns.
+# corner parasitics, in ns. On W8's final database the flow read the input shares 0.19 ns above the budget
+# check's figures and the output shares 0.21 ns below them (E34, E35), so the outputs get an offset on top.
 export TOP_BUDGET_MARGIN := 0.1
 export TOP_ECO_BUDGET_MARGIN := 0.0
+export TOP_BUDGET_OUTPUT_OFFSET := 0.25
 export TOP_SETUP_MARGIN := 0.05
 # Hold is repaired to 0.1 ns on the estimates: with 0.05 ns sign-off's extraction left -0.016 ns at an SRAM
 # write address at the fast corner (R35, S8), and the timing round on the routed database is off.

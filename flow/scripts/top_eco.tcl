@@ -98,6 +98,8 @@ read_corner_parasitics $spef
 # The partitions' input budgets, at the margin of this stage.
 source $::env(PRX_ROOT)/flow/scripts/top_budgets.tcl
 partition_input_budgets $::env(TOP_BUDGET_INPUTS) $::env(TOP_ECO_BUDGET_MARGIN) $::env(TOP_SLOW_LIBS)
+partition_output_budgets $::env(TOP_BUDGET_OUTPUTS) [expr {$::env(TOP_ECO_BUDGET_MARGIN) + $::env(TOP_BUDGET_OUTPUT_OFFSET)}] \
+    $::env(TOP_SLOW_LIBS)
 set setup_slack [func_slack max]
 set hold_slack [any_slack min]
 lassign [drv_count] slew_pins cap_pins

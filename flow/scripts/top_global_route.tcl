@@ -65,6 +65,8 @@ global_route -verbose -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_c
 estimate_parasitics -global_routing
 source $::env(PRX_ROOT)/flow/scripts/top_budgets.tcl
 partition_input_budgets $::env(TOP_BUDGET_INPUTS) $::env(TOP_BUDGET_MARGIN) $::env(TOP_SLOW_LIBS)
+partition_output_budgets $::env(TOP_BUDGET_OUTPUTS) [expr {$::env(TOP_BUDGET_MARGIN) + $::env(TOP_BUDGET_OUTPUT_OFFSET)}] \
+    $::env(TOP_SLOW_LIBS)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
