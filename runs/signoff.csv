@@ -11,13 +11,13 @@ prx_rx,core_area_um2,571536
 prx_rx,die_area_um2,607651
 prx_rx,excepted_endpoints,0
 prx_rx,exceptions,2
-prx_rx,hold_slack_ns,0.084201
+prx_rx,hold_slack_ns,0.077696
 prx_rx,period_ns,8.7
-prx_rx,power_mw,4.17255
-prx_rx,setup_slack_ns,0.419133
+prx_rx,power_mw,4.28083
+prx_rx,setup_slack_ns,0.613306
 prx_rx,synth_cells,20550
 prx_rx,timed_endpoints,13568
-prx_rx,wire_length_um,730669
+prx_rx,wire_length_um,745780
 prx_top,bench_correction_cycles_per_position,69.03
 prx_top,bench_cycles,50908
 prx_top,bench_full_end_ns,32575.8
