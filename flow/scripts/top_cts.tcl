@@ -885,13 +885,13 @@ repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 # sees them free, so that the shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The gap trunks are still held, so no pin swaps (see top_place.tcl).
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizedown,sizeup,buffer,clone,split"
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizedown,sizeup,buffer,clone,split" -skip_last_gasp
 # This repair, too, strung single-fanout buffers: a chain of 26 on the engine's normalizer path carried
 # 3.2 ns of sign-off S8's -1.602 ns (R35). The chains go, and the repair that follows adds no buffers.
 source $::env(PRX_ROOT)/flow/scripts/top_chains.tcl
 if {[remove_rebuffer_chains] > 0} {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup"
+    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup" -skip_last_gasp
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin 0.0

@@ -78,7 +78,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Rebuffer chains are removed at placement and after the tree only: remove_buffers on the global routes
 # crashed in grt::GlobalRouter::removeNet (R35). So this repair adds no buffers, and makes none.
 # The gap trunks are still held: no pin swaps (see top_place.tcl).
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup"
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequence "unbuffer,sizeup" -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_route -start_incremental

@@ -49,12 +49,13 @@ estimate_parasitics -placement
 # The repair keeps a margin for the tree: the engine's registers see up to 0.4 ns of skew between them
 # (R35), and the adder and multiplier paths that lead after placement were lost again after the tree.
 # No pin swaps while the gap trunks are held (top_crossings.tcl): a swap disconnects a load's pin from a held
-# trunk, which the database refuses (ODB-0372).
-repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup,buffer"
+# trunk, which the database refuses (ODB-0372). Repair's last gasp swaps pins whatever the sequence, so it is
+# skipped too.
+repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup,buffer" -skip_last_gasp
 source $::env(PRX_ROOT)/flow/scripts/top_chains.tcl
 if {[remove_rebuffer_chains] > 0} {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup"
+    repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup" -skip_last_gasp
 }
 detailed_placement -max_displacement {800 400}
 optimize_mirroring

@@ -16,33 +16,43 @@ the partitions and SRAMs merged in (`flow/scripts/layout_render.py`, as
 and side gaps carrying the vertical trunks, the engine band across its
 middle, the four partitions at the sides.
 
-## Status: both levels signed off (W8)
+## Status: main's flow not yet through one `make signoff`
 
-The whole run W8 (`runs/whole_run_w8.rst`) built the RTL of `972aed3`
-with the flow of `62f8602` and gave **SIGNOFF PASS for `prx_rx` (S42) and
-for `prx_top` (S43)**, with every record check within its bounds. The top
-meets setup by +0.043 ns and hold by +0.077 ns at 8.70 ns. W8 ran the
-steps of `make signoff` as make targets of one build folder, with the
-partition's stages taken from W7's build, whose inputs are unchanged. It
-was not one `make signoff` from an empty folder (see the run record).
+The last layout is that of the whole run W8 (`runs/whole_run_w8.rst`): the
+RTL of `972aed3` with the flow of `62f8602` gave **SIGNOFF PASS for
+`prx_rx` (S42) and for `prx_top` (S43)**, setup +0.043 ns and hold
++0.077 ns at 8.70 ns. W8 was not one `make signoff` from an empty folder:
+its steps ran as make targets, with the partition's stages taken from W7's
+build and the ECO stage's round-1 database taken as its output by hand.
 
-W8 contains the three mends of reset and restart faults of release 1.1
-(`runs/reset_faults.rst`): an `rst_n` that falls at the register port's
-acknowledge edge, an `rst_n` during a bank write, and a partition
-`rx_wake` that restarts a busy pulse and loads new settings. `reg_ack`
-falls at most 4 `reg_clk` cycles after `reg_req` again (3 in simulation).
-Each mend has a test that fails on the RTL before it: the bench's
-handshake times, `make check-reset-hazards` and `make check-rx-restart`,
-and sign-off's faults check plants the old RTL in a copy (5 of 5 caught,
-S43).
+Its budget check (B8) missed four shares, and their causes were read on
+its layout: the top's flow never saw the partition budgets, the read data
+left the partition through sg13g2_buf_1 port buffers, and the east
+partitions were clocked after the top's registers. Main's flow mends all
+three (`0910047`, `e5b6488`): max delays for every budgeted partition pin
+in the tree, global-route and ECO stages (`flow/scripts/top_budgets.tcl`),
+sg13g2_buf_8 output port buffers, and partitions clocked 0.08 ns early.
+It also mends the ECO stage's stop in a second timing round (RSZ-0074,
+E33) and runs the partition's sign-off beside the top's flow as two
+processes of the `make signoff` recipe.
 
-The design is **not signed off as a whole**, because one own check
-misses and stays in `signoff/pending`: the partition port budgets
-(B8). Every other own check of W8 passes (X18): the latency monitor on the
-RTL and on the final netlists, four-state reset, idle power, flat timing
-with the strobes, TopMetal2 spacing, the placed top's floorplan, reset
-hazards, partition restarts and scan shift. No release was made from W8;
-release 1.1 (`0fb5f01`, tag `v1.1`, W6) is the last one.
+The one `make signoff` of these mends from an empty folder, W9
+(`runs/whole_run_w9.rst`), stopped in the top's global-route stage on
+ODB-0372 (a pin swap on a load of a held gap trunk); `2ebd106` mends it.
+So **main's RTL and flow have no signed-off layout**, and the design is
+not signed off as a whole: that needs one `make signoff` of main that
+passes at both levels and in the own checks, the budget check included
+(`signoff/pending`). W9's partition passed every sign-off check but
+record, whose rows moved with the stronger port buffers and were renewed
+(S44, S45).
+
+The three reset and restart mends of release 1.1's faults
+(`runs/reset_faults.rst`) are in the RTL: `reg_ack` falls at most 4
+`reg_clk` cycles after `reg_req` (3 in simulation), and each mend has a
+test that fails on the RTL before it (the bench's handshake times,
+`make check-reset-hazards`, `make check-rx-restart`; sign-off's faults
+check caught 5 of 5 in S43). No release was made after release 1.1
+(`0fb5f01`, tag `v1.1`, W6).
 
 ## Test command
 
@@ -93,7 +103,9 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 Each figure names its run (`runs/runs.rst`). Unless another commit is
 given, the runs are those of the whole run W8 (RTL of `972aed3`, flow and
 checks of `62f8602`): sign-off S42 (partition) and S43 (top), and the own
-checks X18 and B8 of the same run.
+checks X18 and B8 of the same run. They are not figures of main's flow,
+which differs from W8's in the budget mends above and has not yet given a
+top layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -148,16 +160,16 @@ checks X18 and B8 of the same run.
 Every open item of a project check stands in `signoff/pending` with its
 figure.
 
-- Partition budgets (B8): W8's top meets the budgets for strobes,
-  configuration inputs, wave and scan in every placement, but misses four
+- Partition budgets (B8): W8's top met the budgets for strobes,
+  configuration inputs, wave and scan in every placement, but missed four
   shares at the slow corner: `cfg_rdata` at `u_rx_a1` and `u_rx_b1` (3.590
   and 3.718 ns against 3.50 ns), `rst_n` at `u_rx_a2` (3.840 ns against
   3.50 ns) and lane hold at `u_rx_a2` (-0.152 ns against a minimum of
-  -0.150 ns). The read data crosses 1.3 mm from the partition's east edge,
-  beside which there are no rows, to the register block
-  (`runs/prx_top_budget_causes.rst`). The `rst_n` and lane misses are new
-  in W8 and were not diagnosed. Five attempts are recorded, and the row
-  stays.
+  -0.150 ns). Main's flow carries a mend for each cause, but no layout of it
+  has been measured yet (W9 stopped before one existed).
+- One `make signoff` of main from an empty folder has not yet gone
+  through (W9 stopped in the top's global route; mended in `2ebd106`, tried
+  to the end of global route only).
 - Antennas: a stricter copy of the kit's antenna deck (only a diode
   protects) finds no gate inside a partition on release 1.1, but in the
   bank column it reads 269.0, 256.9, 242.8, 232.9 and 222.0 at SRAM inputs
@@ -165,8 +177,8 @@ figure.
   stand. Sign-off and the kit's deck pass them. This is no project check,
   so it has no row in `signoff/pending`. Release 1.0 also has the
   partition input gates at 302 to 1,131 (A1, A3).
-- Setup at the top holds by 43 ps (S43), after one ECO timing round that
-  sized 62 cells. The flow is deterministic at its pinned thread counts,
+- Setup at the top held by 43 ps in W8 (S43), after one ECO timing round
+  that sized 62 cells. The flow is deterministic at its pinned thread counts,
   but any change of its inputs routes the top anew.
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
