@@ -38,7 +38,8 @@ processes of the `make signoff` recipe.
 
 The one `make signoff` of these mends from an empty folder, W9
 (`runs/whole_run_w9.rst`), stopped in the top's global-route stage on
-ODB-0372 (a pin swap on a load of a held gap trunk); `2ebd106` mends it.
+ODB-0372 (a pin swap on a load of a held gap trunk); `2ebd106` and
+`9d867a0` mend it, tried to the end of global route (E37).
 So **main's RTL and flow have no signed-off layout**, and the design is
 not signed off as a whole: that needs one `make signoff` of main that
 passes at both levels and in the own checks, the budget check included
@@ -168,8 +169,8 @@ figure.
   -0.150 ns). Main's flow carries a mend for each cause, but no layout of it
   has been measured yet (W9 stopped before one existed).
 - One `make signoff` of main from an empty folder has not yet gone
-  through (W9 stopped in the top's global route; mended in `2ebd106`, tried
-  to the end of global route only).
+  through (W9 stopped in the top's global route; mended in `2ebd106` and
+  `9d867a0`, tried to the end of global route only, E36 and E37).
 - Antennas: a stricter copy of the kit's antenna deck (only a diode
   protects) finds no gate inside a partition on release 1.1, but in the
   bank column it reads 269.0, 256.9, 242.8, 232.9 and 222.0 at SRAM inputs
