@@ -50,7 +50,8 @@ is refused by the database (ODB-0372). W8's repair made no such swap. In W9 the 
 ``u_rx_a1/wave_valid`` on the global routes, at a margin of 0.35 ns), and
 the repair reached ``u_write_xbar/_2442_``. The mend (``2ebd106``)
 leaves pin swaps out of every setup repair that runs while the trunks are
-held: placement, tree and global route.
+held: placement, tree and global route. Repair's last gasp swaps pins
+whatever the sequence, and ``9d867a0`` skips it in the same stages.
 
 Figures that W9 did give
 ------------------------
@@ -97,4 +98,7 @@ Not done
 - No top layout, so neither level is signed off by one run, and the
   budget check has no figures. The issue stays open.
 - The mend was tried from placement to the end of the global-route stage
-  on W9's partition (E36); the rest of the flow was not run on it.
+  on W9's partition: with ``2ebd106`` repair's last gasp still swapped pins
+  on 13 instances, none on a held trunk (E36); with ``9d867a0``, which skips
+  the last gasp too, it swapped none (E37). The rest of the flow was not
+  run on it.
