@@ -85,6 +85,9 @@ export TOP_GRT_ITERATIONS := 15
 # replaced rather than added to the layer's value and gave resource counts that do not match the area.
 export TOP_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.5 Metal4 0.1 Metal5 0.15
 export TOP_DIODE := sg13g2_antennanp
+# A macro input or a gate that a macro drives has a diode on its net within this distance (um); see
+# top_edge_diodes.tcl.
+export TOP_EDGE_DIODE_REACH := 25
 export TOP_ANTENNA_ITERATIONS := 5
 # Antenna repair on the global routes: jumpers, then diodes, with the congestion left as it is (see
 # top_global_route.tcl; E27).
@@ -187,7 +190,8 @@ $(PRX_TOP_BUILD)/cts.odb: $(PRX_TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl f
 
 top-global-route: $(PRX_TOP_BUILD)/grt.odb
 
-$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_budgets.tcl
+$(PRX_TOP_BUILD)/grt.odb: $(PRX_TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_budgets.tcl \
+    flow/scripts/top_edge_diodes.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_global_route.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/grt.log
@@ -217,13 +221,14 @@ $(PRX_TOP_BUILD)/final_routed.odb: $(PRX_TOP_BUILD)/route.odb flow/scripts/top_f
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) $(PRX_TOP_OPENROAD) flow/scripts/top_final.tcl; } \
 	    2>&1 | tee $(PRX_TOP_BUILD)/logs/final.log
 
-$(PRX_TOP_BUILD)/eco_routed.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl flow/scripts/top_parasitics.tcl flow/scripts/top_budgets.tcl
+$(PRX_TOP_BUILD)/eco_routed.odb: $(PRX_TOP_BUILD)/final_routed.odb flow/scripts/top_eco.tcl flow/scripts/top_parasitics.tcl flow/scripts/top_budgets.tcl \
+    flow/scripts/top_edge_diodes.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
 	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco.log
 
 $(PRX_TOP_BUILD)/final/prx_top.odb: $(PRX_TOP_BUILD)/eco_routed.odb flow/scripts/top_eco_antenna.tcl flow/scripts/top_extract.tcl \
-    flow/scripts/top_port_nets.tcl flow/scripts/top_parasitics.tcl
+    flow/scripts/top_port_nets.tcl flow/scripts/top_parasitics.tcl flow/scripts/top_edge_diodes.tcl
 	rm -f $@
 	{ time env $(PRX_TOP_STAGE) TOP_ODB=$(abspath $<) TOP_THREADS=$(PRX_TOP_ROUTE_THREADS) \
 	    $(PRX_TOP_OPENROAD) flow/scripts/top_eco_antenna.tcl; } 2>&1 | tee $(PRX_TOP_BUILD)/logs/eco_antenna.log

@@ -24,6 +24,7 @@ set late_buffer [setting TOP_ECO_LATE_BUFFER sg13g2_buf_4]
 set late_setup [setting TOP_ECO_LATE_SETUP 0.1]
 
 source $::env(PRX_ROOT)/flow/scripts/top_parasitics.tcl
+source $::env(PRX_ROOT)/flow/scripts/top_edge_diodes.tcl
 
 # Estimates for the nets that a round changes get the same corner scaling.
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl r]
@@ -258,6 +259,8 @@ while {$round < $eco_rounds
     # Setup and hold repair change nets after the first design repair: R46 ended its round with one SRAM
     # address pin at 0.730 ns against its 0.595 ns limit (S16), so design repair runs again after them.
     repair_design -slew_margin $slew_margin
+
+    macro_edge_diodes
 
     # Only new and resized cells may move.
     set locked {}

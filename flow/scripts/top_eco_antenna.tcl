@@ -1,5 +1,6 @@
 source $::env(PRX_ROOT)/flow/scripts/top_load.tcl
 source $::env(PRX_ROOT)/flow/scripts/top_parasitics.tcl
+source $::env(PRX_ROOT)/flow/scripts/top_edge_diodes.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -168,6 +169,8 @@ while {$slew_round < $::env(TOP_ECO_SLEW_ROUNDS)} {
             $slew_round $name [$net getName] $pin [expr {[llength $moved] - 1}] \
             [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}] [expr {$load_x / 1000.0}] [expr {$load_y / 1000.0}]]
     }
+    macro_edge_diodes
+
     # Only new and resized cells may move.
     set locked {}
     foreach inst [$block getInsts] {

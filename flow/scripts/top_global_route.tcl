@@ -14,49 +14,9 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# PARTITION EDGE DIODES
-# The partition's abstract gives the gate and diffusion area behind each pin, but the check at global
-# route leaves out some partition inputs, and an output reaches its loads only through upper metal. A
-# diode goes beside every partition input and beside every gate that a partition drives.
-set diode_master [[ord::get_db] findMaster $::env(TOP_DIODE)]
-set diodes 0
-proc add_diode {net x y} {
-    set block [ord::get_db_block]
-    set name "partition_diode_$::diodes"
-    set diode [odb::dbInst_create $block $::diode_master $name]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    # The gap trunks are kept from repair; a diode may still join one.
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$diode findITerm A] connect $net
-    $net setDoNotTouch $held
-    incr ::diodes
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "prx_rx"} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-                || [[$iterm getMTerm] getName] eq "clk"} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            add_diode $net $x $y
-        } else {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
-                    lassign [[$load getInst] getLocation] x y
-                    add_diode $net $x $y
-                }
-            }
-        }
-    }
-}
-puts "partition edge diodes $diodes"
+# MACRO EDGE DIODES
+source $::env(PRX_ROOT)/flow/scripts/top_edge_diodes.tcl
+macro_edge_diodes
 detailed_placement
 check_placement
 
@@ -82,6 +42,7 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequ
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_route -start_incremental
+macro_edge_diodes
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
