@@ -256,7 +256,7 @@ rx-early: $(RX_BUILD)/3_2_place.odb
 # ---------------------------------------------------------------------------
 # Other levels add their own early runs as prerequisites of ci.
 .PHONY: ci ci-function ci-place ci-early ci-resets
-ci: ci-function ci-place ci-early ci-resets
+ci: ci-function ci-place ci-early ci-resets check-antenna-cases
 
 ci-function:
 	signoff run signoff/prx_rx.toml --only lock,design,bench --out build/ci/prx_rx

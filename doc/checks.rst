@@ -39,6 +39,16 @@ and also when a tool, file or report line it needs is missing.
        than 50 um
      - 5 um
      - under a minute
+   * - ``make check-antenna-strict``
+     - antenna ratio of every gate in the top's GDS, macros included, with a
+       diode or driver counted only from the layer that joins it
+     - 200, with gates up to 220 listed as standing
+     - over half an hour
+   * - ``make check-antenna-cases``
+     - the strict antenna deck on three small layouts of known verdict
+       (in CI)
+     - the expected verdicts
+     - under a minute
    * - ``make check-budgets``
      - each placement's share of the partition's port budgets, setup at
        slow and hold at fast, from the top's extracted timing
@@ -290,6 +300,35 @@ at fast of each strobe (``rx_wake``, ``gate_start``, ``nco_reset``) into
 each partition, and fail on a negative slack or a strobe pin without a
 timed path. The latency monitor checks that each strobe is high at all
 four partitions in the same cycle, at its expected cycle.
+
+Strict antenna deck
+-------------------
+
+Sign-off's antenna check sees a partition or an SRAM only through its LEF,
+so a top route that reaches a macro input from upper metal can break the
+rule behind the pin unseen. The kit's ``antenna.drc`` reads the whole GDS
+but credits a diode or driver to a gate as soon as any metal joins them,
+so it passes a gate whose lower metal was etched before the diode was
+joined. ``checks/antenna_strict.sh`` writes a copy of the kit's deck at run
+time that takes the diode's area into each layer's sum only where the
+diode is joined at that layer, and applies Ant.b (200) to every gate. It
+runs on ``build/prx_top/final/prx_top.gds``, and
+``checks/antenna_report.py`` lists each gate once, at its lowest layer
+over the rule. A gate up to 220 is listed as standing, and the check fails
+on any gate above 220, on any other antenna rule, on a deck that no longer
+takes the edits, and on a run that does not reach the deck's last rule.
+
+``checks/antenna_cases.sh`` runs the same copy in CI on three layouts that
+``checks/antenna_cases.py`` draws from the kit's cells: an inverter input
+on a 10 x 10 um Metal2 plate (ratio 414), the same plate with a diode
+joined on Metal2, and with the diode joined only through Metal3. The first
+and third must fail on Metal2 and the second must pass. The kit's own deck
+passes the third. With the ``has_diode`` edit left out of the copy, the
+cases check failed on the third layout.
+
+The flow puts a diode beside every macro input and beside every gate that
+a macro drives (``flow/scripts/top_edge_diodes.tcl``), and tops them up
+after each repair that can move a pin to a new net.
 
 Partition budgets
 -----------------

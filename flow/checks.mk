@@ -9,7 +9,7 @@ CHECKS_TOP_NETLIST := build/prx_top/synth/prx_top.v
 
 # check-budgets comes from flow/handoff.mk and reads the hand-off's resolved SDCs.
 checks: check-latency check-latency-netlist check-four-state check-power check-flat check-topmetal2 check-budgets check-top-placed \
-    check-reset-hazards check-rx-restart
+    check-reset-hazards check-rx-restart check-antenna-strict
 
 # LATENCY MONITOR
 # The bench, built with our monitor around it. It is built at -O0 for the same
@@ -82,6 +82,18 @@ check-flat:
 check-topmetal2: build/prx_top/final/prx_top.gds
 	klayout -b -r checks/tm2_spacing.py -rd gds=$< -rd report=$(CHECKS_BUILD)/topmetal2.txt
 	cat $(CHECKS_BUILD)/topmetal2.txt
+
+# STRICT ANTENNA DECK
+# Sign-off's antenna check sees a macro only through its LEF, and the kit's antenna.drc credits a diode or
+# driver to every layer once any metal joins it. The top's GDS, macros included, is read with a copy of
+# the kit's deck that credits them only from the layer that joins them. check-antenna-cases runs that copy
+# on three small layouts with known verdicts.
+.PHONY: check-antenna-strict check-antenna-cases
+check-antenna-strict: build/prx_top/final/prx_top.gds
+	checks/antenna_strict.sh $< prx_top $(CHECKS_BUILD)/antenna $(THREADS)
+
+check-antenna-cases:
+	checks/antenna_cases.sh $(CHECKS_BUILD)/antenna_cases
 
 # PLACED TOP
 # CI checks the top at its floorplan, before chains 16 to 23 are stitched and the grid is built. The placed
