@@ -88,6 +88,8 @@ export TOP_DIODE := sg13g2_antennanp
 # A macro input or a gate that a macro drives has a diode on its net within this distance (um); see
 # top_edge_diodes.tcl.
 export TOP_EDGE_DIODE_REACH := 25
+# Macros with a diode of their own inside each input.
+export TOP_DIODED_MACROS := prx_rx
 export TOP_ANTENNA_ITERATIONS := 5
 # Antenna repair on the global routes: jumpers, then diodes, with the congestion left as it is (see
 # top_global_route.tcl; E27).

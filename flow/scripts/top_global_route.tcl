@@ -16,7 +16,7 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
 
 # MACRO EDGE DIODES
 source $::env(PRX_ROOT)/flow/scripts/top_edge_diodes.tcl
-macro_edge_diodes
+macro_edge_diodes 1
 detailed_placement
 check_placement
 
@@ -42,7 +42,7 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 20 -sequ
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_route -start_incremental
-macro_edge_diodes
+macro_edge_diodes 1
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
