@@ -89,8 +89,14 @@ check-topmetal2: build/prx_top/final/prx_top.gds
 # the kit's deck that credits them only from the layer that joins them. check-antenna-cases runs that copy
 # on three small layouts with known verdicts.
 .PHONY: check-antenna-strict check-antenna-cases
-check-antenna-strict: build/prx_top/final/prx_top.gds
-	checks/antenna_strict.sh $< prx_top $(CHECKS_BUILD)/antenna $(THREADS)
+# A passing run leaves a stamp, so that the checks after the top's sign-off do not repeat it.
+ANTENNA_THREADS ?= $(THREADS)
+check-antenna-strict: $(CHECKS_BUILD)/antenna/passed
+
+$(CHECKS_BUILD)/antenna/passed: build/prx_top/final/prx_top.gds checks/antenna_strict.sh checks/antenna_report.py
+	rm -f $@
+	checks/antenna_strict.sh $< prx_top $(@D) $(ANTENNA_THREADS)
+	touch $@
 
 check-antenna-cases:
 	checks/antenna_cases.sh $(CHECKS_BUILD)/antenna_cases

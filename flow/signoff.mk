@@ -4,8 +4,8 @@
 # The partition is built first. Its sign-off then runs beside the top's
 # flow, as two processes of this recipe rather than jobs of one make: under
 # a -j2 make the top's synthesis never started beside the partition's
-# sign-off. The top's sign-off and the checks then run one after another
-# (-j1), since the checks read both levels' sign-off results.
+# sign-off. The strict antenna deck runs beside the top's sign-off, and the
+# other checks follow it, since they read both levels' sign-off results.
 .PHONY: signoff top-signoff
 signoff:
 	status=0; \
@@ -16,7 +16,11 @@ signoff:
 	    wait $$rx || status=1; \
 	    wait $$top || status=1; \
 	fi; \
-	$(MAKE) -j1 -k top-signoff checks check-scan || status=1; \
+	$(MAKE) -j1 -k top-signoff & top=$$!; \
+	$(MAKE) -j1 -k check-antenna-strict ANTENNA_THREADS=3 & antenna=$$!; \
+	wait $$top || status=1; \
+	wait $$antenna || status=1; \
+	$(MAKE) -j1 -k checks check-scan || status=1; \
 	exit $$status
 
 top-signoff: $(PRX_TOP_BUILD)/final/prx_top.gds
