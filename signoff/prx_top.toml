@@ -66,9 +66,14 @@ reason = "asynchronous assertion, release through the clk reset synchronizer and
 # search it, so an entry there matched no crossing and failed (S8). test_mode bypasses the reset
 # synchronizers while shifting, and the tester holds both resets static then (doc/integration.rst).
 
-# Faults of the register port, the bank resets and the partition restart, each planted in a copy.
+# Faults of the register port, the bank resets, the engine start and the partition restart, each
+# planted in a copy.
 [[fault]]
 patch = "tests/faults/slow_ack_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lost_engine_start_reset.patch"
 fails = "bench"
 
 [[fault]]

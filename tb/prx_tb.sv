@@ -1587,6 +1587,13 @@ module prx_tb;
         // rst_n just after the gate strobe, then a pulse as soon as the
         // settings are written again
         for (int offset = 3; offset <= 9; offset += 2) reset_after_gate(offset);
+
+        // rst_n in the cycles around an engine start, each followed by a point
+        // that must be corrected as usual
+        note("rst_n around an engine start");
+        pulse_reset(1);
+        for (int offset = -2; offset <= 2; offset++) reset_at_start(offset);
+        corrected_point("first point after the start sweep");
     endtask
 
     // offset counts from the gate sample g = w + K * R at the partition pins
@@ -1608,6 +1615,47 @@ module prx_tb;
         expect_reg(ADDR_REFUSED, 32'h0, what);
         expect_raw(0, 1, 0, {what, ", position 0"});
         expect_raw(0, 1, 15, {what, ", position 15"});
+    endtask
+
+    // short corrected point, R 1, S 1, P 4, K 4 and N 1
+    task automatic corrected_point(input string what);
+        configure(1, 1, 4, 0, 4, 1);
+        load_terms();
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_CORRECT);
+        wait_status_clear(STATUS_RX_COMMIT_PENDING, 2000, {what, ", RX_COMMIT"});
+        clear_results();
+        expect_dc_point(1, 1);
+        send_point();
+        wait_beats(what);
+    endtask
+
+    // Offset 0 is the cycle in which the start is registered but not yet taken
+    // by the engine, the second after the closing pulse's timer ends. Only a
+    // reset that falls in that cycle meets the start itself.
+    task automatic reset_at_start(input int offset);
+        longint pulse_cycle;
+        string what;
+        what = $sformatf("rst_n %0d cycles from the engine start", offset);
+        note(what);
+        corrected_point({what, ", point before"});
+
+        // a closed point with a term commit pending, cut by rst_n
+        reg_write(ADDR_TERM_COMMIT, 32'h1);
+        clear_results();
+        wait_pulse(1'b0);
+        send_pulse(1'b1, pulse_cycle);
+        clk_wait_until(pulse_cycle + pulse_cycles() + 2 + offset);
+        pulse_reset(1);
+
+        // The point and its start are lost. A start held through the reset
+        // would stream a point after the release, so beats are looked for
+        // well past it.
+        expect_bits(ADDR_STATUS, STATUS_ENGINE_BUSY | STATUS_POINT_CLOSED | STATUS_TERM_COMMIT_PENDING, 32'h0,
+                    {what, ", STATUS after the reset"});
+        clk_wait(400);
+        if (beat_count != 0) fail($sformatf("%s: %0d result beats after the reset, expected none", what, beat_count));
+        expect_bits(ADDR_STATUS, STATUS_ENGINE_BUSY, 32'h0, {what, ", ENGINE_BUSY after the reset"});
     endtask
 
     // CONFLICTS RUN
