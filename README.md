@@ -66,8 +66,9 @@ top coverage and mutants), the partition's flow through global placement with
 its floorplan check and early sign-off, and the top's synthesis and floorplan
 with its floorplan check and early sign-off, and the reset-hazard monitor
 (`make check-reset-hazards`) and partition restart bench
-(`make check-rx-restart`) on the RTL. `.ci/run` installs what it needs and
-calls it.
+(`make check-rx-restart`) on the RTL, and the strict antenna deck on three
+small layouts of known verdict (`make check-antenna-cases`). `.ci/run`
+installs what it needs and calls it (9.5 minutes on `dea1bb1`).
 
 ## Sign-off and hand-off
 
@@ -75,8 +76,9 @@ calls it.
 `signoff` on each, then the project's own checks (`make checks check-scan`:
 latency and strobe monitor, four-state reset simulation, idle power on the
 routed databases, flat timing with the strobe paths, TopMetal2 spacing,
-the placed top's floorplan and scan check, partition budgets, reset
-hazards, partition restarts, scan shift).
+the strict antenna deck on the top's GDS, the placed top's floorplan and
+scan check, partition budgets, reset hazards, partition restarts, scan
+shift).
 The partition's sign-off runs beside the top's flow. In W8 the top took
 about 214 minutes to its GDS (placement 6, tree 12, global route 19, main
 routing pass 85 on 12 threads, the ECO timing round 42, antenna and slew
