@@ -35,9 +35,11 @@ proc edge_diode_near {net x y reach} {
 proc edge_diode_rows {push} {
     set block [ord::get_db_block]
     set ::edge_diode_rows [dict create]
+    set ::edge_diode_orient [dict create]
     foreach row [$block getRows] {
         set box [$row getBBox]
         dict lappend ::edge_diode_rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box yMax]]
+        dict set ::edge_diode_orient [$box yMin] [$row getOrient]
     }
     set ::edge_diode_row_origin [tcl::mathfunc::min {*}[dict keys $::edge_diode_rows]]
     set ::edge_diode_row_height [expr {[lindex [dict get $::edge_diode_rows $::edge_diode_row_origin] 0 3] - $::edge_diode_row_origin}]
@@ -130,8 +132,12 @@ proc edge_diode_add {net x y push own_diodes} {
         $diode setLocation [expr {int($x)}] [expr {int($y)}]
         $diode setPlacementStatus PLACED
         incr ::edge_diodes_unsited
+        lappend ::edge_diodes_unsited_names [$diode getName]
     } else {
         lassign $site site_x site_y
+        # A cell takes its row's orientation, which alternates, so that its supply pins lie on the rails
+        # of their own nets and its well joins the row's.
+        $diode setOrient [dict get $::edge_diode_orient $site_y]
         $diode setLocation $site_x $site_y
         $diode setPlacementStatus [expr {$push ? "LOCKED" : "PLACED"}]
         edge_diode_take $site_x $site_y [expr {$site_x + [$master getWidth]}] [expr {$site_y + [$master getHeight]}]
@@ -148,6 +154,7 @@ proc edge_diode_add {net x y push own_diodes} {
 proc macro_edge_diodes {{push 0}} {
     set block [ord::get_db_block]
     set ::edge_diodes_unsited 0
+    set ::edge_diodes_unsited_names {}
     set ::edge_diodes_skipped 0
     edge_diode_rows $push
     set reach [expr {$::env(TOP_EDGE_DIODE_REACH) * [$block getDbUnitsPerMicron]}]
@@ -183,7 +190,25 @@ proc macro_edge_diodes {{push 0}} {
             }
         }
     }
+    edge_diode_check_orient
     puts "macro edge diodes: $added added, $::edge_diodes_unsited of them left to the legalizer, $::edge_diodes_skipped partition pins without a row within reach"
     return $added
+}
+# A diode that does not take its row's orientation puts VDD on the VSS rail, and check_placement does
+# not see it: the stage stops. Diodes left to the legalizer in this call are not yet on a row.
+proc edge_diode_check_orient {} {
+    set wrong {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match edge_diode_* [$inst getName]] || [$inst getName] in $::edge_diodes_unsited_names} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {![dict exists $::edge_diode_orient $y] || [dict get $::edge_diode_orient $y] ne [$inst getOrient]} {
+            lappend wrong "[$inst getName] at ($x $y) [$inst getOrient]"
+        }
+    }
+    if {[llength $wrong] > 0} {
+        error "[llength $wrong] edge diodes are off their row or not in its orientation: [lrange $wrong 0 4]"
+    }
 }
 set ::edge_diodes 0
