@@ -326,9 +326,15 @@ and third must fail on Metal2 and the second must pass. The kit's own deck
 passes the third. With the ``has_diode`` edit left out of the copy, the
 cases check failed on the third layout.
 
-The flow puts a diode beside every macro input and beside every gate that
-a macro drives (``flow/scripts/top_edge_diodes.tcl``), and tops them up
-after each repair that can move a pin to a new net.
+The flow puts a diode on a free row site within 25 um of every SRAM input,
+of every partition input that has a row within that reach, and of every
+gate that a macro drives (``flow/scripts/top_edge_diodes.tcl``), and tops
+them up after each repair that can move a pin to a new net. The partition
+inputs on the side gaps between the partitions have no row within reach
+and get no diode at the top: they rely on the port diode that the
+partition puts behind each of its inputs but ``clk``. Each sited diode
+takes its row's orientation, and the stage stops on a diode that is off
+its row or turned, which check_placement does not test.
 
 Partition budgets
 -----------------

@@ -163,23 +163,28 @@ top layout.
 Every open item of a project check stands in `signoff/pending` with its
 figure.
 
-- Partition budgets (B8): W8's top met the budgets for strobes,
-  configuration inputs, wave and scan in every placement, but missed four
-  shares at the slow corner: `cfg_rdata` at `u_rx_a1` and `u_rx_b1` (3.590
-  and 3.718 ns against 3.50 ns), `rst_n` at `u_rx_a2` (3.840 ns against
-  3.50 ns) and lane hold at `u_rx_a2` (-0.152 ns against a minimum of
-  -0.150 ns). Main's flow carries a mend for each cause, but no layout of it
-  has been measured yet (W9 stopped before one existed).
+- Partition budgets: W8's top missed four shares at the slow corner
+  (B8: `cfg_rdata` at `u_rx_a1` and `u_rx_b1` 3.590 and 3.718 ns against
+  3.50 ns, `rst_n` at `u_rx_a2` 3.840 ns, lane hold at `u_rx_a2` -0.152 ns
+  against -0.150 ns). W11's top, with main's budget mends, met every share
+  in every placement (B9: `cfg_rdata` at most 2.617 ns, `rst_n` at most
+  3.068 ns, lane minimum delay at least -0.079 ns), but W11's top is not
+  signed off (S49), so the row `partition_budgets` stays.
 - One `make signoff` of main from an empty folder has not yet gone
-  through (W9 stopped in the top's global route; mended in `2ebd106` and
-  `9d867a0`, tried to the end of global route only, E36 and E37).
-- Antennas: a stricter copy of the kit's antenna deck (only a diode
-  protects) finds no gate inside a partition on release 1.1, but in the
-  bank column it reads 269.0, 256.9, 242.8, 232.9 and 222.0 at SRAM inputs
-  and flops beside them (A6, as A5), against 200 with up to 220 allowed to
-  stand. Sign-off and the kit's deck pass them. This is no project check,
-  so it has no row in `signoff/pending`. Release 1.0 also has the
-  partition input gates at 302 to 1,131 (A1, A3).
+  through: W9 stopped in the top's global route, and W11, restarted twice
+  as the flow changed, reached a GDS whose sign-off failed on the edge
+  diodes' orientation (S49, mended in `82fcf33`).
+- Antennas: `make check-antenna-strict` runs a stricter copy of the kit's
+  antenna deck (only a diode joined at a layer protects from it) on the
+  top's GDS, and its miss stands in `signoff/pending` as `antenna_strict`:
+  239 on Metal3 and 227 on Metal4 at two SRAM address inputs on the GDS of
+  `b4524c1`, against 200 with up to 220 allowed to stand. The flow puts a
+  diode beside every SRAM input, every partition input with a row within
+  25 um and every gate that a macro drives (`doc/checks.rst`). On
+  W11's GDS the deck passed (A7: 3 gates at 200.1 stand, none over 220),
+  but W11's top failed sign-off on those diodes' orientation (S49, mended in
+  `82fcf33`), so no signed-off layout has met the deck yet. Sign-off and the
+  kit's deck see none of these gates.
 - Setup at the top held by 43 ps in W8 (S43), after one ECO timing round
   that sized 62 cells. The flow is deterministic at its pinned thread counts,
   but any change of its inputs routes the top anew.
