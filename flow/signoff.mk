@@ -4,8 +4,10 @@
 # The partition is built first. Its sign-off then runs beside the top's
 # flow, as two processes of this recipe rather than jobs of one make: under
 # a -j2 make the top's synthesis never started beside the partition's
-# sign-off. The strict antenna deck runs beside the top's sign-off, and the
-# other checks follow it, since they read both levels' sign-off results.
+# sign-off. The strict antenna deck runs beside the top's sign-off, as a job
+# of the same make: two makes would each remake the stamps of the stages
+# they depend on, and one removed the other's. The other checks follow, since
+# they read both levels' sign-off results.
 .PHONY: signoff top-signoff
 signoff:
 	status=0; \
@@ -16,10 +18,7 @@ signoff:
 	    wait $$rx || status=1; \
 	    wait $$top || status=1; \
 	fi; \
-	$(MAKE) -j1 -k top-signoff & top=$$!; \
-	$(MAKE) -j1 -k check-antenna-strict ANTENNA_THREADS=3 & antenna=$$!; \
-	wait $$top || status=1; \
-	wait $$antenna || status=1; \
+	$(MAKE) -j2 -k top-signoff check-antenna-strict ANTENNA_THREADS=3 || status=1; \
 	$(MAKE) -j1 -k checks check-scan || status=1; \
 	exit $$status
 

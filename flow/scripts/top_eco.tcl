@@ -124,6 +124,22 @@ while {$round < $eco_rounds
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+
+    # EARLY CLOCK
+    # The micro-op registers sit behind a second clock gate, and the tree balanced them with four delay
+    # buffers to 0.37 ns after the operand registers they feed, on the worst paths (R37). Their inputs
+    # had 4.04 ns of setup slack, so the two delay buffers nearest the gate are removed, and hold repair
+    # below takes the paths from them that become short. With all four removed and a hold margin of
+    # 0.05 ns, hold missed by 0.073 ns after routing (E14). This runs before the round's global route, since
+    # remove_buffers on global routes stops in grt::GlobalRouter::removeNet (R35, and W12's ECO stage).
+    foreach register [expr {$round == 1 ? $early_clock : {}}] {
+        set names [lrange [clock_delay_buffers $register] end-[expr {$early_buffers - 1}] end]
+        puts "early clock for $register: delay buffers [join $names] removed"
+        if {[llength $names]} {
+            remove_buffers {*}$names
+        }
+    }
+
     # Repair needs global routes of every net (on the routed database alone it stopped in the global router,
     # GRT-0703 and a crash in getPinGridPositions, R37), so the round routes globally as the global-route
     # stage does, then reads the corner parasitics over the estimates. Changed nets are estimated from their
@@ -146,20 +162,6 @@ while {$round < $eco_rounds
     }
     read_corner_parasitics $spef
     global_route -start_incremental
-
-    # EARLY CLOCK
-    # The micro-op registers sit behind a second clock gate, and the tree balanced them with four delay
-    # buffers to 0.37 ns after the operand registers they feed, on the worst paths (R37). Their inputs
-    # had 4.04 ns of setup slack, so the two delay buffers nearest the gate are removed, and hold repair
-    # below takes the paths from them that become short. With all four removed and a hold margin of
-    # 0.05 ns, hold missed by 0.073 ns after routing (E14).
-    foreach register [expr {$round == 1 ? $early_clock : {}}] {
-        set names [lrange [clock_delay_buffers $register] end-[expr {$early_buffers - 1}] end]
-        puts "early clock for $register: delay buffers [join $names] removed"
-        if {[llength $names]} {
-            remove_buffers {*}$names
-        }
-    }
 
     # LATE CLOCK
     # Registers named in TOP_ECO_LATE_CLOCK whose inputs miss setup by less than TOP_ECO_LATE_SETUP, while
