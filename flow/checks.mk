@@ -31,9 +31,17 @@ check-latency: $(CHECKS_HARNESS)
 LATENCY_TOP_NETLIST ?= build/prx_top/final/prx_top.v
 LATENCY_RX_NETLIST ?= $(RX_BUILD)/final/prx_rx.v
 
-check-latency-netlist:
-	THREADS=$(THREADS) checks/check_latency_netlist.sh $(LATENCY_TOP_NETLIST) $(LATENCY_RX_NETLIST) \
+# A passing run leaves a stamp, so that make signoff can run it beside the top's sign-off and the checks
+# after it do not repeat it.
+LATENCY_THREADS ?= $(THREADS)
+check-latency-netlist: $(CHECKS_BUILD)/latency_netlist/passed
+
+$(CHECKS_BUILD)/latency_netlist/passed: $(LATENCY_TOP_NETLIST) $(LATENCY_RX_NETLIST) checks/check_latency_netlist.sh \
+    checks/check_latency.sh checks/latency_probes.py checks/prx_latency_harness.sv tb/prx_tb.sv tb/cells/sg13g2_slgcp_1.v
+	rm -f $@
+	THREADS=$(LATENCY_THREADS) checks/check_latency_netlist.sh $(LATENCY_TOP_NETLIST) $(LATENCY_RX_NETLIST) \
 	    $(CHECKS_BUILD)/latency_netlist
+	touch $@
 
 # RESET HAZARDS
 # The bench with a monitor of the clocked nets that rst_n must not move between

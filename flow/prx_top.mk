@@ -137,9 +137,9 @@ export TOP_ECO_SLEW_ROUNDS := 2
 export TOP_ECO_SLEW_BUFFER := sg13g2_buf_4
 # The repeater that a slew round puts halfway along a gap trunk to a load still over its limit.
 export TOP_ECO_TRUNK_BUFFER := sg13g2_buf_8
-# A register behind the engine's micro-op clock gate, and how many of its delay buffers the ECO removes.
-export TOP_ECO_EARLY_CLOCK := u_engine/uop_mul_real$$_DFF_P_
-export TOP_ECO_EARLY_BUFFERS := 2
+# A register behind the engine's micro-op clock gate, and how many of its delay buffers the tree stage removes.
+export TOP_CTS_EARLY_CLOCK := u_engine/uop_mul_real$$_DFF_P_
+export TOP_CTS_EARLY_BUFFERS := 2
 PRX_TOP_ROUTE_THREADS ?= 12
 
 PRX_TOP_OPENROAD = openroad -no_init -exit -threads 4

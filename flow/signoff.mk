@@ -4,10 +4,11 @@
 # The partition is built first. Its sign-off then runs beside the top's
 # flow, as two processes of this recipe rather than jobs of one make: under
 # a -j2 make the top's synthesis never started beside the partition's
-# sign-off. The strict antenna deck runs beside the top's sign-off, as a job
-# of the same make: two makes would each remake the stamps of the stages
-# they depend on, and one removed the other's. The other checks follow, since
-# they read both levels' sign-off results.
+# sign-off. The strict antenna deck and the latency monitor on the final
+# netlists (49 minutes in W11, most of it the netlists' build) run beside
+# the top's sign-off, as jobs of the same make: two makes would each remake
+# the stamps of the stages they depend on, and one removed the other's. The
+# other checks follow, since they read both levels' sign-off results.
 .PHONY: signoff top-signoff
 signoff:
 	status=0; \
@@ -18,7 +19,7 @@ signoff:
 	    wait $$rx || status=1; \
 	    wait $$top || status=1; \
 	fi; \
-	$(MAKE) -j2 -k top-signoff check-antenna-strict ANTENNA_THREADS=3 || status=1; \
+	$(MAKE) -j3 -k top-signoff check-antenna-strict check-latency-netlist ANTENNA_THREADS=3 LATENCY_THREADS=2 || status=1; \
 	$(MAKE) -j1 -k checks check-scan || status=1; \
 	exit $$status
 

@@ -879,6 +879,53 @@ partition_output_budgets $::env(TOP_BUDGET_OUTPUTS) [expr {$::env(TOP_BUDGET_MAR
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# EARLY CLOCK
+# The micro-op registers sit behind a second clock gate, and the balancing above puts four delay buffers
+# before them, 0.37 ns after the operand registers they feed, on the worst paths (R37). Their inputs had
+# 4.04 ns of setup slack, so the two delay buffers nearest the gate are removed here, and hold repair below
+# takes the paths from them that become short. With all four removed and a hold margin of 0.05 ns, hold
+# missed by 0.073 ns after routing (E14). This was done in the ECO round until remove_buffers on the
+# round's global routes stopped in grt::GlobalRouter::removeNet (W12); here no global route exists yet.
+proc clock_delay_buffers {register} {
+    set block [ord::get_db_block]
+    # The database keeps the brackets of bus bits escaped.
+    set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+    if {$inst eq "NULL"} {
+        error "no register $register"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set names {}
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            break
+        }
+        if {[string match *clock_delay_* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $names
+}
+
+foreach register [setting TOP_CTS_EARLY_CLOCK {u_engine/uop_mul_real$_DFF_P_}] {
+    set names [lrange [clock_delay_buffers $register] end-[expr {[setting TOP_CTS_EARLY_BUFFERS 2] - 1}] end]
+    puts "early clock for $register: delay buffers [join $names] removed"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        estimate_parasitics -placement
+    }
+}
+
 # TIMING REPAIR
 repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 # Shift runs at 40 ns, so setup repair holds the test controls at their functional value. Hold repair

@@ -16,8 +16,6 @@ proc setting {name default} {
 set eco_rounds [setting TOP_ECO_TIMING_ROUNDS 1]
 set setup_margin [setting TOP_ECO_SETUP_MARGIN 0.05]
 set hold_margin [setting TOP_ECO_HOLD_SLACK 0.1]
-set early_clock [setting TOP_ECO_EARLY_CLOCK {u_engine/uop_mul_real$_DFF_P_}]
-set early_buffers [setting TOP_ECO_EARLY_BUFFERS 2]
 set slew_margin [setting TOP_ECO_SLEW_MARGIN 10]
 set late_clock [setting TOP_ECO_LATE_CLOCK {}]
 set late_buffer [setting TOP_ECO_LATE_BUFFER sg13g2_buf_4]
@@ -63,37 +61,6 @@ proc drv_count {} {
 }
 
 # The delay buffers that the tree put between a register and the clock gate or buffer tree above it.
-proc clock_delay_buffers {register} {
-    set block [ord::get_db_block]
-    # The database keeps the brackets of bus bits escaped.
-    set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
-    if {$inst eq "NULL"} {
-        error "no register $register"
-    }
-    set net [[$inst findITerm CLK] getNet]
-    set names {}
-    while 1 {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
-            break
-        }
-        if {[string match *clock_delay_* [$inst getName]]} {
-            lappend names [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return $names
-}
-
 set spef $::env(TOP_RESULTS)/final_routed.spef
 read_corner_parasitics $spef
 # The partitions' input budgets, at the margin of this stage.
@@ -123,21 +90,6 @@ while {$round < $eco_rounds
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-
-    # EARLY CLOCK
-    # The micro-op registers sit behind a second clock gate, and the tree balanced them with four delay
-    # buffers to 0.37 ns after the operand registers they feed, on the worst paths (R37). Their inputs
-    # had 4.04 ns of setup slack, so the two delay buffers nearest the gate are removed, and hold repair
-    # below takes the paths from them that become short. With all four removed and a hold margin of
-    # 0.05 ns, hold missed by 0.073 ns after routing (E14). This runs before the round's global route, since
-    # remove_buffers on global routes stops in grt::GlobalRouter::removeNet (R35, and W12's ECO stage).
-    foreach register [expr {$round == 1 ? $early_clock : {}}] {
-        set names [lrange [clock_delay_buffers $register] end-[expr {$early_buffers - 1}] end]
-        puts "early clock for $register: delay buffers [join $names] removed"
-        if {[llength $names]} {
-            remove_buffers {*}$names
-        }
     }
 
     # Repair needs global routes of every net (on the routed database alone it stopped in the global router,
