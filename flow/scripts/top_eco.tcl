@@ -92,36 +92,16 @@ while {$round < $eco_rounds
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Repair needs global routes of every net (on the routed database alone it stopped in the global router,
-    # GRT-0703 and a crash in getPinGridPositions, R37), so the round routes globally as the global-route
-    # stage does, then reads the corner parasitics over the estimates. Changed nets are estimated from their
-    # new global routes in the first round. On a database that an earlier round changed, the global routes miss
-    # pins of cells that the round resized, moved or added (EST-0026), and design repair stops when it builds a
-    # buffer tree from such a route (RSZ-0074), so later rounds estimate changed nets from placement.
-    foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    # Cells added by an earlier round have no pin access yet.
-    if {$round > 1} {
-        pin_access
-    }
-    global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
-        -congestion_report_file $reports/eco_congestion.rpt
-    if {$round == 1} {
-        estimate_parasitics -global_routing
-    } else {
-        estimate_parasitics -placement
-    }
-    read_corner_parasitics $spef
-    global_route -start_incremental
-
     # LATE CLOCK
     # Registers named in TOP_ECO_LATE_CLOCK whose inputs miss setup by less than TOP_ECO_LATE_SETUP, while
     # their outputs have twice the room and their inputs' hold slack a margin of it, get their clock later:
     # one buffer in front of their clock pins on each leaf net. The adder's shift counts are clocked 0.47 ns
     # before the normalizer's exponent register that starts their ~30-cell path, and missed by 0.057 ns while
     # their outputs had 1.9 ns of setup slack and their inputs 0.56 ns of hold slack (R46 after its round).
-    # Hold repair below takes any path into them that becomes short.
+    # Hold repair below takes any path into them that becomes short. The slacks are read on the extracted
+    # parasitics, and the buffers are made before the round's global route and estimates: made after them,
+    # outside any repair command, they left the estimator with nets to update, and the next repair_design
+    # stopped on EST-0104 (W14).
     set delayed 0
     set groups [dict create]
     # The registers are found by name in the database.
@@ -191,6 +171,25 @@ while {$round < $eco_rounds
     if {$delayed} {
         puts "late clock: $delayed buffers"
     }
+
+    # Repair needs global routes of every net (on the routed database alone it stopped in the global router,
+    # GRT-0703 and a crash in getPinGridPositions, R37), so the round routes globally as the global-route
+    # stage does, then reads the corner parasitics over the estimates. Changed nets are estimated from
+    # placement: design repair stops when it builds a buffer tree from a global route that misses a pin
+    # (RSZ-0074), as on a database that an earlier round changed (EST-0026, E33) and, in the first round, on
+    # W14's routed database (u_engine/u_normalizer/_0517_).
+    foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # Cells added by an earlier round have no pin access yet.
+    if {$round > 1} {
+        pin_access
+    }
+    global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
+        -congestion_report_file $reports/eco_congestion.rpt
+    estimate_parasitics -placement
+    read_corner_parasitics $spef
+    global_route -start_incremental
 
     # Nets with antenna diodes are repaired like any other. Holding them (from R37, since design repair split
     # 40 routed trunks for a fanout that counted their diodes) left 31 gap-trunk loads and their diodes at up
