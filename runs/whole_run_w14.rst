@@ -1,0 +1,48 @@
+Whole run W14: make signoff from an empty folder, resumed once at the top's ECO stage
+=====================================================================================
+
+W14 is ``make signoff`` in an empty build folder (``/var/cache``) on a clean
+clone of ``c273ea5``. It stopped in the top's ECO stage, and after the
+mend it was resumed with ``make signoff`` in the same folder on
+``278f4a8``: make kept every stage whose inputs had not changed, by their
+content stamps, and rebuilt the top from its ECO stage on. No stage's
+output was copied or touched by hand, but W14 is not one uninterrupted
+``make signoff``.
+
+Runs before it
+--------------
+
+- W11 (``runs/whole_run_w11.rst``): the top's sign-off failed on edge
+  diodes left in R0 on MX rows; mended in ``82fcf33`` (E40).
+- W12, on ``82fcf33`` from an empty folder: the ECO stage crashed in
+  ``grt::GlobalRouter::removeNet`` when ``remove_buffers`` took the two
+  early-clock delay buffers after the round's global route. The recipe's
+  second phase then ran two makes that both remade the partition's stage
+  stamps, and the partition began again from global placement. The early
+  clock moved to the tree stage and the second phase to one make
+  (``bfb2c6a``, ``c273ea5``, E41, E42).
+- W13, on ``bfb2c6a``: stopped by hand in the partition's flow once E41
+  showed that its ECO stage would stop.
+
+How W14 ran
+-----------
+
+- 16:05 to 16:18: the partition to its views; its sign-off passed beside
+  the top's flow (29 passed, the same figures as S48 and S50).
+- The top: synthesis to 16:21, placement to 16:25, tree stage (with the
+  early-clock buffers removed) to about 16:30, global route 17.9 minutes
+  (1,690 edge diodes in their rows' orientation), routing 16:48 to 17:36.
+- 17:36: the ECO stage stopped on ``EST-0104 inconsistent parasitics
+  state`` at its first ``repair_design``, after the late-clock buffers had
+  been made in the database after the round's estimates. On W14's routed
+  database, with the buffers made before the round's global route, the
+  first ``repair_design`` stopped on ``RSZ-0074`` (a global route of
+  ``u_engine/u_normalizer/_0517_`` that reaches 1 of its 2 pins); with
+  placement estimates in every round the round went through (E43). Both
+  mends are ``278f4a8``.
+- The recipe went on, as ``-k`` makes it, to the top's sign-off and the
+  checks without a top layout; it was stopped at 17:55.
+- 18:26: ``make signoff`` again in the same folder on ``278f4a8``. The
+  partition's stages, the partition's views and the top's stages up to its
+  routed database were up to date; the partition's sign-off ran again and
+  the top was rebuilt from its ECO stage.

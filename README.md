@@ -18,34 +18,26 @@ middle, the four partitions at the sides.
 
 ## Status: main's flow not yet through one `make signoff`
 
-The last layout is that of the whole run W8 (`runs/whole_run_w8.rst`): the
-RTL of `972aed3` with the flow of `62f8602` gave **SIGNOFF PASS for
-`prx_rx` (S42) and for `prx_top` (S43)**, setup +0.043 ns and hold
-+0.077 ns at 8.70 ns. W8 was not one `make signoff` from an empty folder:
-its steps ran as make targets, with the partition's stages taken from W7's
-build and the ECO stage's round-1 database taken as its output by hand.
+The last signed-off layout is that of the whole run W8
+(`runs/whole_run_w8.rst`): the RTL of `972aed3` with the flow of `62f8602`
+gave **SIGNOFF PASS for `prx_rx` (S42) and for `prx_top` (S43)**, setup
++0.043 ns and hold +0.077 ns at 8.70 ns. W8 was not one `make signoff`
+from an empty folder, and its budget check missed four shares (B8).
 
-Its budget check (B8) missed four shares, and their causes were read on
-its layout: the top's flow never saw the partition budgets, the read data
-left the partition through sg13g2_buf_1 port buffers, and the east
-partitions were clocked after the top's registers. Main's flow mends all
-three (`0910047`, `e5b6488`): max delays for every budgeted partition pin
-in the tree, global-route and ECO stages (`flow/scripts/top_budgets.tcl`),
-sg13g2_buf_8 output port buffers, and partitions clocked 0.08 ns early.
-It also mends the ECO stage's stop in a second timing round (RSZ-0074,
-E33) and runs the partition's sign-off beside the top's flow as two
-processes of the `make signoff` recipe.
-
-The one `make signoff` of these mends from an empty folder, W9
-(`runs/whole_run_w9.rst`), stopped in the top's global-route stage on
-ODB-0372 (a pin swap on a load of a held gap trunk); `2ebd106` and
-`9d867a0` mend it, tried to the end of global route (E37).
-So **main's RTL and flow have no signed-off layout**, and the design is
-not signed off as a whole: that needs one `make signoff` of main that
-passes at both levels and in the own checks, the budget check included
-(`signoff/pending`). W9's partition passed every sign-off check but
-record, whose rows moved with the stronger port buffers and were renewed
-(S44, S45).
+Main's flow has since gained max delays for every budgeted partition pin
+(`flow/scripts/top_budgets.tcl`), sg13g2_buf_8 output port buffers and
+partitions clocked 0.08 ns early; a diode on a free site within 25 um of
+every SRAM input, every partition input with a row within that reach and
+every gate that a macro drives (`flow/scripts/top_edge_diodes.tcl`); and the strict antenna deck on the
+top's GDS among the own checks. W11 (`runs/whole_run_w11.rst`), restarted
+as the flow changed, gave the first GDS of this flow: the partition
+signed off, every partition budget was met (B9) and the strict deck
+passed (A7), but the top's sign-off failed on edge diodes left in R0 on
+MX rows (S49). W12 and W14, from empty folders, stopped in the top's ECO
+stage; each cause is mended (`82fcf33`, `c273ea5`, `278f4a8`) and W14 was
+resumed from that stage (`runs/whole_run_w14.rst`).
+So **main's RTL and flow have no signed-off layout yet**, and the design
+is not signed off as a whole.
 
 The three reset and restart mends of release 1.1's faults
 (`runs/reset_faults.rst`) are in the RTL: `reg_ack` falls at most 4
@@ -171,9 +163,8 @@ figure.
   3.068 ns, lane minimum delay at least -0.079 ns), but W11's top is not
   signed off (S49), so the row `partition_budgets` stays.
 - One `make signoff` of main from an empty folder has not yet gone
-  through: W9 stopped in the top's global route, and W11, restarted twice
-  as the flow changed, reached a GDS whose sign-off failed on the edge
-  diodes' orientation (S49, mended in `82fcf33`).
+  through to sign-off: W12 and W14 stopped in the top's ECO stage, and W14
+  was resumed from it after the mend (`runs/whole_run_w14.rst`).
 - Antennas: `make check-antenna-strict` runs a stricter copy of the kit's
   antenna deck (only a diode joined at a layer protects from it) on the
   top's GDS, and its miss stands in `signoff/pending` as `antenna_strict`:
