@@ -731,12 +731,15 @@ Beyond the pending list:
   deterministic at its pinned thread counts, but any change of its inputs
   routes the top anew and can miss.
 - A strict copy of the kit's antenna deck, in which only a diode protects a
-  gate, finds no gate inside a partition on W6's layout (A6). Release 1.0
-  had nine such gates at ratios of 302 to 1,131 (A3). In the bank column
-  the deck reads 269.0, 256.9, 242.8, 232.9 and 222.0 at SRAM inputs and
-  flops beside them, then gates at 217.7 and below, against 200 with up to
-  220 allowed to stand (A6). The strict deck is a probe, not a project
-  check. Sign-off and the kit's deck pass all of these gates.
+  gate from the layers that join it, runs on the top's GDS as a project
+  check (``make check-antenna-strict``, ``doc/checks.rst``); its miss
+  stands in ``signoff/pending`` as ``antenna_strict`` until a signed-off
+  layout meets it. On ``b4524c1``'s GDS it read 239 on Metal3 and 227 on
+  Metal4 at two SRAM address inputs; on W11's GDS, the first with edge
+  diodes, no gate was over 220 and 3 stood at 200.1 (A7). Release 1.0 had
+  nine gates inside the partitions at 302 to 1,131 (A3); W6's partition
+  had none (A6). Sign-off's check and the kit's deck pass all of these
+  gates.
 - The top's ECO stage runs one timing round with sign-off's corner
   parasitics and then antenna and slew rounds in sessions of their own. A
   second timing round stops on RSZ-0074 (E13).
