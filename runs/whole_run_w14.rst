@@ -46,3 +46,11 @@ How W14 ran
   partition's stages, the partition's views and the top's stages up to its
   routed database were up to date; the partition's sign-off ran again and
   the top was rebuilt from its ECO stage.
+- The resumed ECO stage: before the round setup -0.367 ns (func), hold
+  +0.061 ns, 29 slew pins, on the extracted parasitics; 3 late-clock
+  buffers; after round 1 setup +0.056 ns, hold +0.100 ns, 12 slew and 7
+  capacitance pins (25.5 minutes). The antenna and slew stage found 75,
+  14, 6, 1 and 1 antenna violations in sign-off's view and added 113, 18,
+  6, 1 and 1 diodes, then 8 trunk repeaters in its slew round; its last
+  routing pass ended with 0 violations, and the extracted layout had no
+  antenna violation (107.9 minutes, to 20:39).
