@@ -174,7 +174,10 @@ figure.
   25 um and every gate that a macro drives (`doc/checks.rst`). On
   W11's GDS the deck passed (A7: 3 gates at 200.1 stand, none over 220),
   but W11's top failed sign-off on those diodes' orientation (S49, mended in
-  `82fcf33`), so no signed-off layout has met the deck yet. Sign-off and the
+  `82fcf33`). On W14's GDS the deck passed with no gate over 200 (A8); W14
+  was resumed at the top's ECO stage, so the row stays until one
+  `make signoff` from an empty folder gives a signed-off layout that meets
+  it. Sign-off and the
   kit's deck see none of these gates.
 - Setup at the top held by 43 ps in W8 (S43), after one ECO timing round
   that sized 62 cells. The flow is deterministic at its pinned thread counts,
