@@ -54,3 +54,21 @@ How W14 ran
   6, 1 and 1 diodes, then 8 trunk repeaters in its slew round; its last
   routing pass ended with 0 violations, and the extracted layout had no
   antenna violation (107.9 minutes, to 20:39).
+
+Sign-off
+--------
+
+- The top's sign-off (S52, 12 jobs, 20:40 to 21:35): **SIGNOFF PASS
+  prx_top: 32 passed; not applicable: frozen, rebuilt**; setup +0.047 ns
+  (func, slow), hold +0.098 ns, faults 6 of 6, record within bounds.
+- The partition's sign-off (S51): SIGNOFF PASS, 29 passed.
+- The strict antenna deck on the top's GDS (A8): ANTENNA PASS, no gate over
+  200.
+
+Not done
+--------
+
+- W14 is not one uninterrupted ``make signoff``: it was resumed at the
+  top's ECO stage on ``278f4a8``.
+- The budget check and the own checks after the top's sign-off were still
+  running when this record was written; their results are not read here.

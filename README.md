@@ -36,8 +36,12 @@ passed (A7), but the top's sign-off failed on edge diodes left in R0 on
 MX rows (S49). W12 and W14, from empty folders, stopped in the top's ECO
 stage; each cause is mended (`82fcf33`, `c273ea5`, `278f4a8`) and W14 was
 resumed from that stage (`runs/whole_run_w14.rst`).
-So **main's RTL and flow have no signed-off layout yet**, and the design
-is not signed off as a whole.
+W14, resumed on `278f4a8`, gave **SIGNOFF PASS for `prx_rx` (S51) and
+for `prx_top` (S52)**: setup +0.047 ns and hold +0.098 ns at 8.70 ns,
+faults 6 of 6, and the strict antenna deck passed with no gate over 200
+(A8). W14 is not one uninterrupted `make signoff` from an empty folder, and
+its budget check and own checks after the top's sign-off were not read, so
+the design is not yet signed off as a whole.
 
 The three reset and restart mends of release 1.1's faults
 (`runs/reset_faults.rst`) are in the RTL: `reg_ack` falls at most 4
