@@ -8,9 +8,9 @@ two-port SRAMs (sixteen macros), applies the twelve-term error correction and
 streams corrected S-parameters over a 48-bit valid/ready link. Configuration
 arrives over a request/acknowledge register port on its own 25 MHz clock.
 
-![routed top of whole run W8, rendered from its GDS](runs/pictures/prx_top_w8_layout.png)
+![routed top of whole run W14, rendered from its GDS](runs/pictures/prx_top_w14_layout.png)
 
-The picture is the routed top of whole run W8, rendered from its GDS with
+The picture is the routed top of whole run W14, rendered from its GDS with
 the partitions and SRAMs merged in (`flow/scripts/layout_render.py`, as
 `make top-picture` runs it): the bank column in the middle, its centre gap
 and side gaps carrying the vertical trunks, the engine band across its
