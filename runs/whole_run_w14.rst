@@ -71,4 +71,5 @@ Not done
 - W14 is not one uninterrupted ``make signoff``: it was resumed at the
   top's ECO stage on ``278f4a8``.
 - The budget check and the own checks after the top's sign-off were still
-  running when this record was written; their results are not read here.
+  running when this record was written; their results were not read, and
+  the build folder did not survive the session's machine (X22).

@@ -16,32 +16,25 @@ the partitions and SRAMs merged in (`flow/scripts/layout_render.py`, as
 and side gaps carrying the vertical trunks, the engine band across its
 middle, the four partitions at the sides.
 
-## Status: main's flow not yet through one `make signoff`
+## Status: not signed off as a whole
 
-The last signed-off layout is that of the whole run W8
-(`runs/whole_run_w8.rst`): the RTL of `972aed3` with the flow of `62f8602`
-gave **SIGNOFF PASS for `prx_rx` (S42) and for `prx_top` (S43)**, setup
-+0.043 ns and hold +0.077 ns at 8.70 ns. W8 was not one `make signoff`
-from an empty folder, and its budget check missed four shares (B8).
+The last finished layout is that of whole run W14
+(`runs/whole_run_w14.rst`): `make signoff` in an empty build folder on
+`c273ea5` up to the top's routed database, resumed in the same folder on
+`278f4a8` from the top's ECO stage on. It gave **SIGNOFF PASS for
+`prx_rx` (S51) and for `prx_top` (S52)**: setup +0.047 ns and hold
++0.098 ns at 8.70 ns, faults 6 of 6, and the strict antenna deck passed
+with no gate over 200 (A8). Main's flow files are those of `278f4a8`.
 
-Main's flow has since gained max delays for every budgeted partition pin
-(`flow/scripts/top_budgets.tcl`), sg13g2_buf_8 output port buffers and
-partitions clocked 0.08 ns early; a diode on a free site within 25 um of
-every SRAM input, every partition input with a row within that reach and
-every gate that a macro drives (`flow/scripts/top_edge_diodes.tcl`); and the strict antenna deck on the
-top's GDS among the own checks. W11 (`runs/whole_run_w11.rst`), restarted
-as the flow changed, gave the first GDS of this flow: the partition
-signed off, every partition budget was met (B9) and the strict deck
-passed (A7), but the top's sign-off failed on edge diodes left in R0 on
-MX rows (S49). W12 and W14, from empty folders, stopped in the top's ECO
-stage; each cause is mended (`82fcf33`, `c273ea5`, `278f4a8`) and W14 was
-resumed from that stage (`runs/whole_run_w14.rst`).
-W14, resumed on `278f4a8`, gave **SIGNOFF PASS for `prx_rx` (S51) and
-for `prx_top` (S52)**: setup +0.047 ns and hold +0.098 ns at 8.70 ns,
-faults 6 of 6, and the strict antenna deck passed with no gate over 200
-(A8). W14 is not one uninterrupted `make signoff` from an empty folder, and
-its budget check and own checks after the top's sign-off were not read, so
-the design is not yet signed off as a whole.
+The design is not signed off as a whole: W14 is not one uninterrupted
+`make signoff`, and its budget check and the own checks after the top's
+sign-off were not read before its build folder was lost with its machine
+(X22). No run of main's flow has yet gone from an empty folder through
+sign-off without a stop, so `partition_budgets` and `antenna_strict` stay
+in `signoff/pending`. W11 (`runs/whole_run_w11.rst`), on the flow before
+the edge diodes' orientation mend, met every partition budget in every
+placement (B9) and the strict deck (A7), but its top failed sign-off on
+those diodes (S49).
 
 The three reset and restart mends of release 1.1's faults
 (`runs/reset_faults.rst`) are in the RTL: `reg_ack` falls at most 4
@@ -75,11 +68,13 @@ routed databases, flat timing with the strobe paths, TopMetal2 spacing,
 the strict antenna deck on the top's GDS, the placed top's floorplan and
 scan check, partition budgets, reset hazards, partition restarts, scan
 shift).
-The partition's sign-off runs beside the top's flow. In W8 the top took
-about 214 minutes to its GDS (placement 6, tree 12, global route 19, main
-routing pass 85 on 12 threads, the ECO timing round 42, antenna and slew
-rounds 43) and 61 for its sign-off at `-j 12`; the partition's sign-off
-took 18. The own checks took about 40 minutes beside the top's sign-off.
+The partition's sign-off runs beside the top's flow, and the strict
+antenna deck and the latency monitor on the final netlists beside the top's
+sign-off. In W14 the partition took 13 minutes to its views (4 threads);
+the top took about 12 minutes to its tree, 18 to global route, 48 to route
+(12 threads), 25.5 for the ECO timing round and 108 for the antenna and
+slew rounds, and 55 for its sign-off at `-j 12`; the strict deck took 32
+minutes beside it (A8).
 
 `make handoff` (run after `make signoff`; under a minute for W6, H5) packs the views of both levels from their signed-off
 databases into `build/handoff/` (abstract LEF, GDS, Liberty and SPEF per
@@ -99,12 +94,13 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`). Unless another commit is
-given, the runs are those of the whole run W8 (RTL of `972aed3`, flow and
-checks of `62f8602`): sign-off S42 (partition) and S43 (top), and the own
-checks X18 and B8 of the same run. They are not figures of main's flow,
-which differs from W8's in the budget mends above and has not yet given a
-top layout.
+Each figure names its run (`runs/runs.rst`). Figures of S51, S52 and A8
+are those of whole run W14 (`runs/whole_run_w14.rst`). W14's own checks
+after the top's sign-off and its budget check were not read (X22), so the
+figures of X18 and B8 are those of whole run W8 (RTL of `972aed3`, flow
+and checks of `62f8602`), whose flow differs from main's in the budget
+mends and edge diodes above; the cell counts, die area and global-route
+figures are also W8's (S42, S43).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -116,26 +112,27 @@ top layout.
 | idle standard-cell power | at most 15% of full load | 8.2% for the design on the routed databases; top 12.0%, partitions 6.4% to 6.8% | X18 |
 | partition cells | planned about 16,000, corrected to about 19,000 (ceiling 32,000) | 18,980 logic cells, 20,406 with buffers | S42 |
 | top's own cells | planned about 17,000, corrected to about 31,600 with the engine (ceiling 34,000) | 26,921 logic cells, 30,023 with buffers | S43 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; setup +0.553 ns, hold +0.078 ns) | S42 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (32 checks, record within its bounds, faults 5 of 5) | S43 |
-| top setup at 8.70 ns, slow corner | no negative slack | +0.043 ns in func, +2.381 ns in shift | S43 |
-| hold, fast corner | no negative slack | +0.077 ns (top); +0.077 ns flat through both levels | S43; X18 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; setup +0.613 ns, hold +0.078 ns) | S51 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (32 checks, record within its bounds, faults 6 of 6) | S52 |
+| top setup at 8.70 ns, slow corner | no negative slack | +0.047 ns in func, +2.370 ns in shift | S52 |
+| hold, fast corner | no negative slack | +0.098 ns (top); +0.077 ns flat through both levels (W8) | S52; X18 |
 | clock insertion through both levels | at most 5.1 ns | 4.026 ns slow, 1.735 ns fast (flat, 18,495 pins) | X18 |
 | clock skew through both levels | at most 0.8 ns | 0.392 ns slow, 0.152 ns fast (flat) | X18 |
 | partition utilization | 60% start | 65.7% routed | S42 |
-| top utilization | 52% start | 54.5% routed | S43 |
+| top utilization | 52% start | 54.5% routed | S52 |
 | top die area goal | at most 10,930,000 um2 | 10,854,257 um2 (3,294.58 um square) | S43 |
 | top global route | no overflow | 174 tiles after 15 iterations, which detailed routing resolved | W8 |
-| top detailed route | no violation | 0 after the ECO round and every antenna and slew round | W8, S43 |
-| top DRC (kit deck) | no violation | no violation | S43 |
-| top LVS | clean | clean (partitions and SRAMs black boxes) | S43 |
-| top antenna | no violation | no violation in sign-off's check; the stricter deck of A6 was not run on W8 | S43 |
-| top electrical, slow corner | no violation | no violation | S43 |
-| static IR drop | 1% partition, 2% top | 0.037% partition, 0.051% top | S42, S43 |
+| top detailed route | no violation | 0 after the ECO round and every antenna and slew round | W14, S52 |
+| top DRC (kit deck) | no violation | no violation | S52 |
+| top LVS | clean | clean (partitions and SRAMs black boxes) | S52 |
+| top antenna | no violation | no violation in sign-off's check; the strict deck: no gate over 200 | S52, A8 |
+| top electrical, slow corner | no violation | no violation | S52 |
+| static IR drop | 1% partition, 2% top | 0.037% partition, 0.056% top | S51, S52 |
 | TopMetal2 lines over 5 um | 5 um spacing over 50 um runs | no violation, 86 wide lines | X18 |
-| coverage | 90% lines and branches | 98.80% / 98.09% | S43 |
-| mutants | 26 of 30, 14 of 20 control | 86.7% of all, 80% of control mutants caught (top); 96.7% and 95% (partition) | S43, S42 |
+| coverage | 90% lines and branches | 98.80% / 98.09% | S52 |
+| mutants | 26 of 30, 14 of 20 control | 86.7% of all, 80% of control mutants caught (top); 96.7% and 95% (partition) | S52, S42 |
 | scan chains | 4 per partition, 8 in the top | 4 per partition; 24 top chains shift on the routed top | X18 |
+| partition port budgets | shares of the specification in all four placements | met in every placement in W11 (cfg_rdata at most 2.617 ns, rst_n at most 3.068 ns, lane minimum delay at least -0.079 ns); W8 missed four shares; not read in W14 | B9, B8, X22 |
 
 ## Layout of the repository
 
@@ -167,8 +164,10 @@ figure.
   3.068 ns, lane minimum delay at least -0.079 ns), but W11's top is not
   signed off (S49), so the row `partition_budgets` stays.
 - One `make signoff` of main from an empty folder has not yet gone
-  through to sign-off: W12 and W14 stopped in the top's ECO stage, and W14
-  was resumed from it after the mend (`runs/whole_run_w14.rst`).
+  through to sign-off without a stop: W12 and W14 stopped in the top's ECO
+  stage, and W14 was resumed from it after the mend
+  (`runs/whole_run_w14.rst`); W14's budget check and its own checks after
+  the top's sign-off were not read (X22).
 - Antennas: `make check-antenna-strict` runs a stricter copy of the kit's
   antenna deck (only a diode joined at a layer protects from it) on the
   top's GDS, and its miss stands in `signoff/pending` as `antenna_strict`:
@@ -183,9 +182,9 @@ figure.
   `make signoff` from an empty folder gives a signed-off layout that meets
   it. Sign-off and the
   kit's deck see none of these gates.
-- Setup at the top held by 43 ps in W8 (S43), after one ECO timing round
-  that sized 62 cells. The flow is deterministic at its pinned thread counts,
-  but any change of its inputs routes the top anew.
+- Setup at the top held by 47 ps in W14 (S52), after one ECO timing round
+  (setup -0.367 ns before it). The flow is deterministic at its pinned
+  thread counts, but any change of its inputs routes the top anew.
 - The interface has one hazard that the RTL leaves open: a timing-setting
   write between `RX_COMMIT` and the next pulse reaches the partitions but
   not the top's copy. `doc/interface.rst` forbids it. Three conflict
