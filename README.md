@@ -30,7 +30,12 @@ The design is not signed off as a whole: W14 is not one uninterrupted
 `make signoff`, and its budget check and the own checks after the top's
 sign-off were not read before its build folder was lost with its machine
 (X22). No run of main's flow has yet gone from an empty folder through
-sign-off without a stop, so `partition_budgets` and `antenna_strict` stay
+sign-off without a stop. W15 (`runs/whole_run_w15.rst`), `make signoff`
+of `292dad0` from an empty folder, repeated W14 figure for figure as far
+as it went (partition SIGNOFF PASS, S53; the top's global route, routing
+and ECO round) but ran about twice as slowly on its machine and was
+stopped in the top's antenna stage, since its sign-off would have ended
+after the session. So `partition_budgets` and `antenna_strict` stay
 in `signoff/pending`. W11 (`runs/whole_run_w11.rst`), on the flow before
 the edge diodes' orientation mend, met every partition budget in every
 placement (B9) and the strict deck (A7), but its top failed sign-off on
@@ -74,7 +79,10 @@ sign-off. In W14 the partition took 13 minutes to its views (4 threads);
 the top took about 12 minutes to its tree, 18 to global route, 48 to route
 (12 threads), 25.5 for the ECO timing round and 108 for the antenna and
 slew rounds, and 55 for its sign-off at `-j 12`; the strict deck took 32
-minutes beside it (A8).
+minutes beside it (A8). On the machine of W15 every stage took about
+twice as long (partition 37 minutes to its views, global route 32,
+routing 100, ECO round 48), so by that estimate `make signoff` takes
+about ten hours there.
 
 `make handoff` (run after `make signoff`; under a minute for W6, H5) packs the views of both levels from their signed-off
 databases into `build/handoff/` (abstract LEF, GDS, Liberty and SPEF per
@@ -167,7 +175,9 @@ figure.
   through to sign-off without a stop: W12 and W14 stopped in the top's ECO
   stage, and W14 was resumed from it after the mend
   (`runs/whole_run_w14.rst`); W14's budget check and its own checks after
-  the top's sign-off were not read (X22).
+  the top's sign-off were not read (X22). W15, on a machine about twice as
+  slow, was stopped in the top's antenna stage (`runs/whole_run_w15.rst`):
+  at its stage times a whole run takes about ten hours there (estimate).
 - Antennas: `make check-antenna-strict` runs a stricter copy of the kit's
   antenna deck (only a diode joined at a layer protects from it) on the
   top's GDS, and its miss stands in `signoff/pending` as `antenna_strict`:
